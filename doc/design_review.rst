@@ -1,0 +1,97 @@
+.. ------------------------------------------------------------------
+.. design_review.rst   review findings, fixes and covering tests
+.. ------------------------------------------------------------------
+
+==================================
+Massasauga-TAS design review
+==================================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below was shown with a
+failing case, and the plan was fixed before the RTL was written. A second
+reading of the plan added the cases S1 to S6, which the specification now
+settles. Test names are runs of the top-level testbench (``+test=NAME``),
+described in the Massasauga-TAS verification document. Runs of the layout
+flow are recorded in ``runs/``.
+
+2 Findings
+==========
+
+The findings, their severity, the fix and the test or run that covers each
+are listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Failing case                                  Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+O1    Two completions to one bank under alternating high     two-entry completion buffer, ready low while  bank, dma
+      issue reads need the same write cycle, so a            full; the one-bank rate is stated and
+      descriptor is lost                                     measured
+O2    Four 800-byte packets pass a 1,000-byte       high     the budget is reduced by the bytes in flight  fit
+      window, because the budget falls only with             on the whole link
+      time
+O3    A charge at packet done lets a 10% class      high     the charge is made at issue and reaches       shaper
+      reach 18 to 31%                                        eligibility within two picks
+O4    Few rings cannot hold the rate at a real DMA  medium   one request per free slot; rate stated        workload, dma
+      round trip                                             against round trip and ring count
+O5    Budget saturates 50 ns before a wrap into a   medium   close at the end of the next entry when both  swap
+      closed entry, and a 300 ns packet overruns             are open; saturation only beyond the largest
+                                                             packet
+O6    Idle slope accrued during transmission and    high     full-length charge with accrual while         shaper
+      charged with the send slope gives                      backlogged; send slope bounds the low limit
+      idle/(1 - idle)
+O7    A one-descriptor request at a ring's end and  medium   the slot state records each request's count   dma
+      the next both return two descriptors, so an            and a completion writes only those slots
+      unissued slot is overwritten
+O8    A doorbell between the tail read and the      medium   the flag clears when the word-1 read is       dma
+      flag's clear is lost                                   issued, and a set wins
+O9    One adapter credit and two eligible rings     medium   the credit is taken in P1 and the next        fit
+      overflow the adapter                                   eligibility counts that take
+O10   One-descriptor requests halve the fetch rate, medium   two-descriptor requests; whole-word register  dma, workload
+      and a 32-bit doorbell into a 64-bit word is            writes; at most one register access in four
+      a read-modify-write                                    SRAM cycles
+O11   Entry ends rounded to ticks drift, and the    low      planned ends add intervals; GUARD_NS          swap
+      budget uses stale time                                 subtracted from the budget
+O12   A response with hop 0 taken as a request;     low      only requests match and decrement; a _LO      ring
+      a torn 64-bit time read                                read captures the _HI half
+O13   Eligibility updated only in P1 takes seven    low      the eligibility register loads every cycle    fit
+      cycles after packet done
+L1    A core reset after an odd number of accesses  high     receivers load their copies while either      resets
+      replays the last access                                side is in reset; toggles clear only while
+                                                             both are
+L2    A time-base reset makes core time jump by     high     the flag falls first, the count clears a      resets
+      up to ten ticks                                        cycle later; new baseline when it rises
+L3    Credits restart at 8 with 5 entries queued,   high     credits restart at 0 and are announced;       resets
+      and a stale completion is issued after a               tags carry a generation bit
+      reset
+L4    The swap reads 16 entries after the swap      high     shadow reads three ticks ahead, pending       swap
+      time, and late pending writes hit the live             writes busy in the window
+      list
+L5    Two DMA errors 2.35 ns apart toggle twice     medium   sticky cause bits, one event outstanding,     ring
+      inside one ring cycle, so no event is seen             causes merge
+B1    Four cache macros side by side overfill      high     back-to-back pairs, region of about 32% of    floorplan check, runs
+      their region                                           the length
+B2    The gate-list region is at 85% local          high     region lengths derived from cell counts and   runs (first placement)
+      density, the arbiter region at 26%                     macro widths
+B3    A late offset on the pick registers breaks    high     every offset is early; the eligibility        skew schedule report
+      the insertion limit                                    registers launch 60 ps early
+B4    One offset value is 45 ps off plan at FF      medium   separate SS and FF values, each held to       skew schedule report
+                                                             20 ps
+B5    No strap joins M6 to M8                       medium   M7 straps with a fixed share of M7; M8 given  grid and drop runs
+                                                             a resistance for the flow's drop analysis
+S1    Three 1,500-byte heads pass one 2,000-byte    high     bytes in flight count from the issue, before  fit
+      budget in three consecutive compares                   the next compare
+S2    A swap 200 ns ahead closes a class that the   high     while a swap is armed the close is never      swap
+      lookahead still sees open for 10 us                    later than the swap time
+S3    A ring blocked by bytes in flight stays       medium   blocked flags clear at every packet-done      fit
+      blocked after they are done and starves                report
+S4    Done reports of packets issued before a core  high     packet-done reports are ignored until the     resets
+      reset corrupt the bytes in flight                      first credit after txd_active rises; the
+                                                             adapter finishes or drops older packets first
+S5    A ring reset with an event pending stops      medium   the core sends a new event when it sees the   resets
+      every later event                                      ring reset end and a cause is set
+S6    The low limit and an unclipped charge         medium   the charge is LENGTH times SHAPER_SEND,       shaper
+      contradict, so the send slope has no effect            saturated at SHAPER_LO
+===== ============================================= ======== ============================================= ======================
