@@ -211,7 +211,8 @@ Event                                  Seen by the pick
 issue of a class's descriptor          charge within two picks
 packet-done report at the port         credit and blocked flags within 6 cycles
 completion write of a head slot        within 4 cycles
-gate change of a class                 within 4 cycles
+gate closing of a class                within 4 cycles
+gate opening of a class                within 12 cycles, once its budget is known
 ====================================== =======================================
 
 Because the charge reaches eligibility within two picks, at most two further
@@ -230,7 +231,8 @@ subtracts one and a failed fit gives it back. Events in one cycle add up.
 After a core reset the count is 0 and ``txd_active`` rises. The adapter must
 then finish or drop every descriptor it received before the reset, and
 announce all its free entries on ``pkt_credit``. Until the first
-``pkt_credit`` after ``txd_active`` rises, ``pkt_done_valid`` is ignored.
+``pkt_credit`` after ``txd_active`` rises, ``pkt_done_valid`` is ignored,
+and a report in the same cycle as that first credit is ignored too.
 
 For full rate the adapter needs at least ``(T + 6) / 2`` credits, where
 ``T`` is its latency in core cycles from ``txd_valid`` to
@@ -278,9 +280,12 @@ is unlimited. A swap is armed by writing ``SWAP_TIME`` and then
 and writes to the pending list are answered busy until the swap. When core
 time reaches ``SWAP_TIME``, the pending list becomes operational, the other
 list becomes pending, every class starts its entry 0 with a planned start
-of ``SWAP_TIME``, and the cause bit ``LIST_SWAPPED`` is set. An armed swap
-whose time has already passed takes place as soon as the block has read the
-new entries, within 20 core cycles of the arming.
+of ``SWAP_TIME``, and the cause bit ``LIST_SWAPPED`` is set. The block reads
+entries 0 and 1 of every class from the pending list from the arming on, and
+a pending-list write accepted before the window is taken into that copy. An
+armed swap whose time has already passed takes place as soon as the block has
+read the new entries, within 24 core cycles of the arming. ``SWAP_TIME`` may
+lie at most 2**30 ns in the past.
 
 Entry ``k`` of a class ends at its planned end, which is the planned end of
 entry ``k - 1`` plus its ``INTERVAL``. The class moves to its next entry in
@@ -290,21 +295,23 @@ ends do not drift, whatever the tick rounding.
 The budget of a class is the number of bytes that can be sent before its
 gate closes. It is 0 while the gate is closed. While it is open, the close
 is taken at the end of the current entry, or at the end of the next entry
-when the next entry is also open. While a swap is armed, the close is never
-later than ``SWAP_TIME``. The budget is
+when the next entry is also open. While a list runs and a swap is armed, the
+close is never later than ``SWAP_TIME``. The budget is
 
     ``(close - now - GUARD_NS) * LINK_RATE / 16``
 
 in bytes, at least 0. When it is 65,536 or more the budget is unlimited. The
-budget is refreshed at least once every 4 core cycles.
+budget is refreshed every 4 core cycles from a core time at most 10 cycles
+old. A gate that opens counts as closed until its first budget is known.
 
 A head descriptor fits when the budget is unlimited, or when
 ``LENGTH <= budget - bytes in flight``. The bytes in flight include every
 descriptor issued before the compare and not yet reported done.
 
 A ring whose descriptor does not fit is blocked. The blocked flags of a
-class clear when the class moves to another entry, at a swap, and at every
-packet-done report.
+class clear when the class moves to another entry, once more when the
+budget of the new entry is known with its next entry loaded, at a swap, and
+at every packet-done report.
 
 4.8 Time
 --------
@@ -314,8 +321,9 @@ samples the count through two-flop synchronizers and adds ``TICK_NS`` to
 core time for each step. Core time is a 64-bit count of ns, 0 after a core
 reset. Each step is one tick for the shapers. The tick rate must stay below
 one quarter of the core clock rate. Core time lags the time base by up to
-about one tick and three core cycles, which ``GUARD_NS`` covers in the
-budget.
+about one tick and four core cycles, and the budget uses a core time up to
+10 cycles older. ``GUARD_NS`` covers both, so it must be at least one tick
+plus 14 core cycles (25 ns with 8 ns ticks at 850 MHz).
 
 5 DMA tags
 ==========
@@ -433,7 +441,7 @@ Address Name             Type Reset        Fields
 0x0005  EVENT_TAG        RW   0            [5:0] tag of event frames
 0x0006  TICK_NS          RW   8            [7:0] ns per tick
 0x0007  LINK_RATE        RW   80           [7:0] link rate in 1/16 byte per ns
-0x0008  GUARD_NS         RW   16           [15:0] guard for the budget, ns
+0x0008  GUARD_NS         RW   25           [15:0] guard for the budget, ns
 0x0009  INFLIGHT_BYTES   RO   0            [19:0] bytes in flight
 0x000A  LAST_DONE        RO   0            [5:0] ring, [10:8] class, [31:16] bytes
 0x0010  TIME_LO          RO   0            core time [31:0] in ns

@@ -1,0 +1,372 @@
+.. ------------------------------------------------------------------
+.. specification.rst   design specification, floorplan and clocking
+.. ------------------------------------------------------------------
+
+==================================
+Massasauga-TAS specification
+==================================
+
+1 Design
+========
+
+Massasauga-TAS is the transmit arbiter of one USB4 host router port. It
+decides which of 64 host transmit rings sends its next descriptor to the
+tunneling adapter, at up to one descriptor every two core cycles (425
+million per second at 850 MHz). Each ring belongs to one traffic class.
+Each class has a credit-based shaper and a gate-control list of up to 32
+intervals. Classes are served in strict priority, and the rings of one class
+in round robin. A lookahead checks that each class's head packet can be sent
+before its gate closes. The SoC places two instances, one per USB4 port.
+
+The block is one flat level, ``massasauga_tas``, implemented in ASAP7 with
+seven SRAM macros. The behaviour at the ports and registers is given in the
+Massasauga-TAS interface document. This document gives the structure, the
+rates, the floorplan and the clocking.
+
+``NUM_CLASSES`` (4 to 8) is the sizing parameter. It is set after the first
+synthesis to bring the placed cell count nearest 50,000 (section 9). The
+decision rate does not depend on it.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to each other in functional mode. Port
+and constraint clock names are equal.
+
+The clocks are listed below.
+
+======== ======== ================================ =================================
+Clock    Period   Source                           Logic
+======== ======== ================================ =================================
+core_clk 1.176 ns SoC PLL                          all but the two rows below
+rr_clk   10.0 ns  register ring                    ring node input and output stages
+tb_clk   8.0 ns   router time-of-day counter       tick counter
+======== ======== ================================ =================================
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset port, asserted asynchronously and
+released through a two-flop reset synchronizer of its own domain
+(``tas_reset_sync``). Its output passes one register stage at the top and a
+second one at the entry of each unit group, which forms the registered
+reset tree. All other flops reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. In test mode each synchronizer is bypassed by its
+own reset port. The outcome of a reset of one domain alone is given in the
+Massasauga-TAS interface, section 8.
+
+2.3 Modes
+---------
+
+Two modes are signed off.
+
+====== ============================================ ===============================
+Mode   Clocks                                       Held by case analysis
+====== ============================================ ===============================
+func   as in section 2.1                            ``scan_en`` 0, ``test_mode`` 0
+shift  all three clock ports at 10 ns, in phase     ``scan_en`` 1, ``test_mode`` 1
+====== ============================================ ===============================
+
+3 Units
+=======
+
+The RTL is divided into the unit groups below. Each is one module with its
+submodules, one module per file.
+
+================ =================== ============= ====================================================
+Instance         Module              Domain        Function
+================ =================== ============= ====================================================
+u_ring_node      tas_ring_node       rr            frame input and output stages, request capture,
+                                                   response and event insertion
+u_regfile        tas_regfile         core          registers, counters, handshake endpoint, access to
+                                                   ring context and pending gate list
+u_schedule       tas_schedule        tb, core      time base, gate control with both list macros,
+                                                   lookahead, one shaper per class
+u_fetch_path     tas_fetch_path      core          prefetch with the ring-context macro, descriptor
+                                                   cache with four macros, completion buffer
+u_issue_path     tas_issue_path      core          eligibility and pick, fit compare and descriptor
+                                                   output, packet-done intake and adapter credits
+================ =================== ============= ====================================================
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``tas_sram_128x64``, ``tas_sram_256x32``, ``tas_clock_gate``,
+``tas_sync2`` and ``tas_reset_sync``). Every register bank of 16 bits or
+more with a load enable is clocked through its own clock gate, whose test
+enable is ``scan_en``.
+
+4 Pipelines
+===========
+
+4.1 Issue
+---------
+
+The issue pipeline starts a pick every second cycle.
+
+===== ============ ===============================================================
+Stage Name         Work
+===== ============ ===============================================================
+P0    pick         registered eligibility of 64 rings to one ring and class, in one cycle
+P1    address      bank row and macro enables to the cache, round-robin pointer,
+                   in-flight mask and adapter credit taken, fit threshold of the class
+P2    read         bank read, bank mux and fit compare, into the ``txd_*`` registers
+===== ============ ===============================================================
+
+The eligibility register loads every cycle and the pick samples it every
+second cycle. The ring in P1 is masked out of the next eligibility, so a
+ring alone is served at most every fourth cycle. The fit threshold is the
+class budget less the bytes in flight, including the descriptor issued by
+the previous P2, so that several descriptors of one class never pass one
+budget together.
+
+4.2 Packet done
+---------------
+
+A packet-done report reaches the registered eligibility within six cycles
+without contention, as the plan requires. It is registered at the south
+edge (D0). In the next cycle (D1) it returns its adapter credit, removes its
+bytes from the bytes in flight, clears the blocked flags and is recorded in
+``LAST_DONE``, so the next eligibility sees it two or three cycles after the
+port, depending on the phase of the pick cadence.
+
+4.3 Prefetch and cache
+----------------------
+
+The prefetch reads word 1 and then word 0 of a ring in two SRAM cycles, and
+the fetch index of each ring is kept in flops, so the prefetch never writes
+the ring-context macro. Only register writes change that macro, each as a
+whole-word write. The cache bank is the ring's parity bit, and the row is
+the upper five ring bits with the slot number. The low macro of a bank holds
+descriptor bits 63:0 and the high macro bits 127:64. Each bank does one
+access a cycle, and an issue read has priority over a completion write.
+
+4.4 Gate lists
+--------------
+
+Each class keeps its current and next entry in flops, and one read port of
+the operational macro refills the next entries. Each class also keeps the
+time left in its current entry as a 32-bit count, which falls with every
+tick and grows by the next interval at each move, so no 64-bit compare is
+needed and the planned ends never drift. From the arming of a swap on,
+entries 0 and 1 of every class are read from the pending macro into shadow
+flops, 16 reads at 8 classes. Pending-list writes are answered busy from
+three ticks before the swap time, and a write accepted before that is copied
+into the shadows. At the swap the shadows load in one cycle.
+
+5 Rates
+=======
+
+5.1 Full rate
+-------------
+
+A descriptor leaves at most every second core cycle, which is 425.17
+million per second at 1.176 ns. A ring holds at most four descriptors,
+cached or requested. With a DMA round trip of ``L`` core cycles, one ring
+gives at most ``4 / (L + 10)`` descriptors a cycle, so the full rate needs at
+least ``(L + 10) / 8`` rings with posted descriptors. With all 64 rings
+posted, the full rate holds for ``L`` up to about 500 cycles (590 ns).
+
+The adapter needs at least ``(T + 6) / 2`` credits for the full rate, where
+``T`` is its latency in core cycles from ``txd_valid`` to
+``pkt_done_valid``.
+
+The sustained-rate test runs 64 rings at ``L`` = 100 cycles, with the
+adapter at ``T`` = 24 cycles and 32 credits, and must measure 425 million
+per second or more (the specification's goal ``bench_desc_rate_mps``).
+
+5.2 One bank
+------------
+
+When every active ring has the same parity, one bank serves every issue read
+and every completion write. At the full rate that bank is then busy every
+cycle, and completions are delayed behind reads. The rate with one bank is
+measured by the one-bank run of the testbench and is reported with its
+figure ``bank_rate_mps``.
+
+5.3 Lost pick slots
+-------------------
+
+A pick slot is lost when nothing is eligible, and when a head descriptor
+fails its fit check. In the second case the ring is blocked until its class
+moves to another entry, a swap takes place or a packet-done report arrives.
+
+5.4 Shaper error
+----------------
+
+The charge of an issued descriptor reaches eligibility within two picks. A
+class can therefore send at most two descriptors beyond its credit after the
+one that made its credit negative. Over an interval of ``W`` ticks a class
+with idle slope ``I`` bytes per tick sends at most
+``I * W + SHAPER_HI / 256 + 3 * Lmax`` bytes, where ``Lmax`` is its largest
+packet.
+
+6 Memories
+==========
+
+The seven macros are ASAP7 fakeram views behind wrapper modules.
+
+========= ================= ======================================== ====================
+Instances Macro             Use                                      Wrapper instance
+========= ================= ======================================== ====================
+1         fakeram7_128x64   ring context, two words per ring         u_ctx_ram
+4         fakeram7_128x64   descriptor cache, even and odd banks,    u_bank_even_lo,
+                            low and high halves                      u_bank_even_hi,
+                                                                     u_bank_odd_lo,
+                                                                     u_bank_odd_hi
+2         fakeram7_256x32   gate lists, operational and pending      u_list_a, u_list_b
+                            by turns
+========= ================= ======================================== ====================
+
+The macros have no write mask. Their Liberty is typical only (0.218 ns
+clock to output, 0.05 ns setup), so their paths are derated by 10% and the
+figures that rest on them are estimates. ``fakeram7_128x64`` ships no
+simulation model, so the project keeps its own in ``sim/``, together with a
+model of the 256 x 32 macro whose write is plain (the kit's model merges
+the new word into the old one).
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a strip of about 4.5:1 between the DMA engine to the north
+and the tunneling adapter to the south, whose interfaces take the long
+edges. The register ring enters on the west edge and leaves on the east
+edge. The core area is the placed standard-cell area plus the macro area,
+divided by the starting utilization of 54%. The first synthesis fixes it,
+and ``runs/`` records the figures of each run.
+
+The macro area is fixed by the kit's views.
+
+================= ====== ================ ===========
+Macro             Count  Size (um)        Area (um2)
+================= ====== ================ ===========
+fakeram7_128x64   5      16.72 x 21.60    1,805.8
+fakeram7_256x32   2      8.36 x 42.00     702.2
+total                                     2,508.0
+================= ====== ================ ===========
+
+7.2 Regions
+-----------
+
+The regions run from west to east in the order of the data flow. Each
+region's length follows from the cell area of its units and the width of
+its macros at a similar local density, starting from the shares below.
+
+================ ========================================================================
+Region (share)   Contents
+================ ========================================================================
+0 to 10%         ring node input stage, register file, time base, reset synchronizers
+10 to 42%        both gate-list macros back to back on the north edge, pins facing out to
+                 the gate control on either side; shapers and lookahead south of them
+42 to 54%        arbiter and eligibility registers, packet-done intake under the
+                 ``pkt_*`` pins
+54 to 86%        four cache macros on the north edge in two back-to-back pairs (even and
+                 odd low halves, even and odd high halves); bank mux, fit compare and
+                 ``txd_*`` registers south of them under the ``txd_*`` pins; completion
+                 buffer under the ``dma_cpl_*`` pins
+86 to 100%       prefetch and ring-context macro, DMA request registers under the
+                 ``dma_req_*`` pins, ring node output stage at the east edge
+================ ========================================================================
+
+Macros sit flush with the north core edge, so that no short row is left
+above them. Two macros either abut or leave a channel of at least 14 um,
+because narrower rows get no taps. Routing over the macros uses M5 and
+above, and signals use M1 to M7.
+
+7.3 Pins
+--------
+
+The pins are placed by interface, as listed below.
+
+=================================== =========== =============================================
+Ports                               Edge        Position
+=================================== =========== =============================================
+``dma_req_*``                       north       over the prefetch region
+``dma_cpl_*``                       north       over the cache region
+``core_clk``, ``core_rst_n``        north       middle of the edge
+``txd_*``                           south       under the cache region
+``pkt_*``                           south       under the arbiter region
+``rr_in_*``, ``rr_clk``, ``rr_rst_n`` west      whole edge
+``tb_*``, ``scan_en``, ``test_mode``  west      whole edge
+``scan_in``                         west        whole edge
+``rr_out_*``, ``scan_out``          east        whole edge
+=================================== =========== =============================================
+
+8 Clocking
+==========
+
+8.1 Core tree
+-------------
+
+The core clock enters at the middle of the north edge. Its tree targets at
+most 350 ps of insertion delay and 80 ps of skew among flops without a
+scheduled offset. Port registers carry no offset. The ``rr_clk`` and
+``tb_clk`` trees start at the west edge.
+
+8.2 Skew schedule
+-----------------
+
+Scheduled offsets close the SRAM and loop paths. All of them are early, so
+none adds insertion delay. Buffer delay at FF is about 0.55 times that at
+SS, so each offset has a value at each corner, and each must land within
+20 ps of it at sign-off. The Massasauga-TAS skew schedule document lists the
+groups with the measured arrivals.
+
+9 Size
+======
+
+9.1 Planned count
+-----------------
+
+The planned count at eight classes, before scan and clock tree, is given
+below. About 3,500 cells scale with each class.
+
+==================================== ===========
+Unit                                 Cells
+==================================== ===========
+ring node and handshake              1,500
+register file                        6,000
+time base                            500
+prefetch                             6,000
+descriptor cache control             5,000
+gate control                         5,000
+lookahead                            3,000
+shapers (8)                          11,000
+arbiter                              6,000
+issue and done                       3,000
+total                                47,000
+==================================== ===========
+
+10 Test, power and threshold voltages
+=====================================
+
+10.1 Scan
+---------
+
+Full scan uses 12 chains, balanced, stitched by location after global
+placement. A lockup latch sits wherever a chain changes clock. The reset
+synchronizer flops are not scanned, and no chain ends on a synchronizer's
+first stage. The scan ports stand in the RTL, with ``scan_out`` at 0 until
+the chains are stitched.
+
+10.2 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the core and the
+macros, M7 straps that join M6 to M8, and M8 straps that are the block's
+supply pins. M6 and M8 run horizontal and M7 vertical in ASAP7, so the M7
+straps are needed, and they take a fixed share of the M7 tracks. Static
+drop must stay within 3% per rail with each SRAM at 2 mW. The kit gives M8
+no resistance, so the flow's own drop analysis sets one.
+
+10.3 Threshold voltages
+-----------------------
+
+Flops and clock buffers are LVT, and logic LVT and RVT, with SLVT only where
+a path needs it (at most 25% of cells). Hold buffers stay under 8% of cell
+area. That budget covers the schedule's short paths, the register ring's
+pass-through and the scan chains at the fast corner.
