@@ -511,7 +511,10 @@ completes. ``SIZE_LOG2`` must be 2 to 15. ``BASE_LO``, ``BASE_HI`` and
 ``DOORBELL`` address the ring-context memory, whose words are 64 bits wide.
 The staging register is shared by all rings. ``GEN`` should be flipped each
 time a ring is enabled again, so that completions of its earlier requests are
-recognised as stale.
+recognised as stale. Because ``GEN`` is one bit, a ring must not be enabled
+again while completions of the generation before the last can still arrive.
+Enabling a ring keeps its doorbell flag, so the ring context and the doorbell
+may be written before ``RING_CTRL``.
 
 7.4 Pending gate list
 ---------------------
