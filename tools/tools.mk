@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------
+# tools.mk   tool commands and options of the make flow
+# ------------------------------------------------------------------
+
+# Runs repeat only with a fixed thread count.
+THREADS      := 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# ------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ------------------------------------------------------------------
+
+# The LVT sequential library comes first, and tools/synth.tcl bars
+# the RVT flops, so flops are LVT. The RVT sequential library stays for
+# the clock gate that the RTL instantiates. The SS corner is the one
+# that synthesis times.
+SYNTH_LIBS := \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/fakeram7_128x64.lib \
+    $(LIB_DIR)/fakeram7_256x32.lib
+
+SYNTH_LEFS := \
+    $(LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(LEF_DIR)/fakeram7_128x64.lef \
+    $(LEF_DIR)/fakeram7_256x32.lef
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT)
+define synthesize
+env SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_THREADS=$(THREADS) \
+    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+    gatesyn --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
+    || { tail -20 $(4)/synth.log; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Layout (laypnr)
+# ------------------------------------------------------------------
+
+# $(call lay_out,SCRIPT,LOG)
+define lay_out
+env PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Messages of either tool on a constraint that matches nothing.
+UNMATCHED := 'WARNING STA-[0-9]+\] .*(not found|does nothing)|SDC-002\].*(nothing is named|names nothing)'
+
+# ------------------------------------------------------------------
+# Equivalence (eqcheck)
+# ------------------------------------------------------------------
+
+EQ_LIBS    := $(SYNTH_LIBS)
+EQ_JOB     := tools/eqcheck.yaml.in
+EQ_NETLIST := tools/eqcheck_netlist.tcl
+EQ_WALL    := 1800
+
+# $(call reference,TOP,FILE_LIST,OUT)
+define reference
+gatesyn ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+    -F $(2) -o $(3) > $(3).log 2>&1
+endef
+
+# $(call equivalence_job,TOP,FOLDER)
+define equivalence_job
+sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+    -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' $(EQ_JOB) > $(2)/job.yaml
+endef
+
+# $(call check_equivalence,FOLDER): the job runs in the real folder,
+# with its inputs one folder below. Only exit status 0 is a pass.
+define check_equivalence
+cd "$$(realpath $(1))" && { eqcheck --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -3 eqcheck.log; echo "equivalence: FAIL"; exit 1; }; } && grep -m1 "Verdict" eqcheck.log
+endef
