@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# place.tcl   global placement, scan chains and placed timing
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set out $::env(FLOW_OUT)
+
+read_db $out/3_pdn.odb
+source [file join [file dirname [info script]] modes.tcl]
+set block [ord::get_db_block]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ------------------------------------------------------------------
+# First placement
+# ------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -random_seed 1
+
+# The placer closes a region to every cell outside it, repair and
+# clock buffers included, so the unit regions fence this first pass
+# alone and are then released with the cells where they stand.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+stitch_scan_chains $block $scan_chains $lockup_cell $scan_home_clock
+global_placement -timing_driven -incremental -density $place_density -random_seed 1
+
+# ------------------------------------------------------------------
+# Repair and legalize
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+# scan_en is held by case analysis in both modes and would keep all
+# its loads unbuffered.
+repair_design -case_ports
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+check_placement -verbose
+check_macros $block
+check_supplies $block
+check_endpoints {func shift}
+
+# ------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_scenes {func_slow func_fast shift_slow shift_fast} $out/4_place_slack.txt
+foreach scene {func_slow shift_slow} {
+    report_checks -scene $scene -path_delay max -group_path_count 5 -fields {capacitance slew fanout} \
+        > $out/4_place_${scene}_setup.rpt
+}
+foreach scene {func_fast shift_fast} {
+    report_checks -scene $scene -path_delay min -group_path_count 5 > $out/4_place_${scene}_hold.rpt
+}
+report_design_area
+report_cell_usage > $out/4_place_cells.rpt
+report_regions $block $out/2_regions.txt $out/4_place_regions.txt
+
+write_db  $out/4_place.odb
+write_def $out/4_place.def

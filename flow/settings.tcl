@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------
+# settings.tcl   layout settings, by stage of the flow
+# ------------------------------------------------------------------
+
+set design_top        massasauga_tas
+set thread_count      $::env(FLOW_THREADS)
+
+# ------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------
+
+set platform          $::env(PLATFORM_DIR)
+set vt_flavors        {L R}
+set macro_masters     {fakeram7_128x64 fakeram7_256x32}
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICGx* DHLx* DLLx*}
+set signal_layers     {M1 M7}
+set clock_layers      {M4 M7}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set core_utilization  0.54
+set core_aspect       4.5
+set core_margin       1.08
+set site_name         asap7sc7p5t
+set row_height        0.27
+set site_width        0.054
+
+# Keep-out around every macro, in um.
+set macro_halo        2.0
+set least_channel     14.0
+
+# Unit regions, west to east, by instance name. The ring node has its
+# input stage at the west edge and its output stage at the east edge,
+# so it stays out of every region.
+set regions {
+    west     {u_regfile.* u_schedule.u_time_base.* u_reset_*}
+    gates    {u_schedule.*}
+    pick     {u_issue_path.* u_issue_path.u_arbiter.* u_issue_path.u_done.*}
+    cache    {u_fetch_path.* u_fetch_path.u_desc_cache.* u_issue_path.u_issue.*}
+    fetch    {u_fetch_path.u_prefetch.*}
+}
+
+# Channels of tapped rows that each region must hold beside its
+# macros: one between the cache pairs, and one west of the ring
+# context towards the cache.
+set macro_channels    {gates 0 cache 1 fetch 1}
+set free_margin       1.6
+
+set pin_horizontal    M4
+set pin_vertical      M5
+set clock_pin_span    12.0
+set tap_distance      25
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_width          0.12
+set m5_pitch          5.4
+set m6_width          0.288
+set m6_pitch          5.4
+set m7_width          0.544
+set m7_pitch          10.8
+set m8_width          1.6
+set m8_pitch          10.8
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density     0.62
+set scan_chains       12
+set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell       DLLx1_ASAP7_75t_L
+set scan_home_clock   core_clk
