@@ -87,3 +87,40 @@ define check_equivalence
 cd "$$(realpath $(1))" && { eqcheck --config job.yaml > eqcheck.log 2>&1 \
     || { tail -3 eqcheck.log; echo "equivalence: FAIL"; exit 1; }; } && grep -m1 "Verdict" eqcheck.log
 endef
+
+# ------------------------------------------------------------------
+# Simulation (Poppy) and cell models (gatesyn)
+# ------------------------------------------------------------------
+
+SIM_THREADS := 4
+
+# Netlists run without the cells' specify blocks, from X.
+NETLIST_SIM := -nospecify
+
+# $(call simulate,FILE_LIST,TOP,LOG,OPTIONS): the exit status goes to
+# LOG.status, so that the verdict can tell a run that stopped.
+define simulate
+{ poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) \
+    > $(3) 2>&1 && echo 0 || echo $$?; } > $(3).status
+endef
+
+# Cell models from the Liberty functions, every threshold voltage at
+# one corner. Clock gates get none (UTIL-014), so sim/cells adds them.
+MODEL_LIBS := $(foreach kind,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT RVT SLVT, \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(flavor)_SS_nldm_2*.lib*)))
+
+# $(call cell_models,OUT)
+define cell_models
+gatesyn models $(addprefix --lib ,$(MODEL_LIBS)) -o $(1) > $(1).log 2>&1 || { tail -5 $(1).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Netlists of layout databases (laypnr)
+# ------------------------------------------------------------------
+
+WRITE_NETLIST := tools/write_netlist.tcl
+
+# $(call write_netlist,DATABASE,OUT,EDIT)
+define write_netlist
+NETLIST_DATABASE=$(1) NETLIST_OUT=$(2) NETLIST_EDIT=$(3) $(call lay_out,$(WRITE_NETLIST),$(2).log)
+endef
