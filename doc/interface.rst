@@ -53,7 +53,10 @@ outcome of every single-domain reset.
 
 All ports are synchronous to the clock given in the table, except the
 resets. An input of a domain is ignored while that domain is in reset, and
-an output of a domain is at its reset value.
+an output of a domain is at its reset value. The payloads beside a valid
+(``dma_req_tag``, ``dma_req_addr``, ``dma_req_count``, ``txd_ring``,
+``txd_class``, ``txd_desc`` and ``rr_out_data``) have no reset value and
+are undefined while their valid is low.
 
 ================ ===== ===== ========= =========================================
 Port             Dir   Width Clock     Function

@@ -1,0 +1,259 @@
+.. ------------------------------------------------------------------
+.. checks.rst   the project's own sign-off checks
+.. ------------------------------------------------------------------
+
+==================================
+Massasauga-TAS own sign-off checks
+==================================
+
+1 Design
+========
+
+Massasauga-TAS is signed off by the installed ``signoff`` command and by
+three checks of the project's own, which cover what the command does not
+measure: a shift of every scan chain, a four-state run of the resets, and
+the targets of the specification that no sign-off check reads. Each check
+is a make target, reads the layout and the reports as they stand and never
+rebuilds them. A check that finds no input, cannot parse one or sees its
+simulator or timer stop fails as not run.
+
+The checks are listed below.
+
+===================  ==========================================  =================================
+Target               Checks                                      Input
+===================  ==========================================  =================================
+``scan-sim``         every chain shifts exactly, lockup latches  latest layout database, chain
+                     where a chain changes clock                 report of the placement log
+``xprop-sim``        no control output unknown after reset       RTL and synthesized netlist
+``check-targets``    utilization, clock tree, skew schedule,     floorplan and final DEF,
+                     hold buffers, SLVT share                    clock arrivals at each corner
+===================  ==========================================  =================================
+
+Each check prints one line for each target, with the key first and the
+figure after it. That line is the row that ``signoff/pending`` takes while
+the target is missed (for example ``hold_buffer_area  9.1% of cell area``).
+Each check also has a target with the suffix ``-selftest``, which runs it
+on the bad cases of ``tests/cases`` and fails unless every case fails as
+expected.
+
+2 Scan shift
+============
+
+2.1 Run
+-------
+
+The netlist is written from the latest database of the flow (placement,
+clock tree or final), so that the chains are checked as stitched and as
+buffered later. The cells are modelled from their Liberty functions, and
+the clock gates by ``sim/cells/clock_gates.sv``, which opens each gate on
+``SE``. The bench ``sim/scan_shift_tb.sv`` holds the shift mode below.
+
+==========================================  ==================================
+Signal                                      Value
+==========================================  ==================================
+``core_clk``, ``rr_clk``, ``tb_clk``        one 10 ns clock, in phase
+``scan_en``, ``test_mode``                  1
+``core_rst_n``, ``rr_rst_n``, ``tb_rst_n``  1 (inactive)
+other inputs                                0
+``scan_in[11:0]``                           a separate 32-bit maximal-length
+                                            sequence on each chain
+==========================================  ==================================
+
+The shift lasts twice the longest chain plus 64 cycles. The bench records
+each ``scan_out`` at the falling edge before it drives the next input
+bit.
+
+2.2 Pass rule
+-------------
+
+A chain of ``L`` flops passes when, from cycle ``L`` to the end, its
+output equals its input of ``L`` cycles before, inverted when ``L`` is
+odd, because every SDFH flop has only ``QN``. An unknown bit fails. The
+chains are also traced in the netlist from ``scan_out`` back to
+``scan_in``, through buffers, inverters and lockup latches. The trace must
+agree with the flow's chain report in the placement log: the same number
+of chains, flops and lockup latches, and each chain of a reported length.
+Every scan flop must lie on exactly one chain, and wherever two
+neighbouring flops have different clock ports, a lockup latch clocked
+like the first of them must sit between them. The check lists every
+lockup latch with the clocks on each side.
+
+2.3 Bad cases
+-------------
+
+Each case below changes a copy of the database before the netlist is
+written.
+
+=========================  ==========================================  ===================================
+Case                       Change                                      Expected failure
+=========================  ==========================================  ===================================
+``scan_gate_closed``       the first clock gate by name has ``ENA``    chains behind the gate give
+                           and ``SE`` tied low                         unknown bits
+``scan_inverted_link``     an inverter ahead of the last flop of       chain 5 follows its input at the
+                           chain 5                                     right delay but not inverted
+``scan_missing_lockup``    the first lockup latch by name removed      trace finds a change of clock
+                                                                       without a latch, and 53 latches
+=========================  ==========================================  ===================================
+
+2.4 Not checked
+---------------
+
+The run has no delays, so it shows the order of the chains and not their
+timing, which the sign-off shift mode covers. Capture, fault coverage
+and the reset ports in test mode are not exercised.
+
+3 Four-state reset run
+======================
+
+3.1 Run
+-------
+
+The bench ``sim/xprop_tb.sv`` starts every register and memory at X,
+holds every input but the clocks and resets at 0, and runs the three
+clocks at their functional periods. It runs on the RTL and on the
+synthesized netlist, the latter with the kit's Verilog cell models. The
+reset sequence is given below.
+
+=====================  ==========  ==========================================
+Phase                  Start (ns)  Resets
+=====================  ==========  ==========================================
+power-up reset         0           all three asserted together
+after power-up reset   200         all released
+core reset             600         ``core_rst_n`` asserted for 20 cycles
+ring reset             1023.5      ``rr_rst_n`` asserted for 20 cycles
+time-base reset        1623.5      ``tb_rst_n`` asserted for 20 cycles
+end                    2183.5
+=====================  ==========  ==========================================
+
+3.2 Pass rule
+-------------
+
+From 160 ns, 16 cycles of the slowest clock into the power-up reset, to
+the end, every control output is sampled at each falling edge of
+``core_clk`` and must be 0 or 1. The control outputs are every output
+port but the payloads that a valid qualifies (``txd_desc``, ``txd_ring``,
+``txd_class``, ``dma_req_addr``, ``dma_req_tag``, ``dma_req_count`` and
+``rr_out_data``), taken from the top module's port list, and the bench must
+sample exactly these.
+
+=====================  ==============================================
+Clock domain           Control outputs
+=====================  ==============================================
+``core_clk``           ``dma_req_valid``, ``dma_cpl_ready``,
+                       ``txd_valid``, ``txd_active``
+``rr_clk``             ``rr_out_valid``, ``rr_out_kind``,
+                       ``rr_out_hop``, ``rr_out_tag``, ``rr_out_addr``,
+                       ``rr_out_status``
+scan                   ``scan_out``
+=====================  ==============================================
+
+The check prints, for every port, the samples that were unknown and the
+first of them with its phase. An assertion of the RTL that fails ends the
+simulator with an error, which the check reads as not run.
+
+3.3 Bad case
+------------
+
+The case ``xprop_payload_unreset`` patches a copy of the RTL so that the
+ring output stage no longer loads its payload in reset. ``rr_out_kind``,
+``rr_out_hop``, ``rr_out_tag``, ``rr_out_addr`` and ``rr_out_status`` must
+then be reported unknown.
+
+3.4 Not checked
+---------------
+
+The inputs stay idle, so unknown values that only traffic would carry to
+an output are not found, and the data buses are not judged. Resets in
+mid-traffic are left to the testbench.
+
+4 Targets
+=========
+
+4.1 Targets and figures
+-----------------------
+
+Each target of the specification that ``signoff`` does not measure is
+checked at the stage given below. A target whose input does not exist yet
+fails as not run, with the reason.
+
+=====================  ===========================  ==================  =====================
+Key                    Figure                       Limit               Stage
+=====================  ===========================  ==================  =====================
+utilization_start      cell and macro area over     54% within 1        floorplan
+                       the core                     point
+clock_insertion        latest late arrival at a     at most 350 ps      final, clock tree
+                       ``core_clk`` sink                                built
+clock_skew             spread of the flops without  at most 80 ps       final
+                       an offset, each corner
+skew_offset_S1 to S4   worst member's offset from   within 20 ps        final
+                       plan, each corner
+hold_buffer_area       hold buffer area over cell   under 8%            final
+                       area
+slvt_share             SLVT cells over all cells    at most 25%         final
+=====================  ===========================  ==================  =====================
+
+The utilization at start takes the synthesized cells and the macros, at
+their LEF sizes, over the core that the rows of the floorplan span. Cell
+area counts every standard cell but taps, fill and decap. Hold buffers are
+the cells that the router's hold repair names ``hold`` and a number. A
+final layout without such cells fails as not run, because the repair's
+cells cannot then be told apart.
+
+4.2 Clock arrivals
+------------------
+
+``flow/clock_arrivals.tcl`` reads the final DEF, the Liberty files of
+both corners and the functional constraints, with clocks propagated and
+the constraints read as after the clock tree. It takes parasitics from a
+SPEF where one is given, else extracts a routed layout, else estimates
+from the placement, and names the source in its dump. For every register
+and macro clock pin and both corners it writes the early and the late
+rising arrival. It first tests the tree: while ``core_clk`` still drives
+registers directly, it writes no arrivals and the clock targets fail as
+not run.
+
+The flop mean at each corner is the mean of the midpoints between early
+and late arrival over the ``core_clk`` flops outside the scheduled groups.
+Skew is the spread of the same midpoints. Insertion delay is the latest
+late arrival at any ``core_clk`` sink, lockup latches and macros included.
+Each member of a group has its offset as its midpoint less the flop mean.
+
+4.3 Skew schedule
+-----------------
+
+The members of each group are the instances that match its patterns in
+``skew_groups`` of the flow settings. The planned SS and FF offsets come
+from the table of the Massasauga-TAS skew schedule, which must have a
+``Group`` column with the rows ``S1`` to ``S4`` and one column each whose
+heading holds ``SS`` or ``FF`` and not ``measured``. Until that document
+exists, the values of ``skew_groups`` are taken, with a note. Where both
+exist and differ, the group fails. For each group, the check lists the
+three worst setup paths at SS that its sinks launch (the paths that the
+early clock serves) and the three that they capture (the paths that lose
+the time).
+
+4.4 Bad cases
+-------------
+
+Each case below holds only the inputs of the targets that it spoils, so
+the other targets print as not run.
+
+=======================  ============================================  ====================
+Case                     Input                                         Fails
+=======================  ============================================  ====================
+targets_utilization      ten gates on a core of four short rows        utilization_start
+targets_insertion        arrivals 70 ps later at SS                    clock_insertion
+targets_skew             one flop 100 ps early at SS                   clock_skew
+targets_offset           ring-context macro 30 ps late at FF           skew_offset_S2
+targets_no_tree          dump of a layout without a clock tree         clock targets, not
+                                                                       run
+targets_hold_area        hold buffers at 11% of cell area              hold_buffer_area
+targets_slvt             SLVT cells at 39% of the count                slvt_share
+=======================  ============================================  ====================
+
+4.5 Not checked
+---------------
+
+Timing of the data paths, clock slew and port skew belong to the sign-off
+command. The figures rest on the typical-only SRAM views and on placement
+estimates wherever the dump names no SPEF or extraction.
