@@ -1,0 +1,486 @@
+.. ------------------------------------------------------------------
+.. verification.rst   testbench runs, checks and measured figures
+.. ------------------------------------------------------------------
+
+==================================
+Massasauga-TAS verification
+==================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tas_tb`` holds the block as ``dut`` with its
+default ``NUM_CLASSES``, reads the class count from the ``ID`` register at
+run time, and surrounds the block with models of everything it talks to.
+Every check is written from the Massasauga-TAS interface document. The
+testbench reaches nothing inside the block, overrides no parameter, uses no
+DPI and writes no file.
+
+The files of the testbench are listed below.
+
+======================== ============================================================
+File                     Content
+======================== ============================================================
+tb/tas_model.sv          reference model and state shared by the models below
+tb/tas_clocks.sv         the three clocks, core period from ``+period_ns``
+tb/tas_time_driver.sv    ``tb_tick`` driver and the record of every tick
+tb/tas_ring_model.sv     register ring: host, a second node, exit check of the block
+tb/tas_dma_model.sv      DMA engine and host memory, request and completion checks
+tb/tas_adapter_model.sv  tunneling adapter: credits, entries, link time, done reports
+tb/tas_scoreboard.sv     descriptor, arbitration, gate, fit and shaper checks
+tb/tas_tb.sv             top: block, register access, resets, events, posting
+tb/tas_tb_tests.svh      the runs, included by ``tas_tb``
+======================== ============================================================
+
+1.1 Clocks and resets
+---------------------
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.176 ns), ``rr_clk``
+at 10 ns and ``tb_clk`` at 8 ns, with their first edges at unrelated
+offsets. At power-up the three resets are held low together for 200 ns while
+the clocks run. No output is judged before the resets have acted, so a run
+from a random start state is judged like one from zero.
+
+1.2 Models
+----------
+
+The DMA engine keeps host memory as descriptors by byte address. It takes a
+request when ``dma_req_ready`` is high, which a test sets to a share of the
+cycles, and returns the completion after a round trip drawn from a range.
+Completions that are due go out in random order, so they overtake each
+other. A test can hold the completions of a ring, mark its next request as
+erroneous, or insert completions that match no request.
+
+The adapter announces its entries on ``pkt_credit`` once ``txd_active``
+rises. It reports each packet done after its latency ``T`` and, when a test
+models the link, not before the packet has left at the link rate. After a
+core reset it reports the packets it held first and then announces its
+entries, so those reports fall before the first credit.
+
+The register ring runs from a host through a second node into the block and
+back to the host. The second node consumes requests with hop count 0,
+answers them a few cycles later and passes all else, so the block sees
+requests for itself (hop 1 at the host), requests for nodes beyond it, and
+responses and events of other nodes with every hop count. Register accesses
+of the tests go through one server process, one at a time.
+
+The time-base driver raises ``tb_tick`` for every ``tb_clk`` cycle, or for
+every sixteenth in the swap run, or for a counted number of ticks. It keeps
+the ``tb_clk`` edge and the resulting core time of every tick. The reference
+model answers questions about core time with a window, from the count of
+ticks 20 core cycles before the moment to the count one cycle before it.
+This window covers the lag of core time and the age of the time that a
+budget may use (Massasauga-TAS interface, sections 4.7 and 4.8).
+
+2 Checks
+========
+
+2.1 Descriptors and arbitration
+-------------------------------
+
+The DMA model records every requested descriptor, in fetch order, for the
+ring that requested it. The scoreboard checks each cycle of ``txd_valid``
+against that record and against the rules below.
+
+================================================ ================================
+Check                                            Interface section
+================================================ ================================
+descriptor equal to the ring's next requested    4.1, 4.3, 4.4
+one, so no loss, duplicate or reordering
+descriptor taken in a completion at least        4.4
+four cycles before it leaves
+class equal to the ring's class                  3.1
+descriptors at least two cycles apart, one ring  4.4
+at least four cycles apart
+``txd_active`` high, ``CTRL.ISSUE_EN`` set       4.4
+strict priority across classes                   4.4
+round robin within a class                       4.4
+no pick slot lost while a ring is eligible       4.4
+gate open at the pick                            4.7
+``LENGTH`` within the budget less bytes in       4.7
+flight
+at most two descriptors on a stale credit        4.4, 4.6
+================================================ ================================
+
+A ring counts as eligible for the priority, round-robin and lost-slot
+checks only when every condition of section 4.4 has held for 12 cycles,
+which covers the latency table of section 4.4 and a completion write that
+waits behind issue reads. These three checks run only for classes whose
+budget cannot limit a pick, that is before the first swap, because a
+failed fit is not seen at the ports.
+
+The gate and fit checks take the entry of the class at each core time of
+the window, and the budget from the oldest core time of the window, so a
+budget computed before its entry began is allowed. Bytes in flight are the
+model's count at the compare, which is never above the block's.
+
+2.2 DMA requests and completions
+--------------------------------
+
+Every request is checked when it is taken: the tag carries the ring's
+``GEN`` and the next slot in order, the address is ``BASE + 16 * FETCH``
+modulo 2**64, the count is 1 or 2, never 2 at the ring's last index, never
+above the descriptors posted or the free slots, and the fields hold while
+``dma_req_ready`` is low. A ring that is enabled, has its doorbell flag set,
+descriptors posted and a free slot must make a request within 800 cycles,
+or 2,000 cycles in the DMA run, where ``dma_req_ready`` is low 30% of the
+time. Each completion is judged by the model as in section 4.3, which gives
+the expected ``STALE_CPL_COUNT``, ``DMA_ERROR_COUNT``, ring errors and
+causes. At the end of a run ``RING_STATE`` and ``RING_CTRL`` of several
+rings are compared with the model: fetch index, slot states, head slot,
+doorbell flag, ``ENABLE`` and ``ERROR``.
+
+2.3 Register ring
+-----------------
+
+The exit of the block is compared with its entry three ``rr_clk`` edges
+earlier in every slot (Massasauga-TAS interface, section 6).
+
+================================================ ================================
+Check                                            Interface section
+================================================ ================================
+request with hop count above 0 leaves with the   6.2
+count less one, responses and events unchanged
+request for the block arriving while one is held 6.3
+answered busy in its own slot
+request during core reset answered reset in its  6.3, 8.1
+own slot
+response only for the held request, echoing its  6.3
+tag and address, data 0 for writes
+no frame inserted into a slot that was not free  6.5
+response ahead of an event for one free slot     6.5, 9
+event frame with ``EVENT_TAG``, address 0x0003,  6.4
+causes enabled and set
+every newly set enabled cause reaches an event   6.4, 8.2
+within 4,000 cycles
+``rr_out_valid`` low in ring reset               8.2
+================================================ ================================
+
+2.4 Registers and counters
+--------------------------
+
+A mirror holds the read-write fields with their reset values of section 7,
+and every read of them is compared. Unlisted addresses and writes to
+read-only registers must be answered error and change nothing. Counters,
+``INFLIGHT_BYTES``, ``LAST_DONE`` and ``STATUS.ADAPTER_CREDITS`` are
+compared with the model at the end of each run, once the adapter has
+reported every packet. ``CREDIT`` is compared with the model whenever the
+shaper registers change, with the ticks and the issue stopped, within one
+tick of ``SHAPER_IDLE``. ``GATE_STATUS`` must show an entry that the class
+runs during the read, with its ``OPEN`` bit, and ``BUDGET`` must not exceed
+the model's largest budget. While the core is in reset, ``dma_req_valid``,
+``dma_cpl_ready``, ``txd_valid`` and ``txd_active`` must be low.
+
+3 Runs
+======
+
+Each run is one ``+test=NAME`` plusarg, with ``+period_ns`` added last. A
+run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with a
+``$error`` at its first failed check. A watchdog ends a run that exceeds its
+time. ``+seed=N`` changes the traffic, and ``+max_errors=N`` lets a run go on
+past N - 1 failures.
+
+The runs and what they cover are listed below. The design review's findings
+are given by label (O1 to O13, L1 to L5), and S1 to S6 are the six cases of
+its second reading.
+
+========== ======= ========================================================= =====================
+Run        Cycles  Content                                                   Findings
+========== ======= ========================================================= =====================
+workload   30,976  64 rings, classes spread, all gates open, unshaped,       O4, O10
+                   round trip 95 to 105 cycles, request ready 90%, adapter
+                   ``T`` = 24 with 32 credits, descriptors of 64 to 1,518
+                   bytes, doorbells during traffic, one ring whose base
+                   wraps past 2**64, rate over 8,000 cycles
+bank       18,383  32 even rings, completions back to back, full issue,      O1
+                   rate over 6,000 cycles
+resets     31,742  core reset in mid-traffic after an odd number of          L1, L2, L3, S4, S5
+                   answers and events, with adapter entries and completions
+                   outstanding, ring reset with a request held and an event
+                   pending, time-base reset at each Gray count, an access
+                   in the first cycle after each reset
+swap       38,238  swap with classes open in turn for two ticks, pending     L4, O5, O11, S2
+                   writes in the window, a 32-entry list with intervals
+                   off the tick, swap armed 200 ns ahead over an open
+                   class, O5 list, always-open list with a late head
+shaper     57,107  shares of 10, 25 and 40% at once, then 50%, over a        O3, O6, S6
+                   saturating class 0, send slope and low limit
+fit        14,871  one adapter credit and two rings, three 1,500-byte heads  O2, O9, O13, S1, S3
+                   400 ns before a close, a ring blocked by bytes in flight
+ring       46,852  reset values, errors, write-back, ring context, pending   O12, L5
+                   list, busy, second node, pass-through of every kind,
+                   response before event, event bursts, core reset answers
+dma        45,696  rings of eight with completions out of order, error and   O7, O8, O10, O4
+                   stale completions of every kind, doorbell swept over a
+                   fetch, requests for two, rate of four rings
+========== ======= ========================================================= =====================
+
+Two more runs repeat ``dma`` and ``resets`` with ``+seed=2``, which draws
+other round trips, lengths, ready cycles and completion orders.
+
+3.1 workload
+------------
+
+All 64 rings are posted with ``CTRL.ISSUE_EN`` low, so every cache fills,
+and issue then starts. Software keeps every ring posted with doorbell writes
+while the rate is measured, so the ring-context memory sees register
+accesses beside the fetches. The priority, round-robin and lost-slot checks
+run on every pick. The run also gives the activity for power.
+
+3.2 bank
+--------
+
+Every active ring is even, so one cache bank serves every issue read and
+every completion write. The DMA model returns completions after 30 to 40
+cycles with no gap, so completions arrive back to back while the bank is
+busy with reads.
+
+3.3 resets
+----------
+
+Before the core reset the number of accesses the core has answered and the
+number of events are both odd, and the last access enables ring 20. During
+the reset a read is answered reset, and reads are repeated until the core
+answers again. The first answer must show ring 20 disabled, and no event may
+arrive with the causes of before the reset. The adapter then reports the
+packets of before the reset ahead of its first credit. ``INFLIGHT_BYTES``,
+``DONE_COUNT`` and ``LAST_DONE`` must stay 0, the credits must equal the
+eight announced, and the completions of before the reset must be dropped as
+stale when they arrive.
+
+The ring reset drops a held read and an event waiting in the crossing. The
+first access after it is injected in the first ``rr_clk`` cycle in which the
+node takes frames (the fourth edge after the reset rises, through the
+synchronizer and the reset tree of the Massasauga-TAS specification,
+section 2.2), and an event must follow the reset because a cause is set.
+
+The time-base reset is taken at each of the 16 Gray count values with the
+ticks stopped. Core time must not move across it, ``TIME_RUNNING`` must read
+0 during it, and three ticks after it must add exactly three ``TICK_NS``. A
+last reset with ticks running checks that time resumes.
+
+3.4 swap
+--------
+
+The first swap is armed with ticks 16 ``tb_clk`` cycles apart, so the
+three-tick window lasts 384 ns and several pending writes land in it. A
+write that lands in the window must be answered busy, and one answered busy
+must not have landed before it. ``STATUS.SWAP_WINDOW`` must be set in the
+window, ``SWAP_CTRL`` must read 1 while armed, and writes to
+``SWAP_TIME_LO`` and ``SWAP_CTRL`` while armed must be answered busy.
+Every open window of every class must see an issue, and every issue must
+fall in an open window. The 32-entry list then runs for two periods with
+intervals of 68 to 131 ns, so a drift of the planned ends would move an
+issue into a closed entry.
+
+For S2 the class (class 5, or ``NUM_CLASSES`` - 2 below six classes) has
+10 us left in its entry when a swap is armed about 200 ns ahead, and the
+pending list closes it for 1,000 ns. A 1,500-byte head (300 ns at
+``LINK_RATE`` 80) arrives while armed and may leave only after the class
+opens again. For O5 the list is open 100 ns, closed 100 ns and open 100 ns,
+and the same packet must never leave. In a list of one open 200 ns entry a
+head that arrives late in an entry must fail its fit and leave early in the
+next entry.
+
+3.5 shaper
+----------
+
+Classes ``NUM_CLASSES`` - 1, - 2 and - 3 are shaped to 10, 25 and 40% of a
+link of 10 bytes per ns with 100-byte packets, over class 0 with 200-byte
+packets. The adapter transmits at the link rate, so the link is saturated.
+Class ``NUM_CLASSES`` - 1 is then shaped to 50% alone, to 5% with
+``SHAPER_SEND`` 256 and 512, and to 5% with a low limit of a quarter packet.
+Shaper registers change with the ticks and the issue stopped, and the credit
+is read at each change.
+
+3.6 fit
+-------
+
+With one adapter credit, two rings of the top class share the credit that
+each packet-done report returns. The adapter latency alternates between 20
+and 21 cycles, so the reports fall in both phases of the pick cadence. For
+S1 three rings get 1,500-byte heads 400 ns before their class closes at 5
+bytes per ns. For S3 the adapter reports after 300 cycles while
+``LINK_RATE`` is 80, three 4,500-byte packets of class 0 are in flight, and
+a 1,500-byte head of the top class fails its fit against them. Its
+``RING_CTRL.BLOCKED`` must read 1 until the first report, and the head must
+leave within 10 cycles of that report.
+
+3.7 ring
+--------
+
+The run checks every reset value, reads and writes every unlisted address
+and every read-only register, and writes back each field of the read-write
+registers. It checks the shared staging register of the ring context, the
+doorbell flag of a disabled ring, and the pending list. Frames of every kind
+with hop counts 0 to 15 pass the block. For O12 a response with hop 0 from
+the second node passes the block unchanged. For L5 six DMA errors arrive on
+consecutive cycles, then four more around a swap in the past. With only
+``STALE_CPL`` enabled in ``CAUSE_EN``, a DMA error must send no event and a
+stale completion one.
+
+3.8 dma
+-------
+
+Rings of eight descriptors are refilled five at a time, so requests of one
+at the last index are frequent, with round trips of 40 to 300 cycles and
+``dma_req_ready`` high 70% of the time. Stale completions are injected with
+the wrong ``GEN``, for disabled rings, for free slots and for valid slots.
+For O8 the doorbell write is sent 0 to 60 cycles ahead of the issue that
+starts a fetch, in steps of one cycle, with the ring holding one descriptor
+beyond its slots and every adapter entry taken, so that each released
+report makes exactly one pick. A fresh ring with 20 posted must make two
+requests for two. Four rings at a round trip of 100 cycles give the few-ring
+rate.
+
+4 Figures and bounds
+====================
+
+The figures printed by the runs and their bounds are listed below.
+
+=============== =========== ============= ==================================
+Figure          Run         Bound         Source
+=============== =========== ============= ==================================
+desc_rate_mps   workload    425 or more   specification, section 5.1
+bank_rate_mps   bank        212 or more   derived below (the specification,
+                                          section 5.2, gives no value)
+cycles          every run   none          simulated core cycles
+=============== =========== ============= ==================================
+
+The rate is the floor of the descriptors counted over the window divided by
+the window's length in ns, in millions per second. At full rate a 1.176 ns
+core gives 425.17, so the check asks for at least one descriptor in every
+two cycles of the window, less one.
+
+One descriptor costs the bank one issue read and one write, and issue reads
+come at most every second cycle, so writes always find one cycle in two.
+Completions therefore never hold the one-bank rate below one descriptor
+every four cycles (212 million per second), and the run checks that floor.
+
+The shares are checked against the specification's bound of section 5.4
+and the matching lower bound. A class that accrues at every tick and never
+reaches ``SHAPER_HI`` is charged exactly what it accrues, less the change of
+its credit over the window. The credit stays between ``SHAPER_HI`` and three
+charges of ``Lmax`` below zero (one charge, and two on a stale credit), so
+the bytes sent over ``W`` ticks are within
+``IDLE * W / SEND +- (SHAPER_HI / SEND + 3 * Lmax + 2 * IDLE / SEND)``, the
+last term for the ticks at the window's ends. ``SHAPER_HI`` is four packets,
+so a class that waits for an adapter entry loses no accrual. With a low limit
+of -6,400 each charge ends at the limit, so the class waits
+``ceil(6400 / IDLE)`` ticks and at most four more for an entry, and may take
+two more packets on a stale credit. Its rate must lie between
+``100 / (k + 4)`` and ``300 / k`` bytes per tick, and be at least 1.5 times
+the rate without the limit. With ``SHAPER_SEND`` 512 the rate must be at most
+two thirds of the rate with 256.
+
+The latency from a packet-done report to the descriptor it makes possible
+is at most 10 cycles, because the pick sees the report within 6 cycles
+(interface, section 4.4), the issue pipeline adds 3 and the testbench
+samples the output one edge later. Four rings at a round trip ``L`` of 100 cycles must
+give at least 80% of ``4 * 4 / (L + 10)`` descriptors a cycle, from the
+specification's section 5.1, and no more than ``4 * 4 / L``.
+
+5 Results
+=========
+
+The runs on the RTL as it stands give the results below, with Verilator
+5.046 on this machine. All ten runs together take 17 s.
+
+============== ====== ========================== ==========
+Run            Result Figures                    Time (s)
+============== ====== ========================== ==========
+workload       pass   desc_rate_mps 425          1.6
+bank           pass   bank_rate_mps 425          0.7
+resets         pass                              1.4
+swap           pass                              1.5
+shaper         pass                              2.9
+fit            pass                              1.0
+ring           pass                              1.8
+dma            pass                              1.8
+dma, seed 2    pass                              2.2
+resets, seed 2 pass                              1.4
+============== ====== ========================== ==========
+
+The workload run made 4,546 requests for 4,985 descriptors, 439 of them for
+two, because at full rate the slots free one at a time. The measured shares
+were 10.0, 25.0, 40.0 and 50.0%, and 5.0 and 2.4% with ``SHAPER_SEND`` 256
+and 512. The low limit raised the 5% class from 3.97 to 11.8 bytes a tick.
+Packet-done reports gave a descriptor within 7 cycles in both phases of the
+pick cadence. Four rings at a round trip of 100 cycles gave 417 descriptors
+in 3,000 cycles, against 436 from ``4 * 4 / (L + 10)``. Every run also
+passes in the simulator of the project. In Verilator from a random start
+state every run passes once the RTL's own immediate assertions are switched
+off, because they are evaluated before the reset has acted.
+
+6 Checks seen to fail
+=====================
+
+Each check was seen to fail on a bad input. Faults of the kinds that the
+design review found were put into a copy of the RTL one at a time, and the
+runs below failed on each. The block's own assertion on the completion
+buffer stops the run first when ``dma_cpl_ready`` ignores a full buffer, so
+that fault was also run with the assertions off.
+
+=============================================== ============================ ===========================================
+Fault in the copy                               Failing runs                 First failed check
+=============================================== ============================ ===========================================
+fit threshold leaves out the bytes of the       fit                          1,500 bytes issued with 1,500 in flight
+previous issue (O2, S1)                                                      against a budget of 1,995
+blocked flags not cleared at packet done (S3)   fit                          the blocked ring did not go at the next
+                                                                             packet-done report
+doorbell flag cleared at the commit, not at     dma                          doorbell sent 41 cycles before the issue
+the word-1 read (O8)                                                         left a descriptor unfetched
+every completion writes two slots (O7)          workload, bank, resets,      poison data that no request asked for
+                                                swap, shaper, fit, dma       issued
+pick ignores the adapter credits (O9)           resets, shaper, fit, dma     descriptor with every adapter entry taken
+round-robin pointer never moves                 workload, bank, fit, dma     ring picked while an earlier one in round
+                                                                             robin was eligible
+no charge at issue (O3, O6)                     shaper                       three descriptors after the credit went
+                                                                             negative
+``dma_cpl_ready`` ignores a full buffer (O1)    workload, bank, and every    descriptor of another ring issued
+                                                run by assertion
+no swap clamp of the close while armed (S2)     swap                         1,500 bytes issued with a budget of 975
+running flag ignored in the core (L2)           resets                       time-base reset at count 1 moved core
+                                                                             time by one tick
+responses and events with hop above 0           ring                         pass-through of a response came out with
+decremented (O12)                                                            its hop less one
+pick slot skipped after every pick              workload, bank, resets,      pick slot lost while a ring was eligible
+                                                swap, fit, dma
+pending-list writes not busy in the window (L4) swap                         write in the window answered normally
+lowest class picked first                       workload, bank, shaper, dma  class 0 picked while class 1 was eligible
+event raised for a cause that ``CAUSE_EN``      resets, ring                 event frame with no cause
+masks (L5)
+=============================================== ============================ ===========================================
+
+One fault of the list could not fail: the doorbell flag's clear given
+priority over a doorbell write in the same cycle. The register file takes
+the ring-context memory first and the word-1 read waits a cycle (interface,
+section 9), so the two never meet, and that fault changes no output.
+
+Faults of the testbench itself were also seen on these checks while it was
+brought up: a stale completion presented every cycle, a reset value of
+``GUARD_NS`` from an older issue of the interface, a swap taken late by the
+model, and a shaper register change taken at the response instead of with
+the ticks stopped.
+
+7 Not checked
+=============
+
+The limits of the testbench are listed below.
+
+================================================ =====================================================
+Case                                             Reason
+================================================ =====================================================
+``TIME_LO`` and ``TIME_HI`` across a wrap of the core time reaches 2**32 ns after 4.3 s at the
+low half (O12)                                   largest ``TICK_NS``, far beyond a run. The runs check
+                                                 that ``TIME_HI`` returns the half captured by
+                                                 ``TIME_LO``, which is 0 throughout.
+RING_CTRL write and a completion or a DMA error  the testbench cannot place a register write on a
+of the same ring in one cycle (section 9)        given core cycle. Completions of a ring wait while
+                                                 its RING_CTRL write is in flight.
+CAUSE write of 1 and the same cause set in one   as above. A cause set between the write and its
+cycle (section 9)                                answer is accepted either way and read back.
+priority, round robin and lost pick slots while  a failed fit is not seen at the ports. The gate,
+a list runs                                      fit and window checks cover those runs.
+scan shift                                       ``scan_en`` and ``test_mode`` are held at 0
+================================================ =====================================================
