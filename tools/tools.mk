@@ -57,6 +57,11 @@ define lay_out
 env PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds
+# it. A limit of 0 builds a balanced tree and keeps repair_timing off
+# it, so that the scheduled offsets stay as built.
+TREE_OPTIONS := -max_skew 0
+
 # Messages of either tool on a constraint that matches nothing.
 UNMATCHED := 'WARNING STA-[0-9]+\] .*(not found|does nothing)|SDC-002\].*(nothing is named|names nothing)'
 
@@ -124,3 +129,9 @@ WRITE_NETLIST := tools/write_netlist.tcl
 define write_netlist
 NETLIST_DATABASE=$(1) NETLIST_OUT=$(2) NETLIST_EDIT=$(3) $(call lay_out,$(WRITE_NETLIST),$(2).log)
 endef
+
+# ------------------------------------------------------------------
+# Commands that CI needs on the machine
+# ------------------------------------------------------------------
+
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
