@@ -95,6 +95,7 @@
       "+test=shaper",
       "+test=fit",
       "+test=ring",
+      "+test=arbiter",
       "+test=dma",
       "+test=dma +seed=2",
       "+test=resets +seed=2"

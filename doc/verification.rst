@@ -95,11 +95,15 @@ at least four cycles apart
 ``txd_active`` high, ``CTRL.ISSUE_EN`` set       4.4
 strict priority across classes                   4.4
 round robin within a class                       4.4
+every ring of a class picked in each sweep when  4.4
+the class holds all 64 rings
 no pick slot lost while a ring is eligible       4.4
 gate open at the pick                            4.7
 ``LENGTH`` within the budget less bytes in       4.7
 flight
 at most two descriptors on a stale credit        4.4, 4.6
+nothing issued from slots filled before the      7.3
+ring was disabled and enabled again
 ================================================ ================================
 
 A ring counts as eligible for the priority, round-robin and lost-slot
@@ -114,6 +118,11 @@ the window, and the budget from the oldest core time of the window, so a
 budget computed before its entry began is allowed. Bytes in flight are the
 model's count at the compare, which is never above the block's.
 
+``FIT_FAIL_COUNT`` is compared exactly where the run controls every event
+that clears a blocked flag. A blocked ring must fail its fit once when it
+is first picked and once more for each packet-done report, and never
+between two reports, whatever the other classes do meanwhile.
+
 2.2 DMA requests and completions
 --------------------------------
 
@@ -121,14 +130,22 @@ Every request is checked when it is taken: the tag carries the ring's
 ``GEN`` and the next slot in order, the address is ``BASE + 16 * FETCH``
 modulo 2**64, the count is 1 or 2, never 2 at the ring's last index, never
 above the descriptors posted or the free slots, and the fields hold while
-``dma_req_ready`` is low. A ring that is enabled, has its doorbell flag set,
+``dma_req_ready`` is low. The count must be 2 whenever the rule of section
+4.2 gives 2, that is with two descriptors posted, two slots free and the
+fetch index below the ring's last index. This rule is judged only for
+requests whose ring saw no doorbell write and no issue in the 24 cycles
+before the request was first presented, because the block takes the
+count at its word-1 read and the model sees the ring when the request is
+taken. A ring that is enabled, has its doorbell flag set,
 descriptors posted and a free slot must make a request within 800 cycles,
 or 2,000 cycles in the DMA run, where ``dma_req_ready`` is low 30% of the
 time. Each completion is judged by the model as in section 4.3, which gives
 the expected ``STALE_CPL_COUNT``, ``DMA_ERROR_COUNT``, ring errors and
 causes. At the end of a run ``RING_STATE`` and ``RING_CTRL`` of several
 rings are compared with the model: fetch index, slot states, head slot,
-doorbell flag, ``ENABLE`` and ``ERROR``.
+doorbell flag, ``ENABLE`` and ``ERROR``. In the arbiter run ``RING_STATE``
+of all 64 rings is compared once every ring has fetched and issued all it
+was given, so every doorbell flag must read 0.
 
 2.3 Register ring
 -----------------
@@ -154,6 +171,8 @@ causes enabled and set
 every newly set enabled cause reaches an event   6.4, 8.2
 within 4,000 cycles
 ``rr_out_valid`` low in ring reset               8.2
+no event frame after a core reset that overlaps  8.1, 8.4
+a ring reset, and the next cause still reported
 ================================================ ================================
 
 2.4 Registers and counters
@@ -166,9 +185,13 @@ read-only registers must be answered error and change nothing. Counters,
 compared with the model at the end of each run, once the adapter has
 reported every packet. ``CREDIT`` is compared with the model whenever the
 shaper registers change, with the ticks and the issue stopped, within one
-tick of ``SHAPER_IDLE``. ``GATE_STATUS`` must show an entry that the class
+tick of ``SHAPER_IDLE``. At the start of the shaper run the ticks are given
+in counted pulses, with issue stopped at each read, and ``CREDIT`` of every
+class must then equal the model exactly. ``GATE_STATUS`` must show an entry that the class
 runs during the read, with its ``OPEN`` bit, and ``BUDGET`` must not exceed
-the model's largest budget. While the core is in reset, ``dma_req_valid``,
+the model's largest budget. An armed swap must leave ``SWAP_CTRL``,
+``STATUS.SWAP_ARMED`` and ``CAUSE.LIST_SWAPPED`` unchanged until core time
+reaches ``SWAP_TIME``. While the core is in reset, ``dma_req_valid``,
 ``dma_cpl_ready``, ``txd_valid`` and ``txd_active`` must be low.
 
 3 Runs
@@ -203,13 +226,19 @@ swap       38,238  swap with classes open in turn for two ticks, pending     L4,
                    writes in the window, a 32-entry list with intervals
                    off the tick, swap armed 200 ns ahead over an open
                    class, O5 list, always-open list with a late head
-shaper     57,107  shares of 10, 25 and 40% at once, then 50%, over a        O3, O6, S6
-                   saturating class 0, send slope and low limit
-fit        14,871  one adapter credit and two rings, three 1,500-byte heads  O2, O9, O13, S1, S3
-                   400 ns before a close, a ring blocked by bytes in flight
-ring       46,852  reset values, errors, write-back, ring context, pending   O12, L5
+shaper     69,250  exact credit of every class over counted ticks, shares   O3, O6, S6
+                   of 10, 25 and 40% at once, then 50%, over a saturating
+                   class 0, send slope and low limit
+fit        20,398  one adapter credit and two rings, three 1,500-byte heads  O2, O9, O13, S1, S3
+                   400 ns before a close, a ring blocked by bytes in
+                   flight, a blocked ring against 32 single reports
+ring       53,349  reset values, errors, write-back, ring context, pending   O12, L5
                    list, busy, second node, pass-through of every kind,
-                   response before event, event bursts, core reset answers
+                   response before event, event bursts, a swap armed
+                   2**32 ns ahead, core resets around a ring reset's
+                   release, core reset answers
+arbiter    81,725  all 64 rings in each class in turn, drained doorbell
+                   flags of all rings, rings enabled again over stale slots
 dma        45,696  rings of eight with completions out of order, error and   O7, O8, O10, O4
                    stale completions of every kind, doorbell swept over a
                    fetch, requests for two, rate of four rings
@@ -285,6 +314,16 @@ next entry.
 3.5 shaper
 ----------
 
+The run starts with one ring of six descriptors in every class, each class
+with its own ``SHAPER_IDLE``, ``SHAPER_SEND``, ``SHAPER_HI`` and
+``SHAPER_LO``, and issue stopped. The ticks are then given in counted
+pulses. Three ticks grow every credit, up to ``SHAPER_HI`` in the even
+classes. A short burst of issue charges every class below 0, down to
+``SHAPER_LO`` in some of them. One more tick grows the negative credits with
+the backlog present, and after the rings are disabled one tick grows them
+without it and two more stop them at 0. ``CREDIT`` of every class is read
+after each step and must equal the model.
+
 Classes ``NUM_CLASSES`` - 1, - 2 and - 3 are shaped to 10, 25 and 40% of a
 link of 10 bytes per ns with 100-byte packets, over class 0 with 200-byte
 packets. The adapter transmits at the link rate, so the link is saturated.
@@ -306,6 +345,14 @@ a 1,500-byte head of the top class fails its fit against them. Its
 ``RING_CTRL.BLOCKED`` must read 1 until the first report, and the head must
 leave within 10 cycles of that report.
 
+At ``LINK_RATE`` 1 the top class then runs an open entry of 900 us, so its
+budget stays near 56,000 bytes, and a ring of that class gets a head of
+65,535 bytes that never fits. Thirty-two descriptors of class 0 are held in
+the adapter, and their reports are released one at a time, 40 cycles
+apart. The ring must fail its fit once before the first report and exactly
+once for each report, while every class between class 0 and the top class
+runs entries of 16 ns, so their entry changes fall beside the picks.
+
 3.7 ring
 --------
 
@@ -318,6 +365,19 @@ the second node passes the block unchanged. For L5 six DMA errors arrive on
 consecutive cycles, then four more around a swap in the past. With only
 ``STALE_CPL`` enabled in ``CAUSE_EN``, a DMA error must send no event and a
 stale completion one.
+
+A swap is then armed with ``SWAP_TIME`` 2**32 ns ahead of core time, and
+1,500 cycles later it must still be armed, with ``SWAP_WINDOW`` and
+``LIST_SWAPPED`` clear. Nine pairs of resets follow. In each, one stale
+completion first sends one event, so the event toggle of the crossing
+stands at 1. The ring reset is then held for six ``rr_clk`` cycles and a
+core reset of four core cycles, the shortest allowed, is released 10 to 30
+ns after ``rr_rst_n`` rises, in steps of two core cycles. The ring reset
+passes its synchronizer and the two tree registers in that time
+(Massasauga-TAS specification, section 2.2), so the core's clear of its
+toggle falls at every point of the node's release. No event frame may
+follow, because the core reset cleared every cause, and the next stale
+completion must again send exactly one event.
 
 3.8 dma
 -------
@@ -332,6 +392,25 @@ beyond its slots and every adapter entry taken, so that each released
 report makes exactly one pick. A fresh ring with 20 posted must make two
 requests for two. Four rings at a round trip of 100 cycles give the few-ring
 rate.
+
+3.9 arbiter
+-----------
+
+All 64 rings are enabled in class 0 with ``CTRL.ISSUE_EN`` low, so every
+cache fills. Each class in turn then holds all 64 rings, moved by one
+``RING_CTRL`` write per ring while issue is stopped, and issue runs for 500
+cycles. The round robin of the class therefore passes every ring, every
+boundary between groups of eight and the wrap from ring 63 to ring 0
+about four times, under the round-robin and lost-slot checks. Every ring
+must be picked at least twice in each class. Once the rings are drained,
+``RING_STATE`` of all 64 is compared with the model.
+
+Six rings (3, 15, 27, 39, 51 and 63) are then disabled with four valid
+slots each, their completions are held, and they are enabled again in the
+top class while issue runs. Nothing may leave them, because the enable
+clears their slots and no new completion has arrived. A stale head that is
+still seen after the enable can be picked in one cycle only, which is a
+pick cycle half of the time, so the round is repeated four times.
 
 4 Figures and bounds
 ====================

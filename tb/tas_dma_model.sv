@@ -41,6 +41,10 @@ module tas_dma_model (
   int  patience = 800;
   bit  checks_on = 0;
 
+  // Cycles before a request in which its ring must have been quiet for
+  // the count rule to be judged
+  localparam int QUIET = 24;
+
   completion_t pending[$];
   completion_t current;
   bit          current_valid = 0;
@@ -55,6 +59,7 @@ module tas_dma_model (
   int  requests = 0;
   int  requests_two = 0;
   int  requests_end = 0;
+  int  count_checked = 0;
   int  descriptors = 0;
   int  completions = 0;
   int  stale_taken = 0;
@@ -128,6 +133,17 @@ module tas_dma_model (
       fail($sformatf("dma: ring %0d requests %0d with %0d posted", r, count, avail));
     if (count == 2 && last)
       fail($sformatf("dma: ring %0d requests two at its last index", r));
+
+    // A request for one is judged only when no doorbell or issue of the
+    // ring fell in the cycles before it, because the block takes the
+    // count at its word-1 read and the model sees the ring later.
+    if (ring_db_ack[r] >= ring_db_sent[r] && ring_db_ack[r] < first_valid - QUIET
+        && ring_last_txd[r] < first_valid - QUIET) begin
+      count_checked++;
+      if (count == 1 && avail >= 2 && !last && free_slots(r) >= 2)
+        fail($sformatf("dma: ring %0d requests one with %0d posted, %0d slots free and fetch index %0d of %0d",
+                       r, avail, free_slots(r), ring_fetch[r], size));
+    end
     if (last) requests_end++;
     for (int i = 0; i < count; i++) begin
       if (slot_state[r][(s + i) & 3] != SLOT_FREE)

@@ -233,6 +233,8 @@ package tas_model;
   int        ring_size_log2[64] = '{default: 0};
   int        ring_tail[64] = '{default: 0};
   int        ring_tail_ack[64] = '{default: 0};
+  longint    ring_db_sent[64] = '{default: 0};
+  longint    ring_db_ack[64] = '{default: 0};
   int        ring_fetch[64] = '{default: 0};
   int        ring_issue_index[64] = '{default: 0};
   int        ring_alloc[64] = '{default: 0};

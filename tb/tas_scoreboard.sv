@@ -38,6 +38,7 @@ module tas_scoreboard (
   longint cum_granted[64] = '{default: 0};
   longint cls_count[8] = '{default: 0};
   longint cls_bytes[8] = '{default: 0};
+  longint ring_count[64] = '{default: 0};
   int     rr_last[8] = '{default: 0};
   bit     rr_known[8] = '{default: 0};
   int     priority_checked = 0;
@@ -239,6 +240,7 @@ module tas_scoreboard (
     credits_used++;
     cls_count[c]++;
     cls_bytes[c] += len;
+    ring_count[r]++;
     txd_total++;
     last_txd = f;
     ring_last_txd[r] = f;

@@ -382,6 +382,8 @@ module tas_tb;
           expect_q[r] = {};
           grace_q[r] = {};
           for (int s = 0; s < 4; s++) slot_state[r][s] = SLOT_FREE;
+        end else if (d[0]) begin
+          ring_cls[r] = d[3:1];
         end
       end else if (o == RING_BASE_HI && staging_known) begin
         ring_base[r] = {d, staging};
@@ -389,6 +391,7 @@ module tas_tb;
         ring_tail[r] = d[15:0];
         ring_size_log2[r] = d[19:16];
         ring_flag[r] = 1;
+        ring_db_sent[r] = cyc;
       end
     end
   endtask
@@ -407,7 +410,10 @@ module tas_tb;
           ring_void(r, cyc + 8);
         end
       end
-      if (o == RING_DOORBELL && st == ST_OK) ring_tail_ack[r] = d[15:0];
+      if (o == RING_DOORBELL) begin
+        ring_db_ack[r] = cyc;
+        if (st == ST_OK) ring_tail_ack[r] = d[15:0];
+      end
     end
     if (st == ST_OK) write_ok(a, d, sent);
   endtask
@@ -836,6 +842,14 @@ module tas_tb;
   // Ring state against the model, with the ring quiet
   task automatic check_ring_state(int r, string what);
     bit [31:0] d;
+    check_fetch_state(r, what);
+    reg_rd(ring_addr(r, RING_CTRL_OFS), d);
+    if (d[0] != ring_en[r] || d[8] != ring_err[r])
+      fail($sformatf("%s: ring %0d RING_CTRL reads %h, ENABLE %0d and ERROR %0d expected", what, r, d, ring_en[r], ring_err[r]));
+  endtask
+
+  task automatic check_fetch_state(int r, string what);
+    bit [31:0] d;
     int st;
     reg_rd(ring_addr(r, RING_STATE_OFS), d);
     if (d[15:0] != ring_fetch[r])
@@ -848,9 +862,6 @@ module tas_tb;
     if (d[25:24] != ring_head_slot[r] || d[26] != ring_flag[r])
       fail($sformatf("%s: ring %0d HEAD %0d and doorbell flag %0d, expected %0d and %0d",
                      what, r, d[25:24], d[26], ring_head_slot[r], ring_flag[r]));
-    reg_rd(ring_addr(r, RING_CTRL_OFS), d);
-    if (d[0] != ring_en[r] || d[8] != ring_err[r])
-      fail($sformatf("%s: ring %0d RING_CTRL reads %h, ENABLE %0d and ERROR %0d expected", what, r, d, ring_en[r], ring_err[r]));
   endtask
 
   function automatic int floor_rate(longint count, longint cycles);
@@ -886,9 +897,9 @@ module tas_tb;
     run_test();
     if (!finished) begin
       finished = 1;
-      note($sformatf("checked %0d descriptors (%0d priority, %0d round-robin, %0d pick-slot, %0d fit), %0d DMA requests, %0d register reads, %0d ring frames passed, %0d events",
+      note($sformatf("checked %0d descriptors (%0d priority, %0d round-robin, %0d pick-slot, %0d fit), %0d DMA requests (%0d count checks), %0d register reads, %0d ring frames passed, %0d events",
                      u_sb.txd_total, u_sb.priority_checked, u_sb.rr_checked, u_sb.idle_checked, u_sb.fit_checked,
-                     u_dma.requests, read_checks, u_ring.passed_frames, events_handled));
+                     u_dma.requests, u_dma.count_checked, read_checks, u_ring.passed_frames, events_handled));
       $display("FIGURE cycles %0d", cyc);
       if (errors == 0) $display("BENCH PASS");
       else begin

@@ -173,6 +173,84 @@
   endtask
 
   // ================================================================
+  // Round robin of every class over all 64 rings
+  // ================================================================
+
+  // New class for every enabled ring, written in place with issue stopped
+  task automatic move_rings(int cls);
+    issue(0);
+    wait_core(16);
+    for (int r = 0; r < 64; r++)
+      if (ring_en[r]) reg_wr(ring_addr(r, RING_CTRL_OFS), {27'h0, ring_gen[r], 3'(cls), 1'b1});
+  endtask
+
+  task automatic test_arbiter();
+    longint count0[64];
+    int rr0, missing, top, posted;
+    int stale_rings[6];
+    read_id();
+    top = num_classes - 1;
+    u_dma.latency_min = 30;
+    u_dma.latency_max = 50;
+    u_dma.ready_percent = 100;
+    start_adapter(32, 24);
+    u_time.start();
+    enable_events(6'h19);
+
+    // Enough posted for every phase, few enough to drain quickly
+    posted = 5 * num_classes + 10;
+    for (int r = 0; r < 64; r++) ring_setup(r, 0, 7, ring_base_for(r), 64, 512, posted);
+    u_sb.arb_checks = 1;
+    u_sb.idle_checks = 1;
+
+    // Every class holds all 64 rings in turn, so its pointer stops at
+    // every ring, every group boundary and the wrap from 63 to 0
+    for (int c = 0; c < num_classes; c++) begin
+      if (c > 0) move_rings(c);
+      wait_dma_idle(2000);
+      for (int r = 0; r < 64; r++) count0[r] = u_sb.ring_count[r];
+      rr0 = u_sb.rr_checked;
+      issue(1);
+      wait_core(500);
+      missing = 0;
+      for (int r = 0; r < 64; r++) if (u_sb.ring_count[r] - count0[r] < 2) missing++;
+      note($sformatf("arbiter: class %0d over 64 rings, %0d round-robin checks", c, u_sb.rr_checked - rr0));
+      if (missing > 0) fail($sformatf("arbiter: class %0d left %0d rings with fewer than two picks", c, missing));
+      if (u_sb.rr_checked - rr0 < 200) fail($sformatf("arbiter: class %0d had %0d round-robin checks", c, u_sb.rr_checked - rr0));
+    end
+
+    // Once all is fetched and issued, no doorbell flag may stay set
+    drain(12000, "arbiter");
+    wait_dma_idle(2000);
+    for (int r = 0; r < 64; r++) check_fetch_state(r, "arbiter drained");
+
+    // Rings disabled with valid slots and enabled again while issue runs.
+    // Their completions are held, so nothing may leave them: the slots
+    // from before the disable are void.
+    stale_rings = '{3, 15, 27, 39, 51, 63};
+    issue(0);
+    wait_core(16);
+    foreach (stale_rings[i]) post(stale_rings[i], 8);
+    for (int round = 0; round < 4; round++) begin
+      wait_dma_idle(2000);
+      foreach (stale_rings[i]) ring_disable(stale_rings[i]);
+      foreach (stale_rings[i]) u_dma.hold[stale_rings[i]] = 1;
+      issue(1);
+      foreach (stale_rings[i])
+        reg_wr(ring_addr(stale_rings[i], RING_CTRL_OFS), {27'h0, !ring_gen_used[stale_rings[i]], 3'(top), 1'b1});
+      wait_core(40);
+      issue(0);
+      wait_core(16);
+      foreach (stale_rings[i]) u_dma.hold[stale_rings[i]] = 0;
+    end
+    wait_dma_idle(2000);
+    foreach (stale_rings[i]) ring_disable(stale_rings[i]);
+
+    wait_adapter_idle(4000);
+    check_counters("arbiter");
+  endtask
+
+  // ================================================================
   // Dispatch
   // ================================================================
 
@@ -186,6 +264,7 @@
       "swap":     begin watchdog_ns = 90000.0; test_swap(); end
       "fit":      begin watchdog_ns = 90000.0; test_fit(); end
       "shaper":   begin watchdog_ns = 120000.0; test_shaper(); end
+      "arbiter":  begin watchdog_ns = 200000.0; test_arbiter(); end
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -391,6 +470,20 @@
     // Events: a burst of DMA errors and a swap within one ring cycle
     test_event_bursts();
 
+    // A swap armed 2**32 ns ahead waits for its time
+    read_time(t0);
+    reg_wr(REG_SWAP_TIME_LO, t0[31:0]);
+    reg_wr(REG_SWAP_TIME_HI, t0[63:32] + 1);
+    reg_wr(REG_SWAP_CTRL, 1);
+    wait_core(1500);
+    reg_rd(REG_STATUS, d);
+    if (!d[1] || d[2]) fail($sformatf("far swap: STATUS reads %h, armed and outside the window expected", d));
+    reg_expect(REG_SWAP_CTRL, 1, 32'h1, "far swap still armed");
+    reg_expect(REG_CAUSE, 0, 32'h1, "far swap not taken");
+
+    // Short core resets around the release of a ring reset
+    test_reset_overlap();
+
     // Core reset alone: requests answered with reset status
     answers0 = u_ring.reset_seen;
     fork
@@ -409,6 +502,44 @@
     reg_expect(REG_EVENT_TAG, 0, 32'hFFFF_FFFF, "after core reset");
     reg_expect(ring_addr(5, RING_BASE_LO), 32'h1111_2220, 32'hFFFF_FFFF, "ring context kept through core reset");
     reg_expect(ring_addr(5, RING_DOORBELL), 32'h0005_0012, 32'h000F_FFFF, "ring context kept through core reset");
+  endtask
+
+  // A core reset of four cycles released every second core cycle from
+  // 10 to 30 ns after rr_rst_n rises, while the ring reset passes its
+  // synchronizer and tree. The event toggle stands at 1 before each
+  // pair of resets, so a toggle cleared at the ring's release would show
+  // as an event frame with no cause set.
+  task automatic test_reset_overlap();
+    bit [31:0] d;
+    bit [1:0] st;
+    int events0;
+    auto_clear = 0;
+    u_time.stop();
+    for (int k = 0; k < 18; k += 2) begin
+      st = ST_RESET;
+      for (int i = 0; i < 40 && st != ST_OK; i++) u_ring.access(0, REG_ID, 0, st, d);
+      reg_wr(REG_CAUSE_EN, 32'h4);
+      events0 = u_ring.event_frames;
+      u_dma.inject_stale({1'b0, 6'd44, 2'd0});
+      for (int i = 0; i < 300 && u_ring.event_frames == events0; i++) @(posedge rr_clk);
+      if (u_ring.event_frames != events0 + 1)
+        fail($sformatf("reset overlap %0d: %0d event frames for one stale completion", k, u_ring.event_frames - events0));
+      fork
+        rr_reset_pulse(6);
+        begin
+          @(posedge rr_clk);
+          #(70.0 + (k - 5) * core_period);
+          core_reset_pulse(4);
+        end
+      join
+      events0 = u_ring.event_frames;
+      u_ring.idle_edges(20);
+      if (u_ring.event_frames != events0)
+        fail($sformatf("reset overlap %0d: event frame after a core reset released %0.1f ns after the ring reset, no cause set",
+                       k, 10.0 + k * core_period));
+    end
+    u_time.start();
+    auto_clear = 1;
   endtask
 
   // Bursts of DMA errors, stale completions and swaps close together
@@ -838,6 +969,7 @@
       u_ring.release_lock();
       if (!got || f.status != ST_OK) fail("doorbell sweep: doorbell write not answered");
       ring_tail_ack[r] = ring_tail[r];
+      ring_db_ack[r] = cyc;
       wait_core(60);
       u_adapter.allow = 1;
       wait_core(100);
@@ -1281,6 +1413,46 @@
     reg_rd(REG_FIT_FAIL_COUNT, d);
     if (d == fit0) fail("S3: the ring was never blocked");
 
+    // A blocked ring is tried again once for each packet-done report and
+    // never in between, while the classes below it change entry every
+    // 16 ns. At LINK_RATE 1 the long open entry gives a budget of about
+    // 56,000 bytes, so a 65,535-byte head never fits.
+    wait_adapter_idle(6000);
+    u_adapter.latency = 12;
+    reg_wr(REG_LINK_RATE, 1);
+    e = '{entry(1, 0, 900000), entry(0, 1, 100000)};
+    write_class_list(top, e);
+    e = '{entry(1, 1, 1000000000)};
+    write_class_list(0, e);
+    e = '{entry(1, 0, 16), entry(0, 1, 16)};
+    for (int c = 1; c < top; c++) write_class_list(c, e);
+    read_time(t);
+    arm_swap(t + 800);
+    wait_swap(4000);
+    u_adapter.add_credits(24);
+    u_adapter.allow = 0;
+    n0 = u_sb.ring_count[20];
+    ring_setup(20, 0, 6, ring_base_for(20), 64, 64, 32);
+    for (int i = 0; i < 300 && u_sb.ring_count[20] - n0 < 32; i++) wait_core(10);
+    if (u_sb.ring_count[20] - n0 != 32)
+      fail($sformatf("blocked ring: %0d of 32 descriptors of class 0 issued", u_sb.ring_count[20] - n0));
+    reg_rd(REG_FIT_FAIL_COUNT, d);
+    fit0 = d;
+    ring_setup(21, top, 6, ring_base_for(21), 65535, 65535, 1);
+    wait_core(300);
+    reg_rd(REG_FIT_FAIL_COUNT, d);
+    if (d - fit0 != 1) fail($sformatf("blocked ring: %0d failed fit checks with no report, one expected", d - fit0));
+    fit0 = d;
+    for (int k = 0; k < 32; k++) begin
+      u_adapter.allow = 1;
+      wait_core(40);
+    end
+    reg_rd(REG_FIT_FAIL_COUNT, d);
+    if (d - fit0 != 32) fail($sformatf("blocked ring: %0d failed fit checks for 32 packet-done reports", d - fit0));
+    reg_expect(ring_addr(21, RING_CTRL_OFS), 32'h200, 32'h200, "blocked ring");
+    ring_disable(21);
+    u_adapter.allow = -1;
+
     issue(0);
     wait_dma_idle(4000);
     wait_adapter_idle(6000);
@@ -1340,6 +1512,54 @@
       fail($sformatf("%s: class %0d sent %0d bytes, %0.0f +- %0.0f expected", what, c, bytes, expect_bytes, bound));
   endtask
 
+  // Every class credit against the model, with the ticks stopped
+  task automatic check_credits(string what);
+    bit [31:0] d;
+    wait_core(16);
+    for (int c = 0; c < num_classes; c++) begin
+      reg_rd(class_addr(c, CLS_CREDIT), d);
+      if (longint'(int'(d)) != u_sb.credit[c])
+        fail($sformatf("%s: class %0d CREDIT reads %0d, expected %0d", what, c, int'(d), u_sb.credit[c]));
+    end
+  endtask
+
+  // Ticks come in counted pulses and issue runs only between them, so the
+  // credit of every class is known exactly at each read: growth with a
+  // backlog, the high limit, charges down to the low limit, growth of a
+  // negative credit with and without a backlog, and the stop at 0.
+  task automatic test_credit_steps();
+    int idle, len;
+    issue(0);
+    for (int c = 0; c < num_classes; c++) begin
+      idle = 24'h01_3A5D + c * 24'h05_1C27;
+      len = 700 + 90 * c;
+      reg_wr(class_addr(c, CLS_IDLE), 32'(idle));
+      reg_wr(class_addr(c, CLS_SEND), 32'h300 + 32'(c * 32'h45));
+      reg_wr(class_addr(c, CLS_HI), 32'((2 + c % 2) * idle + 4321 * c));
+      reg_wr(class_addr(c, CLS_LO), -32'(idle * (c % 3 + 1)));
+      ring_setup(56 + c, c, 4, ring_base_for(56 + c), len, len, 6);
+    end
+    wait_dma_idle(2000);
+    wait_core(40);
+    u_time.pulse(3);
+    check_credits("three ticks with a backlog, even classes at SHAPER_HI");
+    issue(1);
+    wait_core(300);
+    issue(0);
+    check_credits("charges down to SHAPER_LO");
+    u_time.pulse(1);
+    check_credits("negative credit with a backlog");
+    for (int c = 0; c < num_classes; c++) ring_disable(56 + c);
+    u_time.pulse(1);
+    check_credits("negative credit without a backlog");
+    u_time.pulse(2);
+    check_credits("credit stops at 0 without a backlog");
+    for (int c = 0; c < num_classes; c++) begin
+      reg_wr(class_addr(c, CLS_IDLE), 0);
+      reg_wr(class_addr(c, CLS_SEND), 0);
+    end
+  endtask
+
   task automatic test_shaper();
     longint bytes[8], ticks, total, per_tick, base_rate, slope_rate, clip_rate;
     int top, cls[3], share[3], idle, hi, lo;
@@ -1353,6 +1573,7 @@
     u_dma.latency_min = 30;
     u_dma.latency_max = 50;
     start_adapter(8, 12);
+    test_credit_steps();
     u_adapter.transmit = 1;
     u_adapter.wire_bytes_per_ns = 10.0;
     u_time.start();
