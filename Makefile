@@ -17,6 +17,7 @@ RTL_FILES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/modes.tcl flow/scan.tcl flow/checks.tcl
+FLOW_LATE   := flow/skew.tcl flow/reports.tcl
 CELL_LEFS   := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
                $(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 
@@ -26,11 +27,21 @@ FLOORPLAN   := $(BUILD)/2_floorplan.odb
 PDN         := $(BUILD)/3_pdn.odb
 PLACED      := $(BUILD)/4_place.odb
 PLACED_DEF  := $(BUILD)/4_place.def
+CTS_DB      := $(BUILD)/5_cts.odb
+ROUTED      := $(BUILD)/6_route.odb
+ECO_DB      := $(BUILD)/7_eco.odb
+FINAL       := $(BUILD)/final.odb
+FINAL_DEF   := $(BUILD)/final.def
+FINAL_GDS   := $(BUILD)/final.gds
+VIEWS       := $(BUILD)/views
+VIEW_CORNERS:= slow typical fast
+PICTURE     := doc/layout.png
+SIGNOFF_OUT ?= build/signoff/massasauga_tas
 EQ_DIR      := $(BUILD)/equivalence
 
-LAYOUT_ENV  := FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS)
+LAYOUT_ENV  := FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)"
 
-.PHONY: synth floorplan pdn place ci-flow ci-flow-selftest eqcheck early check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco final views gds picture signoff ci-flow ci-flow-selftest eqcheck early check-floorplan check-floorplan-selftest clean-flow FORCE
 
 # ------------------------------------------------------------------
 # Stamps
@@ -46,11 +57,23 @@ $(BUILD)/stamps/synth.stamp:     STAMP_INPUTS = $(RTL_FILES) $(DESIGN) constrain
 $(BUILD)/stamps/floorplan.stamp: STAMP_INPUTS = $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl -threads=$(THREADS)
 $(BUILD)/stamps/pdn.stamp:       STAMP_INPUTS = $(FLOORPLAN) $(CONSTRAINTS) $(FLOW_COMMON) flow/pdn.tcl
 $(BUILD)/stamps/place.stamp:     STAMP_INPUTS = $(PDN) $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl -threads=$(THREADS)
+$(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/cts.tcl tools/tools.mk -threads=$(THREADS)
+$(BUILD)/stamps/route.stamp:     STAMP_INPUTS = $(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/route.tcl -threads=$(THREADS)
+$(BUILD)/stamps/eco.stamp:       STAMP_INPUTS = $(ROUTED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/eco.tcl -threads=$(THREADS)
+$(BUILD)/stamps/final.stamp:     STAMP_INPUTS = $(ECO_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/final.tcl -threads=$(THREADS)
+$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/views.tcl $(addprefix -corner=,$(VIEW_CORNERS))
+$(BUILD)/stamps/gds.stamp:       STAMP_INPUTS = $(FINAL_DEF) scripts/gds_merge.py
 
 # Each stage's stamp hashes the result of the stage before.
 $(BUILD)/stamps/floorplan.stamp: $(NETLIST)
 $(BUILD)/stamps/pdn.stamp:       $(FLOORPLAN)
 $(BUILD)/stamps/place.stamp:     $(PDN)
+$(BUILD)/stamps/cts.stamp:       $(PLACED)
+$(BUILD)/stamps/route.stamp:     $(CTS_DB)
+$(BUILD)/stamps/eco.stamp:       $(ROUTED)
+$(BUILD)/stamps/final.stamp:     $(ECO_DB)
+$(BUILD)/stamps/views.stamp:     $(FINAL)
+$(BUILD)/stamps/gds.stamp:       $(FINAL)
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -87,6 +110,86 @@ $(PLACED): $(BUILD)/stamps/place.stamp
 	@echo "layout: placement, log $(LOGS)/4_place.log"
 	@$(LAYOUT_ENV) $(call lay_out,flow/place.tcl,$(LOGS)/4_place.log)
 	@cat $(BUILD)/4_place_slack.txt
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(BUILD)/stamps/cts.stamp
+	@echo "layout: clock trees, log $(LOGS)/5_cts.log"
+	@$(LAYOUT_ENV) $(call lay_out,flow/cts.tcl,$(LOGS)/5_cts.log)
+	@cat $(BUILD)/5_cts_slack.txt $(BUILD)/5_cts_skew.txt
+
+route: $(ROUTED)
+
+$(ROUTED): $(BUILD)/stamps/route.stamp
+	@echo "layout: routing, log $(LOGS)/6_route.log"
+	@$(LAYOUT_ENV) $(call lay_out,flow/route.tcl,$(LOGS)/6_route.log)
+	@cat $(BUILD)/6_1_groute_slack.txt $(BUILD)/6_route_slack.txt
+	@grep "^route:" $(LOGS)/6_route.log
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(BUILD)/stamps/eco.stamp
+	@echo "layout: ECO on the routed layout, log $(LOGS)/7_eco.log"
+	@$(LAYOUT_ENV) $(call lay_out,flow/eco.tcl,$(LOGS)/7_eco.log)
+	@cat $(BUILD)/7_eco_slack.txt $(BUILD)/7_eco_skew.txt
+	@grep "^eco:" $(LOGS)/7_eco.log
+
+final: $(FINAL)
+
+$(FINAL): $(BUILD)/stamps/final.stamp
+	@echo "layout: fill and final views, log $(LOGS)/8_final.log"
+	@$(LAYOUT_ENV) $(call lay_out,flow/final.tcl,$(LOGS)/8_final.log)
+	@cat $(BUILD)/final_slack.txt $(BUILD)/final_cells.txt
+
+$(FINAL_DEF): $(FINAL)
+
+# Each corner's timing view comes from a session of its own.
+views: $(BUILD)/stamps/views.done
+
+$(BUILD)/stamps/views.done: $(BUILD)/stamps/views.stamp
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "layout: views at the $$corner corner, log $(LOGS)/9_views_$$corner.log"; \
+	    VIEW_CORNER=$$corner $(LAYOUT_ENV) $(call lay_out,flow/views.tcl,$(LOGS)/9_views_$$corner.log); \
+	done
+	@touch $@
+
+# ------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------
+
+CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+TECH_LEF    := $(LEF_DIR)/asap7_tech_1x_201209.lef
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(FINAL_GDS)
+
+# The SRAM abstracts have no layout and stay empty cells.
+$(FINAL_GDS): $(BUILD)/stamps/gds.stamp
+	@echo "gds: merging $(FINAL_DEF) with the cell layouts"
+	@$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram7_*' --out $@
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DEF)
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Every stage is rebuilt as its inputs ask, then the whole sign-off run
+# and the project's own checks follow. Each runs even when another
+# fails, and any failure fails the target.
+OWN_CHECKS := check-targets scan-sim xprop-sim
+
+signoff: $(FINAL_GDS) views
+	@status=0; \
+	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # CI
@@ -155,3 +258,147 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------
+# Own sign-off scripts
+# ------------------------------------------------------------------
+
+# These judge the layout as it stands and never rebuild it, and each
+# one that finds no input fails as not run.
+.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest check-targets check-targets-selftest
+
+CHECK_THREADS := 4
+CHECK_LEFS    := $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# $(call expect_failure,LOG,CASE): the run, whose exit status is in
+# $$status, must have failed, and LOG must match every line of the
+# case's expected.txt.
+define expect_failure
+if [ $$status -ne 1 ]; then echo "selftest: $(2) gave status $$status, not 1"; exit 1; fi; \
+grep -v '^#' $(2)/expected.txt | while read -r pattern; do \
+    grep -qE -- "$$pattern" $(1) || { echo "selftest: $(2) printed nothing like '$$pattern'"; exit 1; }; \
+done
+endef
+
+# Scan shift
+
+SCAN_DIR      := $(BUILD)/scan_sim
+SCAN_DATABASE ?= $(or $(lastword $(wildcard $(PLACED) $(BUILD)/5_cts.odb $(BUILD)/final.odb)),$(PLACED))
+SCAN_REPORT   ?= $(LOGS)/4_place.log
+SCAN_SOURCES  := sim/scan_shift_tb.sv sim/cells/clock_gates.sv sim/fakeram7_128x64.sv sim/fakeram7_256x32.sv
+
+# $(call scan_shift,DATABASE,FOLDER,EDIT): netlist, cell models, chain
+# trace and shift run, ahead of the verdict
+define scan_shift
+rm -rf $(2) && mkdir -p $(2) && \
+{ [ -f "$(1)" ] || { echo "scan-sim: FAIL, not run: no layout database '$(1)'"; exit 1; }; } && \
+$(call write_netlist,$(1),$(2)/netlist.v,$(3)) && \
+$(call cell_models,$(2)/cells.v) && \
+$(PYTHON) scripts/scan_sim.py prepare --netlist $(2)/netlist.v --report $(SCAN_REPORT) --lef $(CHECK_LEFS) \
+    --sources $(SCAN_SOURCES) $(2)/cells.v --out $(2) && \
+$(call simulate,$(2)/files.f,scan_shift_tb,$(2)/sim.log,$$(cat $(2)/plusargs))
+endef
+
+scan-sim:
+	@echo "scan-sim: chains of $(SCAN_DATABASE), run in $(SCAN_DIR)"
+	@$(call scan_shift,$(SCAN_DATABASE),$(SCAN_DIR),)
+	@$(PYTHON) scripts/scan_sim.py judge --out $(SCAN_DIR) | tee $(SCAN_DIR)/verdict.txt
+
+scan-sim-selftest:
+	@for case in tests/cases/scan_*; do \
+	    folder=$(BUILD)/scan_selftest/$$(basename $$case); \
+	    echo "scan-sim-selftest: $$case"; \
+	    $(call scan_shift,$(SCAN_DATABASE),$$folder,$(CURDIR)/$$case/edit.tcl); \
+	    set +e; $(PYTHON) scripts/scan_sim.py judge --out $$folder > $$folder/verdict.txt; status=$$?; set -e; \
+	    grep -E "FAIL|^scan_shift" $$folder/verdict.txt; \
+	    $(call expect_failure,$$folder/verdict.txt,$$case); \
+	done; echo "scan-sim-selftest: PASS, every bad chain fails"
+
+# Four-state reset run
+
+XPROP_DIR  := $(BUILD)/xprop_sim
+KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+xprop-sim:
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@echo "xprop-sim: RTL and $(NETLIST) from X, run in $(XPROP_DIR)"
+	@$(PYTHON) scripts/xprop_sim.py prepare --design $(DESIGN) --netlist $(NETLIST) --kit $(KIT_MODELS) --out $(XPROP_DIR)
+	@$(call simulate,$(XPROP_DIR)/rtl.f,xprop_tb,$(XPROP_DIR)/rtl.log,)
+	@$(call simulate,$(XPROP_DIR)/netlist.f,xprop_tb,$(XPROP_DIR)/netlist.log,$(NETLIST_SIM))
+	@$(PYTHON) scripts/xprop_sim.py judge --design $(DESIGN) --name rtl --log $(XPROP_DIR)/rtl.log \
+	    --name netlist --log $(XPROP_DIR)/netlist.log | tee $(XPROP_DIR)/verdict.txt
+
+# Each case patches a copy of the RTL.
+xprop-sim-selftest:
+	@for case in tests/cases/xprop_*; do \
+	    folder=$(BUILD)/xprop_selftest/$$(basename $$case); \
+	    echo "xprop-sim-selftest: $$case"; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	    patch --quiet -p1 -d $$folder < $$case/rtl.patch; \
+	    $(PYTHON) scripts/xprop_sim.py prepare --design $(DESIGN) --root $$folder --out $$folder; \
+	    $(call simulate,$$folder/rtl.f,xprop_tb,$$folder/rtl.log,); \
+	    set +e; $(PYTHON) scripts/xprop_sim.py judge --design $(DESIGN) --name rtl --log $$folder/rtl.log \
+	        > $$folder/verdict.txt; status=$$?; set -e; \
+	    grep -E "FAIL|xprop_" $$folder/verdict.txt; \
+	    $(call expect_failure,$$folder/verdict.txt,$$case); \
+	done; echo "xprop-sim-selftest: PASS, every bad reset fails"
+
+# Targets
+
+TARGETS_DIR   := $(BUILD)/targets
+TARGET_DEF    ?= $(BUILD)/final.def
+TARGET_SPEF   ?= $(wildcard $(BUILD)/final.spef)
+SKEW_SCHEDULE := doc/skew_schedule.rst
+
+# A timer that stops leaves its dump without an end line, which the
+# check reads as not run.
+check-targets:
+	@rm -rf $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR)
+	@if [ -f $(TARGET_DEF) ]; then \
+	    echo "check-targets: clock arrivals of $(TARGET_DEF), log $(TARGETS_DIR)/arrivals.log"; \
+	    ( ARRIVALS_DEF=$(TARGET_DEF) ARRIVALS_SPEF=$(TARGET_SPEF) ARRIVALS_OUT=$(TARGETS_DIR)/arrivals.txt \
+	      FLOW_THREADS=$(CHECK_THREADS) $(call lay_out,flow/clock_arrivals.tcl,$(TARGETS_DIR)/arrivals.log) ) || true; \
+	fi
+	@$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/2_floorplan.def --netlist $(NETLIST) \
+	    --final $(TARGET_DEF) --arrivals $(TARGETS_DIR)/arrivals.txt --schedule $(SKEW_SCHEDULE) \
+	    --lef $(CHECK_LEFS) | tee $(TARGETS_DIR)/verdict.txt
+
+# Each case holds only the inputs of the targets it spoils, so the
+# others print as not run, and only the spoilt ones are shown.
+check-targets-selftest:
+	@rm -rf $(TARGETS_DIR)_selftest && mkdir -p $(TARGETS_DIR)_selftest
+	@for case in tests/cases/targets_*; do \
+	    log=$(TARGETS_DIR)_selftest/$$(basename $$case).log; \
+	    echo "check-targets-selftest: $$case"; \
+	    set +e; $(PYTHON) scripts/check_targets.py --floorplan $$case/floorplan.def --netlist $$case/netlist.v \
+	        --final $$case/final.def --arrivals $$case/arrivals.txt --lef $(CHECK_LEFS) > $$log; status=$$?; set -e; \
+	    grep -vE "^(target|    |check-targets:)| not run: no (floorplan|synthesized|final layout|clock arrivals)" $$log; \
+	    $(call expect_failure,$$log,$$case); \
+	done; echo "check-targets-selftest: PASS, every bad input fails"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+CI_OUT := build/signoff/ci
+
+.PHONY: ci ci-tools ci-function
+
+ci-tools:
+	@for command in $(TOOL_COMMANDS) signoff verilator openroad; do \
+	    command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
+	done
+
+# Only SIGNOFF PASS, PARTIAL or OPEN exit 0; an open item must stand in signoff/pending.
+ci-function: ci-tools
+	signoff run signoff/massasauga_tas.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci: ci-tools
+	@passed=0; failed=0; \
+	for step in ci-function ci-flow check-floorplan-selftest eqcheck early xprop-sim; do \
+	    echo "=== ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -14,6 +14,32 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ------------------------------------------------------------------
+# Routing band
+# ------------------------------------------------------------------
+
+# A blockage from the core edge up to the halo of the crossing macros
+# keeps their rows empty. It is soft because the taps stand in those
+# rows, and a hard one fails the placement check on them.
+set west  1e12
+set east  -1e12
+set floor 1e12
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pattern $crossing_macros {
+        if {![string match $pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        set west  [expr {min($west, [$box xMin])}]
+        set east  [expr {max($east, [$box xMax])}]
+        set floor [expr {min($floor, [$box yMin])}]
+    }
+}
+if {$east < $west} { error "place: no macro matches $crossing_macros" }
+set halo [expr {round($macro_halo * [$block getDefUnits])}]
+set band [odb::dbBlockage_create $block [expr {$west - $halo}] [[$block getCoreArea] yMin] [expr {$east + $halo}] \
+    [expr {$floor - $halo}]]
+$band setSoft
+
+# ------------------------------------------------------------------
 # First placement
 # ------------------------------------------------------------------
 
@@ -39,6 +65,9 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # ------------------------------------------------------------------
 # Repair and legalize
 # ------------------------------------------------------------------
+
+# Every port that switches meets a buffer of its own.
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 # scan_en is held by case analysis in both modes and would keep all

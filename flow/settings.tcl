@@ -33,11 +33,13 @@ set least_channel     14.0
 
 # Unit regions, west to east, by instance name. The ring node has its
 # input stage at the west edge and its output stage at the east edge,
-# so it stays out of every region.
+# so it stays out of every region. The per-ring registers sit with the
+# arbiter that reads them: in the west they sent some 350 nets over
+# the gate lists, where only M6 runs east to west.
 set regions {
     west     {u_regfile.* u_schedule.u_time_base.* u_reset_*}
     gates    {u_schedule.*}
-    pick     {u_issue_path.* u_issue_path.u_arbiter.* u_issue_path.u_done.*}
+    pick     {u_issue_path.* u_issue_path.u_arbiter.* u_issue_path.u_done.* u_regfile.u_rings.*}
     cache    {u_fetch_path.* u_fetch_path.u_desc_cache.* u_issue_path.u_issue.*}
     fetch    {u_fetch_path.u_prefetch.*}
 }
@@ -73,7 +75,58 @@ set m8_pitch          10.8
 # ------------------------------------------------------------------
 
 set place_density     0.62
+
+# The rows under these macros take no cells, so that the nets that
+# cross the gate lists have M2 and M4 there as well as M6 above them.
+set crossing_macros   {*u_list_a.u_macro *u_list_b.u_macro}
 set scan_chains       12
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell       DLLx1_ASAP7_75t_L
 set scan_home_clock   core_clk
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set macro_buffers     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set group_buffers     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set delay_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set skew_tolerance    5.0
+
+# Scheduled groups, each with its offsets from the mean arrival of the
+# other core_clk registers at SS and at FF, in ps, and its instances.
+# Every offset is early.
+set skew_groups {
+    S1 {-100 -55} {u_fetch_path.u_desc_cache.u_bank_*.u_macro}
+    S2 {-80  -44} {u_fetch_path.u_prefetch.u_ctx_ram.u_macro}
+    S3 {-60  -33} {u_schedule.u_gate_control.u_list_*.u_macro}
+    S4 {-60  -33} {u_issue_path.u_arbiter.eligible* u_issue_path.u_arbiter.ring_after* u_issue_path.u_arbiter.issue_ok*}
+}
+
+set hold_margin       10.0
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Signals reach the cell pins on M1, but the router's own wires start
+# at M2, as in the platform's stock flow: its M1 jogs over cell pins
+# broke the V0 width rule of the GDS check (V0.M1.AUX.3).
+set route_layers       {M2 M7}
+set routing_adjustment 0.25
+
+# Worst slack in ps, setup or hold in any scene, past which global
+# routes do not go on to detailed routing.
+set route_slack_limit  12.0
+
+# ------------------------------------------------------------------
+# ECO and fill
+# ------------------------------------------------------------------
+
+set eco_hold_margin    5.0
+
+# Fill of every threshold flavour, since the rows hold both implants.
+set fill_masters       {FILLER FILLERxp5}
