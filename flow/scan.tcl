@@ -159,18 +159,8 @@ proc stitch_scan_chains {block count lockup_name home} {
     if {$lockup_master eq "NULL"} { error "scan: master $lockup_name not found" }
 
     set flops {}
-    set held 0
     foreach inst [$block getInsts] {
         if {[$inst findITerm SI] eq "NULL"} continue
-
-        # A synchronizer's first stage stays out of the chains and takes
-        # its own data in shift too, so that it feeds its second stage
-        # and nothing else.
-        if {[regexp {\.u_sync[^.]*\.stage1} [$inst getName]]} {
-            [$inst findITerm SI] connect [[$inst findITerm D] getNet]
-            incr held
-            continue
-        }
         set root [clock_root $inst]
         if {$root eq ""} { error "scan: [$inst getName] has no clock port" }
         lassign [$inst getLocation] x y
@@ -246,6 +236,6 @@ proc stitch_scan_chains {block count lockup_name home} {
         lappend lengths [llength $band]
         incr chain
     }
-    puts "scan: $total flops in $count chains of [lsort -unique -integer $lengths] flops, $lockups lockup latches, $held synchronizer first stages outside the chains"
+    puts "scan: $total flops in $count chains of [lsort -unique -integer $lengths] flops, $lockups lockup latches"
     return [list $lengths $lockups]
 }

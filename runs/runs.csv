@@ -3,3 +3,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 002,2026-12-22,1bc7e39 and working tree,cts,32.3,0.0,10.0,,,7362.6
 003,2026-12-22,1bc7e39 and working tree,detailed route (stopped),6.9,0.0,10.2,0,167,
 004,2026-12-22,1bc7e39 and working tree,eco,35.9,0.0,9.9,0,0,7416.9
+007,2026-12-22,dc233a7,final and partial sign-off,27.2,0.0,9.4,0,0,7429.3
