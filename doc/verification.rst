@@ -531,6 +531,35 @@ event raised for a cause that ``CAUSE_EN``      resets, ring                 eve
 masks (L5)
 =============================================== ============================ ===========================================
 
+The sign-off mutant draw over all modules was also answered with checks of
+its own. The survivors of an earlier draw, and the checks that now catch
+them, are listed below. Every one was seen to fail on its mutant.
+
+================================================ ========= =================================================
+Mutant                                           Run       First failed check
+================================================ ========= =================================================
+second free slot of one ring never seen, so      workload  ring 17 requests one with 100 posted, 4 slots
+every request of that ring is for one                      free and fetch index 0
+one step of the find-first tree of class 0       arbiter   class 0 picked ring 43 after ring 41, ring 42
+stuck                                                      was eligible first
+ring 43 always after the pointer of class 2      arbiter   class 2 picked ring 43 after ring 44, ring 45
+                                                           was eligible first
+bit 8 of the credit step of class 6 inverted     shaper    class 6 ``CREDIT`` 256 below the model after
+                                                           three ticks
+bit 23 of the ``CREDIT`` read of class 3 stuck   shaper    class 3 ``CREDIT`` wrong after the charges
+at 0
+doorbell flag of ring 28 never cleared at the    arbiter   ring 28 doorbell flag 1 once drained
+word-1 read
+entry change of class 3 taken as a blocked-flag  fit       35 failed fit checks for 32 packet-done
+clear for every pick                                       reports
+event copy of the node not held for the two      ring      event frame after a core reset released
+cycles after a ring reset                                  12.4 ns after the ring reset
+swap time saturated to -1 instead of the         ring      event frame for ``LIST_SWAPPED`` while the swap
+largest positive value                                     armed 2**32 ns ahead was not due
+head of ring 15 valid with the ring disabled     arbiter   ring 15 issued a descriptor with nothing
+                                                           cached after it was enabled again
+================================================ ========= =================================================
+
 One fault of the list could not fail: the doorbell flag's clear given
 priority over a doorbell write in the same cycle. The register file takes
 the ring-context memory first and the word-1 read waits a cycle (interface,
@@ -541,6 +570,39 @@ brought up: a stale completion presented every cycle, a reset value of
 ``GUARD_NS`` from an older issue of the interface, a swap taken late by the
 model, and a shaper register change taken at the response instead of with
 the ticks stopped.
+
+6.1 Surviving mutants
+---------------------
+
+The sign-off mutant check now catches 28 of the 30 mutants drawn over all
+modules and 17 of the 20 drawn in control logic. The survivors are listed
+below with the reason that no check of the testbench fails on them.
+
+======================================= ==========================================================
+Mutant                                  Reason
+======================================= ==========================================================
+ring output payload loaded in every     Not observable under the interface. ``rr_out_valid`` and
+``rr_clk`` cycle (all)                  every slot that holds a frame are unchanged, and only the
+                                        fields of empty slots follow the node. Section 6.1 gives
+                                        the fields only for a slot that holds a frame, and no
+                                        value is given for them in an empty slot.
+reset of the class field of             Equivalent for every reset the interface allows. While
+``LAST_DONE`` lost (all)                the core is in reset the field loads the class of the
+                                        ring on ``pkt_done_ring``, and every ``RING_CTRL`` is at
+                                        its reset value (class 0) from the first cycle of the
+                                        reset. A core reset lasts at least four core cycles
+                                        (section 2), so the field is 0 when the reset ends, and
+                                        the resets run reads ``LAST_DONE`` as 0 after it.
+pending-list wait of the register       Not answered yet. The bar for control logic is met, and
+pipeline inverted (control)             the mutant needs a check of the cycle in which a
+                                        pending-list access is answered.
+fetch round-robin pointer moved in      Not answered yet. The order in which fetch candidates
+every cycle (control)                   are served (section 4.2) is not checked, only that each
+                                        is served within 800 cycles.
+list refill of class 4 never taken      Not answered yet. Only the top class runs a list of more
+(control)                               than three entries, so the refill of the other classes
+                                        is reached only for entry 2.
+======================================= ==========================================================
 
 7 Not checked
 =============
