@@ -55,3 +55,11 @@ chain (``net _5016_ continues to 2 scan inputs``). The change to the stitch
 was taken back, so the committed flow builds the run 006 chains again and
 the crossing item stays open. A fix must tie those scan inputs to a
 constant instead, and the check must then be run again.
+
+4 Whole run
+===========
+
+Run 008, the whole sign-off on the run 007 layout, ended ``SIGNOFF
+PASS`` with every check passed or not applicable (setup +36.8 ps, hold
++9.0 ps). Because the stitch change behind that layout was taken back,
+the result does not rebuild from the committed flow.

@@ -4,3 +4,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 003,2026-12-22,1bc7e39 and working tree,detailed route (stopped),6.9,0.0,10.2,0,167,
 004,2026-12-22,1bc7e39 and working tree,eco,35.9,0.0,9.9,0,0,7416.9
 007,2026-12-22,dc233a7,final and partial sign-off,27.2,0.0,9.4,0,0,7429.3
+008,2026-12-22,dc233a7 (run 007 layout),whole sign-off PASS,36.8,0.0,9.0,0,0,7429.3
