@@ -37,6 +37,8 @@ VIEWS       := $(BUILD)/views
 VIEW_CORNERS:= slow typical fast
 PICTURE     := doc/layout.png
 SIGNOFF_OUT ?= build/signoff/massasauga_tas
+# --record renews runs/signoff.csv after a whole run.
+SIGNOFF_ARGS ?=
 EQ_DIR      := $(BUILD)/equivalence
 
 LAYOUT_ENV  := FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)"
@@ -187,7 +189,7 @@ OWN_CHECKS := check-targets scan-sim xprop-sim
 
 signoff: $(FINAL_GDS) views
 	@status=0; \
-	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -84,7 +84,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
 # Scan flops
 # ------------------------------------------------------------------
 
-swap_scan_flops $block $scan_flop_map
+swap_scan_flops $block $scan_flop_map $scan_held_out
 
 # ------------------------------------------------------------------
 # Regions

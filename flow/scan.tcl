@@ -2,24 +2,31 @@
 # scan.tcl   scan flop swap and chain stitching by location
 # ------------------------------------------------------------------
 
-# The router has no scan commands, so flops are swapped and chains
-# stitched through the database. SDFHx has QN only, so each chain
-# inverts at every flop.
+# The router's own scan insertion adds no lockup latches, so flops are
+# swapped and chains stitched through the database. SDFHx has QN only,
+# so each chain inverts at every flop. Synchronizer first stages keep
+# their plain flops and stay off the chains: a chain through one would
+# carry its unsettled output on to the next scan cell.
 
 # ------------------------------------------------------------------
 # Swap
 # ------------------------------------------------------------------
 
-proc swap_scan_flops {block flop_map} {
+proc swap_scan_flops {block flop_map held_out} {
     set library [[$block getDataBase] getLibs]
     set enable [$block findNet scan_en]
     if {$enable eq "NULL"} { error "scan: no scan_en net" }
 
     set swapped 0
+    set kept 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} $name -> kind flavor]} continue
+        if {[regexp -- $held_out [$inst getName]]} {
+            incr kept
+            continue
+        }
         if {![dict exists $flop_map $kind]} { error "scan: no scan twin for $name" }
         set twin_name "[dict get $flop_map $kind]_ASAP7_75t_$flavor"
         set twin [[$block getDataBase] findMaster $twin_name]
@@ -42,7 +49,8 @@ proc swap_scan_flops {block flop_map} {
         if {$group ne "NULL"} { $group addInst $scan }
         incr swapped
     }
-    puts "scan: $swapped flops swapped to scan flops"
+    if {$kept == 0} { error "scan: no flop matches the held-out pattern $held_out" }
+    puts "scan: $swapped flops swapped to scan flops, $kept synchronizer first stages kept without scan"
     return $swapped
 }
 

@@ -81,6 +81,9 @@ set place_density     0.62
 set crossing_macros   {*u_list_a.u_macro *u_list_b.u_macro}
 set scan_chains       12
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Flops that keep no scan: the first stage of every two-flop
+# synchronizer (tas_sync2), by instance name.
+set scan_held_out     {\.u_sync[^.]*\.stage1}
 set lockup_cell       DLLx1_ASAP7_75t_L
 set scan_home_clock   core_clk
 

@@ -48,7 +48,8 @@ def read_settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             values[match[1]] = match[2].strip("{}")
-    for key in ("core_utilization", "macro_halo", "least_channel", "scan_chains", "signal_layers", "row_height"):
+    for key in ("core_utilization", "macro_halo", "least_channel", "scan_chains", "scan_held_out", "signal_layers",
+                "row_height"):
         if key not in values:
             raise Unreadable(f"settings: {key} is not set in {path}")
     return values
@@ -342,6 +343,19 @@ def check_chains(design, masters, settings, faults):
         faults.append(f"chains unbalanced, {min(lengths)} to {max(lengths)} flops")
     if missing := scan_flops - seen:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+
+    # Plain flops without scan are the synchronizer first stages that
+    # the settings hold out, and nothing else.
+    held_out = re.compile(settings["scan_held_out"])
+    plain = {name for name, one in design["components"].items() if re.match(r"DFF[HL]", one["master"])}
+    kept = {name for name in plain if held_out.search(name.replace("\\", ""))}
+    print(f"scan: {len(kept)} plain flops held out of the chains")
+    if not kept:
+        faults.append(f"no plain flop matches the held-out pattern {settings['scan_held_out']}")
+    if stray := plain - kept:
+        faults.append(f"{len(stray)} flops without scan outside the held-out pattern, such as {sorted(stray)[0]}")
+    if stitched := {name for name in scan_flops if held_out.search(name.replace("\\", ""))}:
+        faults.append(f"{len(stitched)} held-out flops have scan, such as {sorted(stitched)[0]}")
 
 
 # ------------------------------------------------------------------

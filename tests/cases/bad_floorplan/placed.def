@@ -16,7 +16,7 @@ COMPONENTS 7 ;
     - chain_a SDFHx1_ASAP7_75t_L + PLACED ( 60000 1080 ) N ;
     - chain_b SDFHx1_ASAP7_75t_L + PLACED ( 62000 1080 ) N ;
     - chain_c SDFHx1_ASAP7_75t_L + PLACED ( 64000 1080 ) N ;
-    - chain_d SDFHx1_ASAP7_75t_L + PLACED ( 66000 1080 ) N ;
+    - u_unit.u_sync_flag.stage1 SDFHx1_ASAP7_75t_L + PLACED ( 66000 1080 ) N ;
 END COMPONENTS
 PINS 6 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
@@ -33,13 +33,13 @@ PINS 6 ;
       + PORT + LAYER M4 ( 0 -12 ) ( 50 12 ) + PLACED ( 100000 12000 ) W ;
 END PINS
 NETS 8 ;
-    - core_clk ( PIN core_clk ) ( chain_a CLK ) ( chain_b CLK ) ( chain_c CLK ) ( chain_d CLK ) ( stray_cell CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( chain_a CLK ) ( chain_b CLK ) ( chain_c CLK ) ( u_unit.u_sync_flag.stage1 CLK ) ( stray_cell CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_a SI ) + USE SIGNAL ;
     - link_ab ( chain_a QN ) ( chain_b SI ) + USE SIGNAL ;
     - link_bc ( chain_b QN ) ( chain_c SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( chain_c QN ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( chain_d SI ) + USE SIGNAL ;
-    - scan_out[1] ( PIN scan_out[1] ) ( chain_d QN ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( u_unit.u_sync_flag.stage1 SI ) + USE SIGNAL ;
+    - scan_out[1] ( PIN scan_out[1] ) ( u_unit.u_sync_flag.stage1 QN ) + USE SIGNAL ;
     - txd_valid ( PIN txd_valid ) ( stray_cell QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
