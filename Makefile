@@ -267,7 +267,7 @@ FORCE:
 
 # These judge the layout as it stands and never rebuild it, and each
 # one that finds no input fails as not run.
-.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest check-targets check-targets-selftest
+.PHONY: bench bench-selftest scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest check-targets check-targets-selftest
 
 CHECK_THREADS := 4
 CHECK_LEFS    := $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -315,6 +315,44 @@ scan-sim-selftest:
 	    grep -E "FAIL|^scan_shift" $$folder/verdict.txt; \
 	    $(call expect_failure,$$folder/verdict.txt,$$case); \
 	done; echo "scan-sim-selftest: PASS, every bad chain fails"
+
+# ------------------------------------------------------------------
+# Testbench in the project's simulator
+# ------------------------------------------------------------------
+
+# Each run of the design's bench, one line of plusargs each, must end
+# with BENCH PASS; a run that stops or prints nothing fails.
+BENCH_DIR  := $(BUILD)/bench
+BENCH_TOP  ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+BENCH_ARGS ?=
+
+bench:
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); b = d["bench"]; \
+	    print("\n".join(["--timescale " + b["timescale"]] + ["-I " + i for i in b["inc"]] + ["sim/cells/clock_gates.sv"] + d["files"] + b["files"]))' \
+	    > $(BENCH_DIR)/files.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@status=0; n=0; while read -r args; do \
+	    n=$$((n + 1)); log=$(BENCH_DIR)/run_$$n.log; \
+	    $(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$log,$$args $(BENCH_ARGS)); \
+	    if [ "$$(cat $$log.status)" = 0 ] && grep -q "^BENCH PASS" $$log; then echo "bench: PASS $$args"; \
+	    else echo "bench: FAIL $$args, log $$log"; status=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	[ $$n -gt 0 ] || { echo "bench: FAIL, no run listed"; exit 1; }; \
+	[ $$status = 0 ] && echo "bench: PASS, $$n runs" || { echo "bench: FAIL"; exit 1; }
+
+# The runner must fail a run that ends without BENCH PASS: here a test
+# name that the bench does not know.
+bench-selftest:
+	@mkdir -p $(BUILD)/bench_selftest
+	@$(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); d["bench"]["plusargs"] = ["+test=no_such_test"]; \
+	    json.dump(d, open("$(BUILD)/bench_selftest/design.json", "w"))'
+	@if $(MAKE) --no-print-directory bench DESIGN=$(BUILD)/bench_selftest/design.json BENCH_DIR=$(BUILD)/bench_selftest/runs \
+	    > $(BUILD)/bench_selftest/bench.log 2>&1; then \
+	    cat $(BUILD)/bench_selftest/bench.log; echo "bench-selftest: FAIL, the unknown test passed"; exit 1; fi
+	@grep -q "bench: FAIL +test=no_such_test" $(BUILD)/bench_selftest/bench.log || \
+	    { cat $(BUILD)/bench_selftest/bench.log; echo "bench-selftest: FAIL, no verdict on the run"; exit 1; }
+	@echo "bench-selftest: PASS, a run without BENCH PASS fails"
 
 # Four-state reset run
 
@@ -397,7 +435,7 @@ ci-function: ci-tools
 
 ci: ci-tools
 	@passed=0; failed=0; \
-	for step in ci-function ci-flow check-floorplan-selftest eqcheck early xprop-sim; do \
+	for step in ci-function bench bench-selftest ci-flow check-floorplan-selftest eqcheck early xprop-sim; do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \

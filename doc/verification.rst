@@ -226,7 +226,7 @@ swap       38,238  swap with classes open in turn for two ticks, pending     L4,
                    writes in the window, a 32-entry list with intervals
                    off the tick, swap armed 200 ns ahead over an open
                    class, O5 list, always-open list with a late head
-shaper     69,250  exact credit of every class over counted ticks, shares   O3, O6, S6
+shaper     69,250  exact credit of every class over counted ticks, shares    O3, O6, S6
                    of 10, 25 and 40% at once, then 50%, over a saturating
                    class 0, send slope and low limit
 fit        20,398  one adapter credit and two rings, three 1,500-byte heads  O2, O9, O13, S1, S3
@@ -462,22 +462,24 @@ specification's section 5.1, and no more than ``4 * 4 / L``.
 5 Results
 =========
 
-The runs on the RTL as it stands give the results below, with Verilator
-5.046 on this machine. All ten runs together take 17 s.
+The runs on the frozen RTL give the results below, from the bench item of
+the whole sign-off run 010, which compiled them with Verilator 5.046 and
+ran the eleven runs side by side; the times are each run's wall time there.
 
 ============== ====== ========================== ==========
 Run            Result Figures                    Time (s)
 ============== ====== ========================== ==========
-workload       pass   desc_rate_mps 425          1.6
-bank           pass   bank_rate_mps 425          0.7
-resets         pass                              1.4
-swap           pass                              1.5
-shaper         pass                              2.9
-fit            pass                              1.0
-ring           pass                              1.8
-dma            pass                              1.8
-dma, seed 2    pass                              2.2
-resets, seed 2 pass                              1.4
+workload       pass   desc_rate_mps 425          2.6
+bank           pass   bank_rate_mps 425          1.7
+resets         pass                              2.2
+swap           pass                              2.6
+shaper         pass                              4.2
+fit            pass                              1.5
+ring           pass                              3.2
+arbiter        pass                              5.4
+dma            pass                              3.5
+dma, seed 2    pass                              3.3
+resets, seed 2 pass                              1.9
 ============== ====== ========================== ==========
 
 The workload run made 4,546 requests for 4,985 descriptors, 439 of them for
@@ -486,8 +488,11 @@ were 10.0, 25.0, 40.0 and 50.0%, and 5.0 and 2.4% with ``SHAPER_SEND`` 256
 and 512. The low limit raised the 5% class from 3.97 to 11.8 bytes a tick.
 Packet-done reports gave a descriptor within 7 cycles in both phases of the
 pick cadence. Four rings at a round trip of 100 cycles gave 417 descriptors
-in 3,000 cycles, against 436 from ``4 * 4 / (L + 10)``. Every run also
-passes in the simulator of the project. In Verilator from a random start
+in 3,000 cycles, against 436 from ``4 * 4 / (L + 10)``. ``make bench``
+runs all eleven in the project's simulator (11 s in all on this machine),
+and each must end with ``BENCH PASS``; all passed on the frozen RTL.
+``make bench-selftest`` shows the runner failing a run that ends without
+it (an unknown test name). Both are steps of ``make ci``. In Verilator from a random start
 state every run passes once the RTL's own immediate assertions are switched
 off, because they are evaluated before the reset has acted.
 
