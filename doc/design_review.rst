@@ -49,9 +49,9 @@ O8    A doorbell between the tail read and the      medium   the flag clears whe
       flag's clear is lost                                   issued, and a set wins
 O9    One adapter credit and two eligible rings     medium   the credit is taken in P1 and the next        fit
       overflow the adapter                                   eligibility counts that take
-O10   One-descriptor requests halve the fetch rate, medium   two-descriptor requests; whole-word register  dma, workload
-      and a 32-bit doorbell into a 64-bit word is            writes; at most one register access in four
-      a read-modify-write                                    SRAM cycles
+O10   One-descriptor requests halve the fetch       medium   two-descriptor requests; whole-word register  dma, workload
+      rate, and a 32-bit doorbell into a 64-bit              writes; at most one register access in four
+      word is a read-modify-write                            SRAM cycles
 O11   Entry ends rounded to ticks drift, and the    low      planned ends add intervals; GUARD_NS          swap
       budget uses stale time                                 subtracted from the budget
 O12   A response with hop 0 taken as a request;     low      only requests match and decrement; a _LO      ring
@@ -71,16 +71,24 @@ L4    The swap reads 16 entries after the swap      high     shadow reads three 
       list
 L5    Two DMA errors 2.35 ns apart toggle twice     medium   sticky cause bits, one event outstanding,     ring
       inside one ring cycle, so no event is seen             causes merge
-B1    Four cache macros side by side overfill      high     back-to-back pairs, region of about 32% of    floorplan check, runs
-      their region                                           the length
-B2    The gate-list region is at 85% local          high     region lengths derived from cell counts and   runs (first placement)
-      density, the arbiter region at 26%                     macro widths
-B3    A late offset on the pick registers breaks    high     every offset is early; the eligibility        skew schedule report
-      the insertion limit                                    registers launch 60 ps early
-B4    One offset value is 45 ps off plan at FF      medium   separate SS and FF values, each held to       skew schedule report
-                                                             20 ps
-B5    No strap joins M6 to M8                       medium   M7 straps with a fixed share of M7; M8 given  grid and drop runs
-                                                             a resistance for the flow's drop analysis
+B1    Four cache macros side by side overfill       high     back-to-back pairs, region of about 32% of    floorplan check
+      their region                                           the length                                    (channel, keep-out
+                                                                                                           and flush faults);
+                                                                                                           cache region at
+                                                                                                           51.9%, run 009
+B2    The gate-list region is at 85% local          high     region lengths derived from cell counts and   placed region density
+      density, the arbiter region at 26%                     macro widths                                  report: 50.7% to
+                                                                                                           62.2%, run 009
+B3    A late offset on the pick registers breaks    high     every offset is early; the eligibility        target check
+      the insertion limit                                    registers launch 60 ps early                  clock_insertion:
+                                                                                                           299 ps at SS, run 009
+B4    One offset value is 45 ps off plan at FF      medium   separate SS and FF values, each held to       target checks
+                                                             20 ps                                         skew_offset_S1 to S4:
+                                                                                                           at most 8.3 ps off,
+                                                                                                           run 009
+B5    No strap joins M6 to M8                       medium   M7 straps with a fixed share of M7; M8 given  sign-off grid and ir
+                                                             a resistance for the flow's drop analysis     checks: 1.05% drop,
+                                                                                                           run 009
 S1    Three 1,500-byte heads pass one 2,000-byte    high     bytes in flight count from the issue, before  fit
       budget in three consecutive compares                   the next compare
 S2    A swap 200 ns ahead closes a class that the   high     while a swap is armed the close is never      swap

@@ -282,19 +282,19 @@ above, and signals use M1 to M7.
 
 The pins are placed by interface, as listed below.
 
-=================================== =========== =============================================
-Ports                               Edge        Position
-=================================== =========== =============================================
-``dma_req_*``                       north       over the prefetch region
-``dma_cpl_*``                       north       over the cache region
-``core_clk``, ``core_rst_n``        north       middle of the edge
-``txd_*``                           south       under the cache region
-``pkt_*``                           south       under the arbiter region
-``rr_in_*``, ``rr_clk``, ``rr_rst_n`` west      whole edge
-``tb_*``, ``scan_en``, ``test_mode``  west      whole edge
-``scan_in``                         west        whole edge
-``rr_out_*``, ``scan_out``          east        whole edge
-=================================== =========== =============================================
+======================================= =========== =============================================
+Ports                                   Edge        Position
+======================================= =========== =============================================
+``dma_req_*``                           north       over the prefetch region
+``dma_cpl_*``                           north       over the cache region
+``core_clk``, ``core_rst_n``            north       middle of the edge
+``txd_*``                               south       under the cache region
+``pkt_*``                               south       under the arbiter region
+``rr_in_*``, ``rr_clk``, ``rr_rst_n``   west        whole edge
+``tb_*``, ``scan_en``, ``test_mode``    west        whole edge
+``scan_in``                             west        whole edge
+``rr_out_*``, ``scan_out``              east        whole edge
+======================================= =========== =============================================
 
 8 Clocking
 ==========
@@ -349,9 +349,11 @@ total                                47,000
 
 Full scan uses 12 chains, balanced, stitched by location after global
 placement. A lockup latch sits wherever a chain changes clock. The reset
-synchronizer flops are not scanned, and no chain ends on a synchronizer's
-first stage. The scan ports stand in the RTL, with ``scan_out`` at 0 until
-the chains are stitched.
+synchronizer flops and the first stage of each two-flop synchronizer are
+not scanned and stand on no chain, so no chain carries a crossing's
+unsettled output on to another scan cell, and no chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL, with
+``scan_out`` at 0 until the chains are stitched.
 
 10.2 Power grid
 ---------------
@@ -370,3 +372,14 @@ Flops and clock buffers are LVT, and logic LVT and RVT, with SLVT only where
 a path needs it (at most 25% of cells). Hold buffers stay under 8% of cell
 area. That budget covers the schedule's short paths, the register ring's
 pass-through and the scan chains at the fast corner.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit ``0525c4e``, on which the whole sign-off run
+in both modes passed (runs 009 and 010 in ``runs/``). The runs called for
+no RTL change after the first whole run. A later RTL change needs a reason
+from a sign-off report, a review finding or a failing test, and its commit
+names that reason. At 54% utilization the frozen netlist gives a core of
+15,427 um2 (263.30 x 58.59 um) and a die of 16,127 um2 (265.46 x
+60.75 um).

@@ -2,9 +2,9 @@
 .. 007_scan_synchronizers.rst   synchronizer first stages leave the chains
 .. ------------------------------------------------------------------
 
-=================================================
+==================================================
 Run 007: synchronizer first stages out of the scan
-=================================================
+==================================================
 
 1 Cause and fix
 ===============

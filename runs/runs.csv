@@ -5,3 +5,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 004,2026-12-22,1bc7e39 and working tree,eco,35.9,0.0,9.9,0,0,7416.9
 007,2026-12-22,dc233a7,final and partial sign-off,27.2,0.0,9.4,0,0,7429.3
 008,2026-12-22,dc233a7 (run 007 layout),whole sign-off PASS,36.8,0.0,9.0,0,0,7429.3
+009,2026-12-22,cffdcd9 (clean clone),whole sign-off with --record: FAIL on two stale pending rows only,35.3,0.0,7.9,0,0,7380.8
+010,2026-12-22,0525c4e (clean clone),whole sign-off PASS,35.3,0.0,7.9,0,0,7380.8
