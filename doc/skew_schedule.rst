@@ -119,47 +119,51 @@ the flow is 5 ps at SS; the FF value follows from the buffer delays.
 ------------------
 
 The arrivals below were measured after clock-tree synthesis and timing
-repair in run 006, with estimated wires. Mean is the mean arrival of
-the group's sinks, offset its distance from the flop mean.
+repair in runs 009 and 010 (the same layout; ``5_cts_skew.txt``), with
+estimated wires. Mean is the mean arrival of the group's sinks, offset
+its distance from the flop mean.
 
 ====== ======= ============ ============== ============ ==============
 Group  Corner  Mean (ps)    Offset (ps)    Plan (ps)    Error (ps)
 ====== ======= ============ ============== ============ ==============
-flops  SS      254.1        0              0            (skew 36.5)
-flops  FF      146.1        0              0            (skew 32.4)
-S1     SS      153.2        -100.9         -100         -0.9
-S1     FF      90.8         -55.3          -55          -0.3
-S2     SS      173.2        -80.9          -80          -0.9
-S2     FF      108.1        -38.0          -44          +6.0
-S3     SS      195.1        -59.0          -60          +1.0
-S3     FF      112.6        -33.5          -33          -0.5
-S4     SS      201.9        -52.2          -60          +7.8
-S4     FF      115.6        -30.5          -33          +2.5
+flops  SS      262.6        0              0            (skew 37.3)
+flops  FF      153.1        0              0            (skew 33.6)
+S1     SS      163.6        -99.0          -100         +1.0
+S1     FF      97.5         -55.7          -55          -0.7
+S2     SS      188.5        -74.2          -80          +5.8
+S2     FF      115.4        -37.7          -44          +6.3
+S3     SS      206.5        -56.1          -60          +3.9
+S3     FF      119.1        -34.1          -33          -1.1
+S4     SS      203.8        -58.8          -60          +1.2
+S4     FF      117.7        -35.4          -33          -2.4
 ====== ======= ============ ============== ============ ==============
 
 5.2 After routing
 -----------------
 
-The arrivals below were measured on the final layout of run 006, with
-extracted wires.
+The arrivals below were measured on the final layout of runs 009 and
+010 (``final_skew.txt``), with extracted wires. The project's target
+check, which reads each sink rather than the group mean, found the worst
+sink of S1 8.3 ps off plan on the same layout.
 
 ====== ======= ============ ============== ============ ==============
 Group  Corner  Mean (ps)    Offset (ps)    Plan (ps)    Error (ps)
 ====== ======= ============ ============== ============ ==============
-flops  SS      250.1        0              0            (skew 34.7)
-flops  FF      143.4        0              0            (skew 27.3)
-S1     SS      146.0        -104.1         -100         -4.1
-S1     FF      85.0         -58.4          -55          -3.4
-S2     SS      164.5        -85.6          -80          -5.6
-S2     FF      101.2        -42.2          -44          +1.8
-S3     SS      192.2        -57.9          -60          +2.1
-S3     FF      111.0        -32.4          -33          +0.6
-S4     SS      199.5        -50.6          -60          +9.4
-S4     FF      114.5        -28.9          -33          +4.1
+flops  SS      255.9        0              0            (skew 32.5)
+flops  FF      148.3        0              0            (skew 28.8)
+S1     SS      153.5        -102.4         -100         -2.4
+S1     FF      89.6         -58.7          -55          -3.7
+S2     SS      176.7        -79.2          -80          +0.8
+S2     FF      106.0        -42.3          -44          +1.7
+S3     SS      200.6        -55.3          -60          +4.7
+S3     FF      115.3        -33.1          -33          -0.1
+S4     SS      199.8        -56.1          -60          +3.9
+S4     FF      115.0        -33.4          -33          -0.4
 ====== ======= ============ ============== ============ ==============
 
-Every group stays within 20 ps of its plan at both corners. The
-eligibility registers drift late by some 8 ps between the branch
-tuning and the end of the tree stage, as repair and legalization move
-the cells of their own tree. They are tuned on estimated clock wires,
-and routing moves them by up to 2 ps more.
+Every group stays within 20 ps of its plan at both corners. In run 006
+the eligibility registers (S4) drifted late by some 8 ps between the
+branch tuning and the end of the tree stage, as repair and legalization
+moved the cells of their own tree; in runs 009 and 010 they ended within
+4 ps of plan. They are tuned on estimated clock wires, and routing moves
+them by a few ps more.
