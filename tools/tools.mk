@@ -5,6 +5,8 @@
 # Runs repeat only with a fixed thread count.
 THREADS      := 8
 
+# The flow's install, where the environment does not name it.
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
