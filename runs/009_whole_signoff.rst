@@ -129,3 +129,12 @@ reset run).
 Not run: the DRC deck on the whole die (the sign-off command ran it on 38
 of 189 windows, drawn by its seed); a dynamic IR drop analysis (the ir
 check is static, with ideal supplies on the M8 pins).
+
+5 Run 011: two more DRC draws
+=============================
+
+``signoff run --only drc --seed 2`` and ``--seed 3``, each with its own
+``--out``, on the run 010 layout: both passed with 0 judged markers, each
+on 38 of the 189 windows. The draws may overlap, and the command does not
+list its windows, so the share of the die that the three draws covered is
+not known.
