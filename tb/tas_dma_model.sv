@@ -41,6 +41,16 @@ module tas_dma_model (
   int  patience = 800;
   bit  checks_on = 0;
 
+  // Round-robin order of fetch requests (interface, section 4.2). While
+  // order_on, every ring of order_set that has a free slot is a
+  // candidate, so each request of the set must go to the first such ring
+  // above the previous request of the set, cyclically. Requests of other
+  // rings are not judged.
+  bit  order_on = 0;
+  bit  order_set[64] = '{default: 0};
+  int  order_last = -1;
+  int  order_checked = 0;
+
   // Cycles before a request in which its ring must have been quiet for
   // the count rule to be judged
   localparam int QUIET = 24;
@@ -87,6 +97,7 @@ module tas_dma_model (
     g = tag[8];
     requests++;
     ring_requests[r]++;
+    if (order_on) check_order(r);
     if (count == 2) requests_two++;
     descriptors += count;
 
@@ -103,6 +114,20 @@ module tas_dma_model (
     end else begin
       take_enabled(r, s, g, tag, addr, count);
     end
+  endtask
+
+  task automatic check_order(int r);
+    int next;
+    if (!order_set[r]) return;
+    if (order_last >= 0) begin
+      next = order_last;
+      do next = (next + 1) % 64; while (!(order_set[next] && free_slots(next) > 0) && next != order_last);
+      if (r != next)
+        fail($sformatf("dma: fetch round robin served ring %0d after ring %0d, ring %0d is next in turn",
+                       r, order_last, next));
+      order_checked++;
+    end
+    order_last = r;
   endtask
 
   task automatic take_enabled(int r, int s, int g, bit [8:0] tag, bit [63:0] addr, int count);

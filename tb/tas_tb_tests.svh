@@ -825,6 +825,7 @@
   task automatic test_dma();
     longint c0, n0, count;
     int stale0, rate, ring_a;
+    int order_rings[8] = '{15, 19, 24, 33, 38, 46, 58, 62};
     real bound;
     read_id();
     u_dma.latency_min = 40;
@@ -908,6 +909,38 @@
     check_ring_state(ring_a, "prefetch of a fresh ring");
     issue(1);
     wait_ring_drained(ring_a, 4000);
+
+    // Fetch round robin (interface, section 4.2). With the requests held,
+    // rings 10 and 11 fill the fetch pipeline first, so no ring of the
+    // eight below is chosen before all eight are candidates. Each stays
+    // a candidate until its four slots are requested, so their 16
+    // requests must go to them in turn, twice round.
+    issue(0);
+    u_dma.ready_percent = 0;
+    u_dma.patience = 1000000;
+    ring_setup(10, 0, 6, ring_base_for(10), 64, 64, 8);
+    ring_setup(11, 0, 6, ring_base_for(11), 64, 64, 8);
+    foreach (order_rings[i]) u_dma.order_set[order_rings[i]] = 1;
+    u_dma.order_last = -1;
+    u_dma.order_checked = 0;
+    u_dma.order_on = 1;
+    foreach (order_rings[i])
+      ring_setup(order_rings[i], i % num_classes, 6, ring_base_for(order_rings[i]), 64, 64, 8);
+    wait_core(200);
+    u_dma.ready_percent = 100;
+    wait_core(600);
+    u_dma.order_on = 0;
+    u_dma.patience = 2000;
+    if (u_dma.order_checked != 15)
+      fail($sformatf("dma: round-robin check saw %0d turns among eight rings, 15 expected", u_dma.order_checked));
+    note($sformatf("dma: fetch round robin held over %0d turns among eight rings", u_dma.order_checked));
+    issue(1);
+    wait_ring_drained(10, 4000);
+    wait_ring_drained(11, 4000);
+    foreach (order_rings[i]) wait_ring_drained(order_rings[i], 4000);
+    ring_disable(10);
+    ring_disable(11);
+    foreach (order_rings[i]) ring_disable(order_rings[i]);
 
     // Rate of a few rings at a fixed round trip
     u_dma.latency_min = 100;
