@@ -239,9 +239,10 @@ ring       53,349  reset values, errors, write-back, ring context, pending   O12
                    release, core reset answers
 arbiter    81,725  all 64 rings in each class in turn, drained doorbell
                    flags of all rings, rings enabled again over stale slots
-dma        45,696  rings of eight with completions out of order, error and   O7, O8, O10, O4
+dma        50,611  rings of eight with completions out of order, error and   O7, O8, O10, O4
                    stale completions of every kind, doorbell swept over a
-                   fetch, requests for two, rate of four rings
+                   fetch, requests for two, fetch round robin over eight
+                   rings, rate of four rings
 ========== ======= ========================================================= =====================
 
 Two more runs repeat ``dma`` and ``resets`` with ``+seed=2``, which draws
@@ -390,8 +391,13 @@ For O8 the doorbell write is sent 0 to 60 cycles ahead of the issue that
 starts a fetch, in steps of one cycle, with the ring holding one descriptor
 beyond its slots and every adapter entry taken, so that each released
 report makes exactly one pick. A fresh ring with 20 posted must make two
-requests for two. Four rings at a round trip of 100 cycles give the few-ring
-rate.
+requests for two. For the fetch round robin (interface, section 4.2), the
+requests are held while rings 10 and 11 fill the fetch pipeline and eight
+more rings (15, 19, 24, 33, 38, 46, 58 and 62) are set up with eight
+descriptors each and issue stopped; once released, the 16 requests of the
+eight must go to them in turn, each to the first of them above the last one
+served that still has a free slot, and all 15 turns must be judged. Four
+rings at a round trip of 100 cycles give the few-ring rate.
 
 3.9 arbiter
 -----------
@@ -465,6 +471,9 @@ specification's section 5.1, and no more than ``4 * 4 / L``.
 The runs on the frozen RTL give the results below, from the bench item of
 the whole sign-off run 010, which compiled them with Verilator 5.046 and
 ran the eleven runs side by side; the times are each run's wall time there.
+The ``dma`` run has since gained the fetch round-robin phase (section
+3.8); in run 013 it passed in 50,611 cycles and 6.9 s, while another
+sign-off run shared the machine.
 
 ============== ====== ========================== ==========
 Run            Result Figures                    Time (s)
@@ -580,8 +589,13 @@ the ticks stopped.
 ---------------------
 
 The sign-off mutant check now catches 28 of the 30 mutants drawn over all
-modules and 17 of the 20 drawn in control logic. The survivors are listed
-below with the reason that no check of the testbench fails on them.
+modules and 18 of the 20 drawn in control logic (run 013, after the
+round-robin check below; 17 of 20 in run 010). The survivors are
+listed below with the reason that no check of the testbench fails on them.
+The fetch round-robin mutant (pointer moved in every cycle that has a
+candidate, not only when the fetch takes one) survived the draw of run 010
+and is now caught by the round-robin check of the ``dma`` run: ``fetch
+round robin served ring 24 after ring 15, ring 19 is next in turn``.
 
 ======================================= ==========================================================
 Mutant                                  Reason
@@ -598,15 +612,26 @@ reset of the class field of             Equivalent for every reset the interface
                                         reset. A core reset lasts at least four core cycles
                                         (section 2), so the field is 0 when the reset ends, and
                                         the resets run reads ``LAST_DONE`` as 0 after it.
-pending-list wait of the register       Not answered yet. The bar for control logic is met, and
-pipeline inverted (control)             the mutant needs a check of the cycle in which a
-                                        pending-list access is answered.
-fetch round-robin pointer moved in      Not answered yet. The order in which fetch candidates
-every cycle (control)                   are served (section 4.2) is not checked, only that each
-                                        is served within 800 cycles.
-list refill of class 4 never taken      Not answered yet. Only the top class runs a list of more
-(control)                               than three entries, so the refill of the other classes
-                                        is reached only for entry 2.
+pending-list wait of the register       Equivalent by the argument that follows; no proof tool
+pipeline inverted (control)             was run on it. The mutant holds the wait flag high in
+                                        almost every cycle, so a list response would be answered
+                                        even with no list access waiting. But a list response
+                                        only follows a list request, which only follows the
+                                        execute stage of a list access, the register pipeline
+                                        takes one access at a time, and the core reset clears
+                                        both sides. So every response meets the flag high in both
+                                        designs, and the answers fall in the same cycles.
+list refill of class 4 never taken      Not reached by any run, and no directed test is written.
+(control)                               The mutant repeats the refill read of class 4 in the
+                                        cycles before the first read lands. The repeats read the
+                                        same row and land one and two cycles after it, so they
+                                        only do harm when class 4 moves to its next entry in
+                                        that window: the old row then becomes the next entry.
+                                        That needs the refill of class 4 to come within about one
+                                        cycle of the entry's end, with every class moving on
+                                        the same tick and entries of two ticks at the fastest
+                                        tick rate. The runs' lists leave that far apart. This is
+                                        a weakness of the testbench.
 ======================================= ==========================================================
 
 7 Not checked
