@@ -43,7 +43,7 @@ EQ_DIR      := $(BUILD)/equivalence
 
 LAYOUT_ENV  := FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)"
 
-.PHONY: synth floorplan pdn place cts route eco final views gds picture signoff ci-flow ci-flow-selftest eqcheck early check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco final views gds picture signoff ci-flow ci-flow-selftest equivalence early check-floorplan check-floorplan-selftest clean-flow FORCE
 
 # ------------------------------------------------------------------
 # Stamps
@@ -238,7 +238,7 @@ check-floorplan-selftest: | $(LOGS)
 # Equivalence
 # ------------------------------------------------------------------
 
-eqcheck: $(PLACED)
+equivalence: $(PLACED)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(EQ_DIR)/files.f
 	@echo "equivalence: reference, placed netlist and job in $(EQ_DIR)"
@@ -435,7 +435,7 @@ ci-function: ci-tools
 
 ci: ci-tools
 	@passed=0; failed=0; \
-	for step in ci-function bench bench-selftest ci-flow check-floorplan-selftest eqcheck early xprop-sim; do \
+	for step in ci-function bench bench-selftest ci-flow check-floorplan-selftest equivalence early xprop-sim; do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \

@@ -31,7 +31,7 @@ proc sta_clock_pin {inst} {
 # ------------------------------------------------------------------
 
 # Rising-edge arrival at a clock pin, midway between the early and the
-# late path, as the sign-off helper counts it.
+# late path, as the sign-off command counts it.
 proc clock_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
