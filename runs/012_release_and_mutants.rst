@@ -2,9 +2,9 @@
 .. 012_release_and_mutants.rst   release bars and the mutant draw again
 .. ------------------------------------------------------------------
 
-=============================================
-Runs 012 and 013: release bars and mutants
-=============================================
+===================================================
+Runs 012 to 014: release bars, mutants, latest flow
+===================================================
 
 1 Run 012: whole sign-off with the release bars
 ===============================================
@@ -35,3 +35,12 @@ The mutant draw is the same as in run 010, since the RTL is unchanged:
 Control mutants: 18 of 20 caught (17 in run 010); all mutants: 28 of 30.
 Survivor 98 of run 010 (the fetch round-robin pointer) is caught by the
 new check of the ``dma`` run.
+
+3 Run 014: whole sign-off of the latest flow and testbench
+===========================================================
+
+``make signoff`` in a clean clone of ``b64bf89`` with an empty build
+folder rebuilt every stage, ended ``SIGNOFF PASS massasauga_tas: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and
+passed the project's own checks. Its final DEF equals that of runs 009
+and 010 byte for byte, and its recorded figures are the same.

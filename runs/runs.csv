@@ -10,3 +10,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 011,2026-12-22,0525c4e (run 010 layout),drc alone with seeds 2 and 3: pass,,,,,0,
 012,2026-12-22,5196a0e (run 010 layout),whole sign-off with --release: PASS,35.3,0.0,7.9,0,0,7380.8
 013,2026-12-22,58016b3 testbench,bench coverage and mutants: pass (control 18 of 20),,,,,,
+014,2026-12-22,b64bf89 (clean clone),whole sign-off PASS (make signoff; final DEF equal to run 010),35.3,0.0,7.9,0,0,7380.8
