@@ -367,6 +367,9 @@ data   32    write data, read data, or the event's causes
 status 2     responses: 0 OK, 1 busy, 2 error, 3 reset; others: 0
 ====== ===== ==============================================================
 
+On ``rr_out_*`` an empty slot keeps the fields of the last frame that left
+the node, or 0 after a ring reset, so the fields toggle only with frames.
+
 6.2 Forwarding
 --------------
 

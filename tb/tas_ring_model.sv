@@ -69,6 +69,10 @@ module tas_ring_model (
   int      host_wait_edges = 4000;
   bit [5:0] event_tag_prev = 0;
 
+  // Fields of empty exit slots
+  bit      fields_known = 0;
+  frame_t  fields_last;
+
   // Second node
   frame_t  b_pipe[2];
   bit      b_held = 0;
@@ -298,10 +302,25 @@ module tas_ring_model (
         fail($sformatf("ring: rr_out_valid is %b in ring reset", rr_out_valid));
       if (rr_out_valid === 1'bx)
         fail("ring: rr_out_valid unknown");
+      if (!o.valid && fields_known && o !== fields_last)
+        fail($sformatf("ring: empty slot changed its fields to %h, held %h",
+                       o[$bits(frame_t)-2:0], fields_last[$bits(frame_t)-2:0]));
       slot = (edge_no - PASS_EDGES) & 7;
       if (rr_rst_n)
         check_exit(in_hist[slot], in_sure[slot] && rr_up >= PASS_EDGES + RESET_EDGES,
                    in_core_reset[slot], in_core_maybe[slot], o);
+    end
+
+    // An empty slot keeps the fields of the last frame, or 0 after a ring
+    // reset. A short reset pulse may clear them late, so they are known
+    // again only with a frame after the reset tree has settled.
+    if (!rr_rst_n) begin
+      fields_known = low_run >= 4;
+      fields_last  = '0;
+    end else if (o.valid) begin
+      fields_known = fields_known || rr_up >= RESET_EDGES + PASS_EDGES;
+      fields_last  = o;
+      fields_last.valid = 1'b0;
     end
 
     // Host frame and the second node
