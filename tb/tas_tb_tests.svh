@@ -1096,6 +1096,64 @@
     if (windows == 0) fail($sformatf("%s: class %0d had no open window", what, c));
   endtask
 
+  // Intervals off the tick, no two alike, entries 2 and 5 closed
+  function automatic bit [31:0] catch_up_entry(int k);
+    int ns[6] = '{131, 257, 149, 343, 121, 293};
+    return entry(k % 3 != 2, k == 5, ns[k]);
+  endfunction
+
+  // GATE_STATUS and BUDGET of class c against the model, exact because
+  // the ticks are stopped
+  task automatic check_gate_exact(int c, string what);
+    bit [31:0] d;
+    bit open, next_open;
+    longint now, cur_end, next_end, close, budget;
+    int index;
+    now = core_ns_late($realtime);
+    gate_at(c, now, open, cur_end, next_open, next_end, index);
+    reg_rd(class_addr(c, CLS_GATE), d);
+    if (d[6:2] != index || d[0] != open)
+      fail($sformatf("%s: class %0d GATE_STATUS reads %h at %0d ns, entry %0d with OPEN %0d expected",
+                     what, c, d, now, index, open));
+    close = next_open ? next_end : cur_end;
+    budget = open ? (close - now - guard_ns) * link_rate / 16 : 0;
+    if (budget < 0) budget = 0;
+    reg_rd(class_addr(c, CLS_BUDGET), d);
+    if (d[31] || d[19:0] != budget)
+      fail($sformatf("%s: class %0d BUDGET reads %h at %0d ns, %0d bytes expected for a close at %0d ns",
+                     what, c, d, now, budget, close));
+  endtask
+
+  // Each class alone runs a list whose SWAP_TIME lies about four periods
+  // in the past, so it moves as fast as its next entries arrive until it
+  // reaches the entry of the current time. Core time stands still
+  // between the counted ticks.
+  task automatic catch_up_lists();
+    bit [31:0] e[$];
+    e = {};
+    for (int k = 0; k < 6; k++) e.push_back(catch_up_entry(k));
+
+    // Entry 6 follows LAST and never runs. A class that reaches it
+    // stays closed for 1 ms.
+    e.push_back(entry(0, 1, 1000000));
+    u_time.stop();
+    for (int c = 0; c < num_classes; c++) begin
+      for (int other = 0; other < num_classes; other++) if (other != c) close_class_list(other);
+      write_class_list(c, e);
+      arm_swap(core_ns_late($realtime) - 5400 - 40 * c);
+      wait_swap(2000);
+
+      // Four cycles an entry, some 120 ns in all
+      wait_ns(400.0);
+      check_gate_exact(c, "swap in the past");
+      u_time.pulse(15);
+      wait_core(32);
+      check_gate_exact(c, "swap in the past");
+    end
+    u_time.start();
+    note($sformatf("swap in the past: %0d classes caught up, each checked at two core times", num_classes));
+  endtask
+
   task automatic test_swap();
     bit [31:0] e[$];
     bit [31:0] d;
@@ -1306,6 +1364,7 @@
     wait_dma_idle(4000);
     wait_adapter_idle(4000);
     check_counters("swap");
+    catch_up_lists();
   endtask
 
   // ================================================================
