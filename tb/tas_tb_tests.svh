@@ -1276,7 +1276,7 @@
       if (!((i1 <= i2) ? (d[6:2] >= i1 && d[6:2] <= i2) : (d[6:2] >= i1 || d[6:2] <= i2)))
         fail($sformatf("long list: GATE_STATUS entry %0d, model entry %0d to %0d", d[6:2], i1, i2));
       if (d[0] != (d[6:2] % 2 == 0))
-        fail($sformatf("long list: GATE_STATUS reads %h, entry %0d is %s", d, d[6:2], d[6:2] % 2 ? "closed" : "open"));
+        fail($sformatf("long list: GATE_STATUS reads %h, entry %0d is %s", d, d[6:2], d[6:2] % 2 ? string'("closed") : string'("open")));
       a = core_ns_early($realtime);
       reg_rd(class_addr(top, CLS_BUDGET), d);
       b = budget_max(top, a, core_ns_late($realtime), swap_armed, swap_time);
