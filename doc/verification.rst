@@ -171,6 +171,8 @@ causes enabled and set
 every newly set enabled cause reaches an event   6.4, 8.2
 within 4,000 cycles
 ``rr_out_valid`` low in ring reset               8.2
+fields of an empty slot on ``rr_out_*`` held     6.1
+from the last frame, or 0 after a ring reset
 no event frame after a core reset that overlaps  8.1, 8.4
 a ring reset, and the next cause still reported
 ================================================ ================================
@@ -222,10 +224,11 @@ resets     31,742  core reset in mid-traffic after an odd number of          L1,
                    outstanding, ring reset with a request held and an event
                    pending, time-base reset at each Gray count, an access
                    in the first cycle after each reset
-swap       38,238  swap with classes open in turn for two ticks, pending     L4, O5, O11, S2
+swap       53,995  swap with classes open in turn for two ticks, pending     L4, O5, O11, S2
                    writes in the window, a 32-entry list with intervals
                    off the tick, swap armed 200 ns ahead over an open
-                   class, O5 list, always-open list with a late head
+                   class, O5 list, always-open list with a late head,
+                   each class caught up after a swap 5.4 us in the past
 shaper     69,250  exact credit of every class over counted ticks, shares    O3, O6, S6
                    of 10, 25 and 40% at once, then 50%, over a saturating
                    class 0, send slope and low limit
@@ -311,6 +314,17 @@ opens again. For O5 the list is open 100 ns, closed 100 ns and open 100 ns,
 and the same packet must never leave. In a list of one open 200 ns entry a
 head that arrives late in an entry must fail its fit and leave early in the
 next entry.
+
+The last phase runs with issue off and the ticks stopped, so core time
+stands still between counted ticks. Each class in turn gets six entries of
+131, 257, 149, 343, 121 and 293 ns (entries 2 and 5 closed, entry 5
+``LAST``), with a closed ``LAST`` entry of 1 ms behind them that must never
+run, while every other class holds one closed 1 ms entry. The swap is
+armed with ``SWAP_TIME`` about 5.4 us in the past, so the class moves as
+fast as its next entries arrive until it reaches the entry of the current
+time. After 400 ns, and again after 15 more ticks, ``GATE_STATUS`` must
+give the model's entry and gate state, and ``BUDGET`` must equal
+``(close - now - GUARD_NS) * LINK_RATE / 16`` exactly.
 
 3.5 shaper
 ----------
@@ -473,7 +487,8 @@ the whole sign-off run 010, which compiled them with Verilator 5.046 and
 ran the eleven runs side by side; the times are each run's wall time there.
 The ``dma`` run has since gained the fetch round-robin phase (section
 3.8); in run 013 it passed in 50,611 cycles and 6.9 s, while another
-sign-off run shared the machine.
+sign-off run shared the machine. The ``swap`` run has gained the catch-up
+phase (section 3.4); in run 017 it passed in 53,995 cycles and 3.0 s.
 
 ============== ====== ========================== ==========
 Run            Result Figures                    Time (s)
@@ -572,6 +587,11 @@ swap time saturated to -1 instead of the         ring      event frame for ``LIS
 largest positive value                                     armed 2**32 ns ahead was not due
 head of ring 15 valid with the ring disabled     arbiter   ring 15 issued a descriptor with nothing
                                                            cached after it was enabled again
+ring output payload loaded in every ``rr_clk``   bank      ring: empty slot changed its fields to
+cycle                                                      0004000000000000, held 0000000000000000
+list refill of class 4 never taken, so the       swap      swap in the past: class 4 ``GATE_STATUS``
+refill read is repeated                                    reads 0000001a at 34056 ns, entry 1 with
+                                                           OPEN 1 expected
 ================================================ ========= =================================================
 
 One fault of the list could not fail: the doorbell flag's clear given
@@ -588,23 +608,20 @@ the ticks stopped.
 6.1 Surviving mutants
 ---------------------
 
-The sign-off mutant check now catches 28 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic (run 013, after the
-round-robin check below; 17 of 20 in run 010). The survivors are
-listed below with the reason that no check of the testbench fails on them.
-The fetch round-robin mutant (pointer moved in every cycle that has a
-candidate, not only when the fetch takes one) survived the draw of run 010
-and is now caught by the round-robin check of the ``dma`` run: ``fetch
-round robin served ring 24 after ring 15, ring 19 is next in turn``.
+The sign-off mutant check now catches 29 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic (run 017; 29 and 18 in run
+016, 28 and 18 in run 013, 28 and 17 in run 010). The survivors of those draws are caught as
+follows. The fetch round-robin pointer moved in every cycle that has a
+candidate is caught by the round-robin check of the ``dma`` run. The ring
+output payload loaded in every ``rr_clk`` cycle is caught by the check of
+held fields in empty slots (section 2.3). The list refill of class 4 never
+taken is caught by the catch-up phase of the ``swap`` run (section 3.4).
+Two survivors remain, listed below with the reason that no check of the
+testbench fails on them.
 
 ======================================= ==========================================================
 Mutant                                  Reason
 ======================================= ==========================================================
-ring output payload loaded in every     Not observable under the interface. ``rr_out_valid`` and
-``rr_clk`` cycle (all)                  every slot that holds a frame are unchanged, and only the
-                                        fields of empty slots follow the node. Section 6.1 gives
-                                        the fields only for a slot that holds a frame, and no
-                                        value is given for them in an empty slot.
 reset of the class field of             Equivalent for every reset the interface allows. While
 ``LAST_DONE`` lost (all)                the core is in reset the field loads the class of the
                                         ring on ``pkt_done_ring``, and every ``RING_CTRL`` is at
@@ -621,18 +638,17 @@ pipeline inverted (control)             was run on it. The mutant holds the wait
                                         takes one access at a time, and the core reset clears
                                         both sides. So every response meets the flag high in both
                                         designs, and the answers fall in the same cycles.
-list refill of class 4 never taken      Not reached by any run, and no directed test is written.
-(control)                               The mutant repeats the refill read of class 4 in the
-                                        cycles before the first read lands. The repeats read the
-                                        same row and land one and two cycles after it, so they
-                                        only do harm when class 4 moves to its next entry in
-                                        that window: the old row then becomes the next entry.
-                                        That needs the refill of class 4 to come within about one
-                                        cycle of the entry's end, with every class moving on
-                                        the same tick and entries of two ticks at the fastest
-                                        tick rate. The runs' lists leave that far apart. This is
-                                        a weakness of the testbench.
 ======================================= ==========================================================
+
+The class-4 refill mutant was first thought reachable only with entries of
+two ticks and every class moving on the same tick. That case cannot reach
+it at the testbench's clocks. When the classes move together, round robin
+gives the following list reads to the other classes, and a two-tick entry
+lasts at least 13 core cycles, longer than the last repeated read takes to
+land. A class that is behind its planned ends does reach it. Such a class
+moves in the cycle after each read lands, so the repeated reads either
+reload the row that has just become current or leave a stale next entry,
+and the planned ends then drift for good.
 
 7 Not checked
 =============
@@ -654,4 +670,14 @@ cycle (section 9)                                answer is accepted either way a
 priority, round robin and lost pick slots while  a failed fit is not seen at the ports. The gate,
 a list runs                                      fit and window checks cover those runs.
 scan shift                                       ``scan_en`` and ``test_mode`` are held at 0
+gate state while a class catches up after a      the specification gives no catch-up rate and the
+swap in the past                                 model gives only the planned entry. The state is
+                                                 checked 400 ns after the swap, one class at a time
+small drift of the planned ends in the long      ``GATE_STATUS`` is checked within the window of its
+list of the ``swap`` run                         read and ``BUDGET`` from above only, so a drift of a
+                                                 few ns is seen only by the catch-up phase, whose
+                                                 ticks are stopped
+list rows past ``LAST`` that were never written  they read as zero, so a class that ran through them
+                                                 would add no time. Only the catch-up phase puts a
+                                                 trap entry behind ``LAST``
 ================================================ =====================================================

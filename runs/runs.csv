@@ -11,3 +11,7 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 012,2026-12-22,5196a0e (run 010 layout),whole sign-off with --release: PASS,35.3,0.0,7.9,0,0,7380.8
 013,2026-12-22,58016b3 testbench,bench coverage and mutants: pass (control 18 of 20),,,,,,
 014,2026-12-22,b64bf89 (clean clone),whole sign-off PASS (make signoff; final DEF equal to run 010),35.3,0.0,7.9,0,0,7380.8
+015,2026-12-22,dd616d2 (run 010 layout rebuilt),drc alone with seeds 4 to 9: pass,,,,,0,
+016,2026-12-22,a2995dd (clean clone),bench coverage and mutants: pass (all 29 of 30; control 18 of 20),,,,,,
+017,2026-12-22,c4498e3 (clean clone),bench coverage and mutants: pass (all 29 of 30; control 19 of 20),,,,,,
+018,2026-12-22,c4498e3 (clean clone),whole sign-off PASS (make signoff; final DEF equal to run 010),35.3,0.0,7.9,0,0,7380.8
