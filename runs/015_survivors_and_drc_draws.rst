@@ -90,6 +90,11 @@ figure are unchanged. The project's own checks passed: 12 of 12 scan
 chains, the four-state reset run on RTL and netlist, and the nine layout
 targets.
 
+The flow's own final report reads one SPEF for both corners and gave
++22.9 ps of setup and +10.1 ps of hold at FF, against sign-off's +35.3 and
++7.9 ps. Its hold figure is thus 2.2 ps optimistic, which a hold margin in
+the flow must allow for.
+
 The timing views were checked for the trap of several corners in one
 session, in which the fast view takes the slow clock-to-output. Each view
 is written in a session of its own, and the clock-to-output of
