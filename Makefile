@@ -267,7 +267,7 @@ FORCE:
 
 # These judge the layout as it stands and never rebuild it, and each
 # one that finds no input fails as not run.
-.PHONY: bench bench-selftest scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest check-targets check-targets-selftest
+.PHONY: bench bench-selftest scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest catchup catchup-selftest check-targets check-targets-selftest
 
 CHECK_THREADS := 4
 CHECK_LEFS    := $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -383,6 +383,41 @@ xprop-sim-selftest:
 	    $(call expect_failure,$$folder/verdict.txt,$$case); \
 	done; echo "xprop-sim-selftest: PASS, every bad reset fails"
 
+# Gate-list catch-up after a late swap, on the gate control alone
+
+CATCHUP_DIR     ?= $(BUILD)/catchup
+CATCHUP_ROOT    ?= .
+CATCHUP_SOURCES := sim/cells/clock_gates.sv sim/fakeram7_256x32.sv tb/tas_catchup_tb.sv
+CATCHUP_RTL     := rtl/tas_clock_gate.sv rtl/tas_sram_256x32.sv rtl/tas_gate_swap_time.sv \
+                   rtl/tas_gate_class.sv rtl/tas_gate_control.sv
+CATCHUP_RUNS    := "" "+tick_cycles=5" "+tick_cycles=10" \
+                   "+behind=all" "+behind=all +tick_cycles=5" "+behind=all +tick_cycles=10"
+
+catchup:
+	@rm -rf $(CATCHUP_DIR) && mkdir -p $(CATCHUP_DIR)
+	@printf '%s\n' '--timescale 1ns/1ps' $(CATCHUP_SOURCES) $(addprefix $(CATCHUP_ROOT)/,$(CATCHUP_RTL)) \
+	    > $(CATCHUP_DIR)/files.f
+	@status=0; n=0; for args in $(CATCHUP_RUNS); do \
+	    n=$$((n + 1)); log=$(CATCHUP_DIR)/run_$$n.log; \
+	    $(call simulate,$(CATCHUP_DIR)/files.f,tas_catchup_tb,$$log,--seed 1 $$args); \
+	    if [ "$$(cat $$log.status)" = 0 ] && grep -q "^BENCH PASS" $$log; then echo "catchup: PASS $$args"; \
+	    else grep -m 3 -E "ERROR|error" $$log || true; echo "catchup: FAIL $$args, log $$log"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "catchup: PASS, $$n runs" || { echo "catchup: FAIL"; exit 1; }
+
+# Each case patches a copy of the RTL, and the runs must fail on it.
+catchup-selftest:
+	@for case in tests/cases/catchup_*; do \
+	    folder=$(BUILD)/catchup_selftest/$$(basename $$case); \
+	    echo "catchup-selftest: $$case"; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	    patch --quiet -p1 -d $$folder < $$case/rtl.patch; \
+	    if $(MAKE) --no-print-directory catchup CATCHUP_ROOT=$$folder CATCHUP_DIR=$$folder/runs \
+	        > $$folder/verdict.txt 2>&1; then status=0; else status=1; fi; \
+	    grep -E "FAIL|ERROR" $$folder/verdict.txt || true; \
+	    $(call expect_failure,$$folder/verdict.txt,$$case); \
+	done; echo "catchup-selftest: PASS, every bad catch-up fails"
+
 # Targets
 
 TARGETS_DIR   := $(BUILD)/targets
@@ -435,7 +470,7 @@ ci-function: ci-tools
 
 ci: ci-tools
 	@passed=0; failed=0; \
-	for step in ci-function bench bench-selftest ci-flow check-floorplan-selftest equivalence early xprop-sim; do \
+	for step in ci-function bench bench-selftest catchup catchup-selftest ci-flow check-floorplan-selftest equivalence early xprop-sim; do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \

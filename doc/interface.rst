@@ -295,6 +295,15 @@ entry ``k - 1`` plus its ``INTERVAL``. The class moves to its next entry in
 the first core cycle in which core time is at or past that end. The planned
 ends do not drift, whatever the tick rounding.
 
+A class can move only once its next entry has been read, and the classes
+share one read port of the operational list in turn. A class whose planned
+end lies well in the past, as after a swap whose ``SWAP_TIME`` has passed,
+therefore moves on by one entry every 4 core cycles while it alone is
+behind. When all eight classes are behind, each moves on every 8 core
+cycles on average, with at most 12 cycles between two moves. A step of core
+time delays a move by one cycle. The gate and the budget follow each entry
+that the class passes through.
+
 The budget of a class is the number of bytes that can be sent before its
 gate closes. It is 0 while the gate is closed. While it is open, the close
 is taken at the end of the current entry, or at the end of the next entry

@@ -432,6 +432,28 @@ clears their slots and no new completion has arrived. A stale head that is
 still seen after the enable can be picked in one cycle only, which is a
 pick cycle half of the time, so the round is repeated four times.
 
+3.10 Gate control alone
+-----------------------
+
+The top-level testbench sees a class catch up after a late swap only
+through register reads, far slower than the rate that the interface gives
+for it (section 4.7). A second testbench, ``tas_catchup_tb``, therefore
+drives the gate control alone at its ports. The classes that are behind
+get six entries of 20 to 27 ns, open and closed in turn, the others one
+open entry of 2**29 ns, and the swap is armed with ``SWAP_TIME`` 1,950 ns
+in the past. Each move, seen as a change of the class's epoch output, must
+follow the previous one within 4 core cycles when class 0 alone is behind,
+or within 12 when all eight are, plus one cycle for each step of core time
+in between. The class must be caught up within 4 (or 8) cycles a move, plus
+the steps and 4 cycles. Once the ticks stop, every class must stand in the
+entry that holds core time, with that entry's gate state and the exact
+time left to its planned end.
+
+``make catchup`` runs six cases: one class or all eight behind, each with
+core time held and with an 8 ns step every 5 and every 10 core cycles. It
+is a step of ``make ci``, and ``make catchup-selftest`` shows it failing on
+two faults (section 6).
+
 4 Figures and bounds
 ====================
 
@@ -605,6 +627,19 @@ brought up: a stale completion presented every cycle, a reset value of
 model, and a shaper register change taken at the response instead of with
 the ticks stopped.
 
+The gate-control testbench (section 3.10) was seen to fail on the two
+faults below, each patched into a copy of the RTL by
+``make catchup-selftest``.
+
+=============================================== ============================ ===========================================
+Fault in the copy                               Failing cases                First failed check
+=============================================== ============================ ===========================================
+list refill never issued in the cycle after     all eight behind, each tick  14 to 18 cycles between moves, limit 12
+another                                         setting                      to 16
+``LAST`` ignored, so the class reads on past    every case                   class 0 never caught up, and stood in
+its last entry                                                               entry 6
+=============================================== ============================ ===========================================
+
 6.1 Surviving mutants
 ---------------------
 
@@ -670,9 +705,10 @@ cycle (section 9)                                answer is accepted either way a
 priority, round robin and lost pick slots while  a failed fit is not seen at the ports. The gate,
 a list runs                                      fit and window checks cover those runs.
 scan shift                                       ``scan_en`` and ``test_mode`` are held at 0
-gate state while a class catches up after a      the specification gives no catch-up rate and the
-swap in the past                                 model gives only the planned entry. The state is
-                                                 checked 400 ns after the swap, one class at a time
+catch-up rate after a swap in the past, at the   register reads are far slower than the rate, so the
+block's ports                                    top-level testbench checks the state 400 ns after
+                                                 the swap, one class at a time. The rate is checked
+                                                 on the gate control alone (section 3.10)
 small drift of the planned ends in the long      ``GATE_STATUS`` is checked within the window of its
 list of the ``swap`` run                         read and ``BUDGET`` from above only, so a drift of a
                                                  few ns is seen only by the catch-up phase, whose
