@@ -452,7 +452,20 @@ time left to its planned end.
 ``make catchup`` runs six cases: one class or all eight behind, each with
 core time held and with an 8 ns step every 5 and every 10 core cycles. It
 is a step of ``make ci``, and ``make catchup-selftest`` shows it failing on
-two faults (section 6).
+two faults (section 6). Run 019 (commit ``678477c``) gave the figures
+below, all within their limits. A step in the path of nearly every move
+explains the 4.96 cycles a move of one class with a step every 5 cycles.
+
+===================== ========== ================== =======================
+Case                  Moves      Worst gap (cycles) Cycles a move, slowest
+===================== ========== ================== =======================
+one class, time held  86         4                  3.97
+one class, step 5     135        5                  4.96
+one class, step 10    101        5                  3.98
+eight, time held      602        11                 7.92
+eight, step 5         1,162      11                 7.96
+eight, step 10        794        11                 7.94
+===================== ========== ================== =======================
 
 4 Figures and bounds
 ====================
