@@ -126,20 +126,21 @@ module tas_catchup_tb;
   int phase = 0;
   int steps = 0;
 
+  // A step already announced completes after the ticks stop, so that
+  // core time and the classes' time left stay in step.
   always @(posedge core_clk) begin
+    time_step <= step_next;
+    if (step_next) begin
+      core_time <= core_time + 64'(STEP_NS);
+    end
+    if (time_step) begin
+      steps <= steps + 1;
+    end
     if (ticking && tick_cycles > 0) begin
       phase     <= (phase + 1) % tick_cycles;
       step_next <= (phase == tick_cycles - 2);
-      time_step <= step_next;
-      if (step_next) begin
-        core_time <= core_time + 64'(STEP_NS);
-      end
-      if (time_step) begin
-        steps <= steps + 1;
-      end
     end else begin
       step_next <= 1'b0;
-      time_step <= 1'b0;
     end
   end
 
