@@ -2,9 +2,9 @@
 .. 019_catchup_and_drc_draws.rst   catch-up bench, six more DRC draws
 .. ------------------------------------------------------------------
 
-==================================================
-Runs 019 and 020: catch-up bench and DRC draws
-==================================================
+=======================================================
+Runs 019 to 021: catch-up bench, DRC draws, sign-off
+=======================================================
 
 1 Run 019: catch-up rate of the gate lists
 ==========================================
@@ -47,3 +47,21 @@ with its own ``--out``, three side by side. Every draw passed:
 Fifteen draws have now passed (runs 010, 011, 015 and 020). Where the
 windows of each draw lie was not worked out, so the windows that no draw
 took are not known and remain unchecked.
+
+3 Run 021: whole sign-off from a clean clone
+============================================
+
+``make signoff`` in a clean clone of commit ``56bd244`` rebuilt every
+stage in 14 min 7 s on 15 cores and ended as below. The final DEF was
+equal byte for byte to run 010's, and the project's own checks passed
+(9 targets, 12 chains with 8,690 flops and 50 lockup latches, and the
+four-state reset run).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 524 s
+   SIGNOFF PASS massasauga_tas: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup slack was +35.3 ps and hold slack +7.9 ps, as in run 010. The two
+mutant survivors were those of run 017 (``LAST_DONE`` class reset lost,
+pending-list wait inverted).
