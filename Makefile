@@ -63,7 +63,7 @@ $(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_
 $(BUILD)/stamps/route.stamp:     STAMP_INPUTS = $(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/route.tcl -threads=$(THREADS)
 $(BUILD)/stamps/eco.stamp:       STAMP_INPUTS = $(ROUTED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/eco.tcl -threads=$(THREADS)
 $(BUILD)/stamps/final.stamp:     STAMP_INPUTS = $(ECO_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/final.tcl -threads=$(THREADS)
-$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/views.tcl $(addprefix -corner=,$(VIEW_CORNERS))
+$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/checks.tcl flow/views.tcl $(addprefix -corner=,$(VIEW_CORNERS))
 $(BUILD)/stamps/gds.stamp:       STAMP_INPUTS = $(FINAL_DEF) scripts/gds_merge.py
 
 # Each stage's stamp hashes the result of the stage before.
@@ -197,9 +197,10 @@ signoff: $(FINAL_GDS) views
 # CI
 # ------------------------------------------------------------------
 
-# The stages stop on an illegal macro, an unconnected supply or an
-# untimed endpoint; a constraint that matches nothing only warns there,
-# so the logs are searched for it.
+# The stages stop on an illegal macro, an unconnected supply, an
+# untimed endpoint or a loaded net without parasitics; a constraint
+# that matches nothing only warns there, so the logs are searched for
+# it.
 ci-flow: place check-floorplan
 	@if grep -E $(UNMATCHED) $(LOGS)/2_floorplan.log $(LOGS)/3_pdn.log $(LOGS)/4_place.log $(SYNTH_DIR)/synth.log; then \
 	    echo "ci-flow: a constraint matches nothing"; exit 1; fi

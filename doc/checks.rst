@@ -257,3 +257,26 @@ targets_slvt             SLVT cells at 39% of the count                slvt_shar
 Timing of the data paths, clock slew and port skew belong to the sign-off
 command. The figures rest on the typical-only SRAM views and on placement
 estimates wherever the dump names no SPEF or extraction.
+
+5 Checks inside the flow
+========================
+
+Besides the three checks above, the layout stages stop on a fault that
+would make their own results meaningless. ``make ci-flow-selftest`` runs
+each on a spoilt input (``flow/checks_selftest.tcl``) and fails unless
+each stops.
+
+=======================  ============================================  ==============================
+Check                    Stops when                                    Spoilt input
+=======================  ============================================  ==============================
+``check_endpoints``      an endpoint is untimed in a mode              constraints without an output
+                                                                       delay on ``txd_valid``
+``check_parasitics``     a driver of a loaded net has no parasitics    the placed layout, no
+                         from a file (after routing, in the ECO, the   parasitics file read
+                         final stage and each timing view)
+``check_macros``         a macro is not fixed, leaves the core, is     one macro moved onto another
+                         off the manufacturing grid or overlaps one
+``check_supplies``       a supply pin is unconnected or the grid is    one cell's supply pins
+                         open                                          disconnected
+=======================  ============================================  ==============================
+

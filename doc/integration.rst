@@ -84,6 +84,14 @@ them. Several causes can share one event frame.
 ================
 
 The Makefile builds the views that chip integration takes: the GDS, a LEF
-abstract, Liberty views for the slow and fast corners, the routed netlist,
-SPEF for both corners, and the constraints of both modes. Their figures rest
-on typical-only SRAM timing and are estimates where the SRAM paths bind.
+abstract, Liberty views for the slow, typical and fast corners, the routed
+netlist, SPEF for each of these corners, and the constraints of both modes.
+Their figures rest on typical-only SRAM timing and are estimates where the
+SRAM paths bind.
+
+Each Liberty view comes from a session that loads its corner alone, times
+the block on the parasitics extracted from the final layout, and stops
+unless every driver of a loaded net has them. The views of every run up to
+021 were timed without any wire parasitics, as the extraction was not read
+back: their clock-to-output arcs at FF read about 136 ps where the
+corrected views of run 022 read 200 to 225 ps, and they must not be used.

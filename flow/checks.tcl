@@ -92,6 +92,43 @@ proc check_endpoints {modes} {
 }
 
 # ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# Every driver of a net with a load has parasitics from a file. The
+# timer takes extracted parasitics only through read_spef, and a
+# session that skips it times the block as if it had no wires. A net
+# with its driver alone (an unused adder output) has no wire and none
+# in the file, and does not count.
+proc check_parasitics {} {
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set counts {}
+    set bare {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set counts $kind $count
+        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            set pin [get_pins $name]
+            set net [get_nets -of_objects $pin]
+            if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+                lappend bare [get_full_name $pin]
+            }
+        } elseif {[string trim $line] ne ""} {
+            error "check: unparsed line of the annotation report: $line"
+        }
+    }
+    if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"]} {
+        error "check: the annotation report gave no driver counts"
+    }
+    set partial [dict get $counts "partially unannotated"]
+    foreach pin [lrange $bare 0 9] { puts "check: $pin drives a load without parasitics" }
+    if {[llength $bare] || $partial} {
+        error "check: [llength $bare] loaded drivers without parasitics, $partial in part"
+    }
+    puts "check: every loaded driver has parasitics ([dict get $counts unannotated] drive nothing)"
+}
+
+# ------------------------------------------------------------------
 # Timing reports
 # ------------------------------------------------------------------
 

@@ -29,6 +29,13 @@ proc expect_failure {name script} {
 expect_failure endpoints { check_endpoints {func} }
 
 # ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The placed layout has no parasitics file read.
+expect_failure parasitics { check_parasitics }
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 

@@ -20,6 +20,7 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/7_eco_before.spef
 read_spef $out/7_eco_before.spef
+check_parasitics
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/7_eco_before.txt
 
 # ------------------------------------------------------------------
@@ -91,6 +92,7 @@ write_def $out/7_eco.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/7_eco.spef
 read_spef $out/7_eco.spef
+check_parasitics
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/7_eco_slack.txt
 foreach scene {func_slow shift_slow} {
     report_checks -scene $scene -path_delay max -group_path_count 5 -fields {capacitance slew fanout} \

@@ -81,6 +81,7 @@ write_def $out/6_route.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_route.spef
 read_spef $out/6_route.spef
+check_parasitics
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/6_route_slack.txt
 foreach scene {func_slow shift_slow} {
     report_checks -scene $scene -path_delay max -group_path_count 5 -fields {capacitance slew fanout} \

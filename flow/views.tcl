@@ -5,6 +5,7 @@
 # A session holds one corner alone. With several loaded, the fast view
 # takes the slow clock-to-output and hides hold misses above it.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $thread_count
 set out    $::env(FLOW_OUT)
 set corner $::env(VIEW_CORNER)
@@ -60,9 +61,15 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, so the parasitics are the same
-# at every corner and are written once for each.
+# at every corner and are written once for each. The timer takes them
+# only from the file: without read_spef the model was written with no
+# wires, and its clock reached the registers 40 ps early at FF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/views/massasauga_tas_$corner.spef
+read_spef $out/views/massasauga_tas_$corner.spef
+check_parasitics
 write_timing_model -scene func_$corner -library_name massasauga_tas_$corner \
     $out/views/massasauga_tas_$corner.lib
+# Slack under the view's constraints, whose inputs have no driving cell,
+# so that hold reads a few ps below sign-off's.
 report_checks -scene func_$corner -path_delay min_max -format end > $out/views/slack_$corner.rpt
