@@ -18,3 +18,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 019,2026-12-22,678477c,catch-up testbench of the gate control: pass (6 cases); both bad cases fail,,,,,,
 020,2026-12-22,run 010 layout (final DEF equal),drc alone with seeds 10 to 15: pass,,,,,0,
 021,2026-12-22,56bd244 (clean clone),whole sign-off PASS (make signoff; final DEF equal to run 010),35.3,0.0,7.9,0,0,7380.8
+022,2026-12-22,2a8a77b (clean clone),whole sign-off PASS (make signoff --record; views read their parasitics; final DEF equal to run 010),35.3,0.0,7.9,0,0,7380.8
