@@ -471,7 +471,7 @@ ci-function: ci-tools
 
 ci: ci-tools
 	@passed=0; failed=0; \
-	for step in ci-function bench bench-selftest catchup catchup-selftest ci-flow check-floorplan-selftest equivalence early xprop-sim; do \
+	for step in ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest equivalence early xprop-sim; do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
