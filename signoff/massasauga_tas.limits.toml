@@ -117,3 +117,9 @@ load_ff   = 4
 [[goal]]
 figure = "bench_desc_rate_mps"
 min    = 425
+
+# Outline at 54% utilization of the frozen netlist, 265.46 x 60.75 um,
+# with a few um2 for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max    = 16130
