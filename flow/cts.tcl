@@ -96,6 +96,12 @@ detailed_placement
 report_skew $block {core_clk} $skew_groups {func_slow func_fast} $out/5_cts_skew_tree.txt
 
 # ------------------------------------------------------------------
+# Scan chains on the tree
+# ------------------------------------------------------------------
+
+order_chains_by_clock_net $block $scan_chains
+
+# ------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------
 

@@ -247,3 +247,138 @@ proc stitch_scan_chains {block count lockup_name home} {
     puts "scan: $total flops in $count chains of [lsort -unique -integer $lengths] flops, $lockups lockup latches"
     return [list $lengths $lockups]
 }
+
+# ------------------------------------------------------------------
+# Order by clock net
+# ------------------------------------------------------------------
+
+# The scan cell or lockup latch that a chain net feeds, through the
+# buffers and inverter pairs that repair put on it, or the scan_out
+# port at its end.
+proc scan_successor {net} {
+    set pending [list [list $net 0]]
+    set seen {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inverted
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set pin [[$term getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {!$inverted && $pin eq "SI"} { return [list flop $inst] }
+            if {!$inverted && $pin eq "D" && [string match scan_lockup_* [$inst getName]]} { return [list latch $inst] }
+            if {[regexp {^(BUF|INV)} $master kind]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending [list $output [expr {$inverted ^ ($kind eq "INV")}]] }
+            }
+        }
+        if {!$inverted} {
+            foreach term [$net getBTerms] {
+                if {[string match scan_out* [$term getName]]} { return [list port $term] }
+            }
+        }
+    }
+    error "scan: the chain stops at net [$net getName]"
+}
+
+proc scan_output_net {kind inst} {
+    set net [[$inst findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
+    if {$net eq "NULL"} { error "scan: [$inst getName] drives no net" }
+    return $net
+}
+
+# A link between flops on one clock net has no skew to cover, and a
+# link across nets may need hold buffers. Once the tree is built, the
+# flops between each chain's clock changes are grouped by clock net,
+# the groups in order of their mean x, so the chain still runs west to
+# east. The first and last flop of each run stay, and with them every
+# lockup latch and port connection.
+proc order_chains_by_clock_net {block count} {
+    set changed 0
+    set crossings_before 0
+    set crossings_after 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set runs {}
+        set run {}
+        while 1 {
+            lassign [scan_successor $net] kind inst
+            if {$kind ne "flop"} {
+                if {[llength $run]} { lappend runs $run }
+                set run {}
+                if {$kind eq "port"} break
+            } else {
+                lappend run $inst
+            }
+            set net [scan_output_net $kind $inst]
+        }
+
+        foreach run $runs {
+            set previous ""
+            foreach inst $run {
+                set clock_net [[[clock_pin $inst] getNet] getName]
+                if {$previous ne "" && $clock_net ne $previous} { incr crossings_before }
+                set previous $clock_net
+            }
+            if {[llength $run] < 4} continue
+
+            set sums {}
+            set members {}
+            foreach inst [lrange $run 1 end-1] {
+                set clock_net [[[clock_pin $inst] getNet] getName]
+                lassign [$inst getLocation] x y
+                dict lappend members $clock_net [list $inst $x]
+                dict incr sums $clock_net $x
+            }
+            set groups {}
+            dict for {clock_net list} $members {
+                lappend groups [list $clock_net [expr {double([dict get $sums $clock_net]) / [llength $list]}]]
+            }
+            set order [list [lindex $run 0]]
+            foreach group [lsort -real -index 1 [lsort -index 0 $groups]] {
+                foreach member [lsort -integer -index 1 [dict get $members [lindex $group 0]]] {
+                    lappend order [lindex $member 0]
+                }
+            }
+            lappend order [lindex $run end]
+
+            for {set at 1} {$at < [llength $order]} {incr at} {
+                set inst [lindex $order $at]
+                set source [scan_output_net flop [lindex $order $at-1]]
+                set si [$inst findITerm SI]
+                if {[$si getNet] eq $source} continue
+                set old [$si getNet]
+                $si disconnect
+                $si connect $source
+                release_unloaded $old
+                incr changed
+            }
+            set previous ""
+            foreach inst $order {
+                set clock_net [[[clock_pin $inst] getNet] getName]
+                if {$previous ne "" && $clock_net ne $previous} { incr crossings_after }
+                set previous $clock_net
+            }
+        }
+    }
+    puts "scan: $changed links moved, clock net changes along the chains $crossings_before before, $crossings_after after"
+}
+
+# A buffer or inverter that fed only a moved scan input goes with its
+# net.
+proc release_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} return
+        set driver [$term getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { release_unloaded $input }
+}
