@@ -43,7 +43,7 @@ EQ_DIR      := $(BUILD)/equivalence
 
 LAYOUT_ENV  := FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)"
 
-.PHONY: synth floorplan pdn place cts route eco final views gds picture signoff ci-flow ci-flow-selftest equivalence early check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco final views paths gds picture signoff ci-flow ci-flow-selftest equivalence early check-floorplan check-floorplan-selftest clean-flow FORCE
 
 # ------------------------------------------------------------------
 # Stamps
@@ -155,6 +155,17 @@ $(BUILD)/stamps/views.done: $(BUILD)/stamps/views.stamp
 	done
 	@touch $@
 
+# Worst path of each class, the paths each offset serves and the hold
+# buffers by cause, one corner a session.
+paths: $(BUILD)/paths/hold_classes_fast.txt
+
+$(BUILD)/paths/hold_classes_fast.txt: $(FINAL) flow/path_report.tcl flow/skew.tcl flow/scan.tcl flow/checks.tcl flow/settings.tcl $(CONSTRAINTS)
+	@for corner in slow fast; do \
+	    echo "layout: paths at the $$corner corner, log $(LOGS)/10_paths_$$corner.log"; \
+	    PATHS_CORNER=$$corner $(LAYOUT_ENV) $(call lay_out,flow/path_report.tcl,$(LOGS)/10_paths_$$corner.log); \
+	done
+	@cat $(BUILD)/paths/offsets_slow.txt $(BUILD)/paths/offsets_fast.txt $@
+
 # ------------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------------
@@ -187,9 +198,11 @@ $(PICTURE): $(FINAL_DEF)
 # fails, and any failure fails the target.
 OWN_CHECKS := check-targets scan-sim xprop-sim
 
-signoff: $(FINAL_GDS) views
+signoff: $(FINAL_GDS) views paths
 	@status=0; \
 	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(BUILD)/paths/signoff_paths.txt; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
