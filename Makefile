@@ -184,10 +184,11 @@ $(FINAL_GDS): $(BUILD)/stamps/gds.stamp
 
 picture: $(PICTURE)
 
-$(PICTURE): $(FINAL_DEF)
-	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
-	@echo "picture: $@"
+# Cells by unit region of the settings, macros by role, pins by group.
+$(PICTURE): $(FINAL_DEF) scripts/picture.py flow/settings.tcl
+	@$(PYTHON_KLAYOUT) scripts/picture.py --def $(FINAL_DEF) --settings flow/settings.tcl --lef $(CELL_LEFS) \
+	    --out $@ > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	@tail -1 $(LOGS)/picture.log
 
 # ------------------------------------------------------------------
 # Sign-off
