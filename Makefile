@@ -451,7 +451,7 @@ check-targets:
 	fi
 	@$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/2_floorplan.def --netlist $(NETLIST) \
 	    --final $(TARGET_DEF) --arrivals $(TARGETS_DIR)/arrivals.txt --schedule $(SKEW_SCHEDULE) \
-	    --lef $(CHECK_LEFS) | tee $(TARGETS_DIR)/verdict.txt
+	    --hold-classes $(BUILD)/paths/hold_classes_fast.txt --lef $(CHECK_LEFS) | tee $(TARGETS_DIR)/verdict.txt
 
 # Each case holds only the inputs of the targets it spoils, so the
 # others print as not run, and only the spoilt ones are shown.
@@ -461,8 +461,9 @@ check-targets-selftest:
 	    log=$(TARGETS_DIR)_selftest/$$(basename $$case).log; \
 	    echo "check-targets-selftest: $$case"; \
 	    set +e; $(PYTHON) scripts/check_targets.py --floorplan $$case/floorplan.def --netlist $$case/netlist.v \
-	        --final $$case/final.def --arrivals $$case/arrivals.txt --lef $(CHECK_LEFS) > $$log; status=$$?; set -e; \
-	    grep -vE "^(target|    |check-targets:)| not run: no (floorplan|synthesized|final layout|clock arrivals)" $$log; \
+	        --final $$case/final.def --arrivals $$case/arrivals.txt --hold-classes $$case/hold_classes.txt \
+	        --lef $(CHECK_LEFS) > $$log; status=$$?; set -e; \
+	    grep -vE "^(target|    |check-targets:)| not run: no (floorplan|synthesized|final layout|clock arrivals|hold-buffer classes)" $$log; \
 	    $(call expect_failure,$$log,$$case); \
 	done; echo "check-targets-selftest: PASS, every bad input fails"
 

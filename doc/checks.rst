@@ -189,6 +189,8 @@ skew_offset_S1 to S4   worst member's offset from   within 20 ps        final
                        plan, each corner
 hold_buffer_area       hold buffer area over cell   under 8%            final
                        area
+hold_buffer_classes    hold buffer area of each     budget of each      final, path report
+                       cause over cell area         cause
 slvt_share             SLVT cells over all cells    at most 25%         final
 =====================  ===========================  ==================  =====================
 
@@ -198,6 +200,18 @@ area counts every standard cell but taps, fill and decap. Hold buffers are
 the cells that the router's hold repair names ``hold`` and a number. A
 final layout without such cells fails as not run, because the repair's
 cells cannot then be told apart.
+
+The causes of the hold buffers come from the path report of the final
+layout (``make paths``, ``hold_classes_fast.txt``), which classes each
+buffer by the worst hold path through it at FF in either mode: a scan
+input or lockup latch at its end, a path of ``rr_clk`` (register ring), a
+port at either end, a start in a skew group and an end outside it (that
+group's losing side), a path between clocks (crossing), or none of these
+(other). The budgets are those of the specification (section 10.3), and
+the losing sides of the four groups share one. The check fails as not
+run when the report is missing, has a class without a budget or a line
+it cannot read, or when its count or area differs from the hold buffers
+of the final layout, so that a report of another layout is not taken.
 
 4.2 Clock arrivals
 ------------------
@@ -249,6 +263,7 @@ targets_no_tree          dump of a layout without a clock tree         clock tar
                                                                        run
 targets_hold_area        hold buffers at 11% of cell area              hold_buffer_area
 targets_slvt             SLVT cells at 39% of the count                slvt_share
+targets_hold_classes     one scan hold buffer, 2.3% of cell area       hold_buffer_classes
 =======================  ============================================  ====================
 
 4.5 Not checked

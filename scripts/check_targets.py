@@ -20,6 +20,19 @@ OFFSET_TOLERANCE_PS = 20.0
 HOLD_AREA_LIMIT_PCT = 8.0
 SLVT_LIMIT_PCT = 25.0
 
+# Hold-buffer area of each cause, in percent of cell area (specification,
+# section 10.3). The skew groups' losing sides share one budget.
+HOLD_CLASS_BUDGET_PCT = {
+    "scan": 2.0,
+    "port": 1.0,
+    "register ring": 1.0,
+    "skew group losing sides": 0.5,
+    "crossing": 0.2,
+    "other": 0.5,
+}
+GROUP_LOSING = re.compile(r"^S\d+ losing$")
+HOLD_CLASS_LINE = re.compile(r"^(\S.*?)\s+(\d+)\s+([\d.]+)$")
+
 # Rows and sites round the core up, so the start is held to a point.
 UTILIZATION_BAND_PCT = 1.0
 
@@ -355,10 +368,67 @@ def check_cells(results, arguments, masters):
                      share < HOLD_AREA_LIMIT_PCT,
                      [f"{len(hold)} hold buffers, {hold_area:,.1f} um2 of {area:,.1f} um2 in {len(logic):,} cells"])
 
+    check_hold_classes(results, arguments, len(hold), hold_area, area)
+
     slvt = sum(1 for _, master in logic if SLVT.search(master))
     share = 100 * slvt / len(logic)
     results.line("slvt_share", f"{share:.1f}% of cells", f"at most {SLVT_LIMIT_PCT:.0f}%", share <= SLVT_LIMIT_PCT,
                  [f"{slvt:,} SLVT cells of {len(logic):,}"])
+
+
+def read_hold_classes(path):
+    lines = [text for text in pathlib.Path(path).read_text().splitlines() if not text.startswith("#")]
+    if not lines or lines[0].split() != ["class", "buffers", "area_um2"]:
+        raise Unreadable(f"{path}: no header 'class buffers area_um2'")
+    classes = {}
+    total = None
+    for text in lines[1:]:
+        match = HOLD_CLASS_LINE.match(text)
+        if not match:
+            raise Unreadable(f"{path}: unparsed line '{text}'")
+        name, count, area = match[1], int(match[2]), float(match[3])
+        if name == "total":
+            total = (count, area)
+            continue
+        budget = "skew group losing sides" if GROUP_LOSING.match(name) else name
+        if budget not in HOLD_CLASS_BUDGET_PCT:
+            raise Unreadable(f"{path}: class '{name}' has no budget")
+        count_sum, area_sum = classes.get(budget, (0, 0.0))
+        classes[budget] = (count_sum + count, area_sum + area)
+    if total is None:
+        raise Unreadable(f"{path}: no total line")
+    return classes, total
+
+
+def check_hold_classes(results, arguments, hold_count, hold_area, cell_area):
+    key = "hold_buffer_classes"
+    try:
+        if not arguments.hold_classes or not pathlib.Path(arguments.hold_classes).exists():
+            raise NotRun(f"no hold-buffer classes ({arguments.hold_classes})")
+        classes, (total_count, total_area) = read_hold_classes(arguments.hold_classes)
+        if sum(count for count, _ in classes.values()) != total_count:
+            raise Unreadable(f"{arguments.hold_classes}: the classes do not add up to the total")
+        if total_count != hold_count:
+            raise Unreadable(f"{arguments.hold_classes}: {total_count} hold buffers classed, "
+                             f"the final layout holds {hold_count}")
+        if abs(total_area - hold_area) > 0.01 * hold_area + 0.1:
+            raise Unreadable(f"{arguments.hold_classes}: {total_area:.1f} um2 of hold buffers classed, "
+                             f"the final layout holds {hold_area:.1f} um2")
+    except (NotRun, Unreadable, OSError) as problem:
+        results.not_run(key, problem)
+        return
+
+    details = []
+    worst = 0.0
+    passed = True
+    for budget, limit in HOLD_CLASS_BUDGET_PCT.items():
+        count, area = classes.get(budget, (0, 0.0))
+        share = 100 * area / cell_area
+        worst = max(worst, share / limit)
+        verdict = "within" if share <= limit else "FAIL over"
+        passed &= share <= limit
+        details.append(f"{budget}: {count} buffers, {share:.2f}% of cell area, {verdict} {limit:.1f}%")
+    results.line(key, f"{worst:.0%} of the fullest budget", "each class within budget", passed, details)
 
 
 # ------------------------------------------------------------------
@@ -372,6 +442,7 @@ def main():
     parser.add_argument("--final", help="DEF of the final layout")
     parser.add_argument("--arrivals", help="clock arrivals that the timer dumped from the final layout")
     parser.add_argument("--schedule", help="skew schedule document with the planned offsets")
+    parser.add_argument("--hold-classes", help="hold buffers by cause from the path report")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
