@@ -79,9 +79,10 @@ proc clock_name {path side} {
     get_full_name $clock
 }
 
-# Class of a path, first match: crossing bound (clocks differ), scan
-# (shift mode, or a scan input or lockup latch at its end), port, SRAM
-# read, SRAM write, eligibility loop (S4 at either end), else register.
+# Class of a path, first match: scan (a scan input or lockup latch at
+# either end), crossing bound (clocks differ), port, scan (the rest of
+# shift mode), SRAM read, SRAM write, eligibility loop (S4 at either
+# end), else register.
 proc path_class {path mode} {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
@@ -89,11 +90,11 @@ proc path_class {path mode} {
     set end_clock   [clock_name $path endpoint]
     set start_inst  [pin_instance $start]
     set end_inst    [pin_instance $end]
-    if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} { return "crossing bound" }
     if {[string match */SI [get_full_name $end]] || [string match scan_lockup* $start_inst]
         || [string match scan_lockup* $end_inst]} {
         return scan
     }
+    if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} { return "crossing bound" }
     if {$start_inst eq "" || $end_inst eq ""} { return port }
     if {$mode eq "shift"} { return scan }
     if {[pin_is_macro $start]} { return "SRAM read" }

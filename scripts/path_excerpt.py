@@ -78,11 +78,11 @@ def read_paths(path):
 
 def path_class(entry, mode):
     start, end = entry["start"], entry["end"]
+    if any(name.startswith(("scan_lockup", "scan_in", "scan_out")) for name in (start, end)):
+        return "scan"
     if entry["group"] == "path delay" or (entry["start_clock"] and entry["end_clock"]
                                           and entry["start_clock"] != entry["end_clock"]):
         return "crossing bound"
-    if any(name.startswith(("scan_lockup", "scan_in", "scan_out")) for name in (start, end)):
-        return "scan"
     if "." not in start or "." not in end:
         return "port"
     if mode == "shift":
