@@ -141,29 +141,148 @@ S4     FF      117.7        -35.4          -33          -2.4
 5.2 After routing
 -----------------
 
-The arrivals below were measured on the final layout of runs 009 and
-010 (``final_skew.txt``), with extracted wires. The project's target
-check, which reads each sink rather than the group mean, found the worst
-sink of S1 8.3 ps off plan on the same layout.
+The arrivals below were measured on the final layout of run 023, whose
+scan chains are ordered by clock net (section 7), with extracted wires
+(``final_skew.txt``). The figures of runs 009 to 022, before that
+change, were within 2 ps of these.
 
 ====== ======= ============ ============== ============ ==============
 Group  Corner  Mean (ps)    Offset (ps)    Plan (ps)    Error (ps)
 ====== ======= ============ ============== ============ ==============
-flops  SS      255.9        0              0            (skew 32.5)
-flops  FF      148.3        0              0            (skew 28.8)
-S1     SS      153.5        -102.4         -100         -2.4
-S1     FF      89.6         -58.7          -55          -3.7
-S2     SS      176.7        -79.2          -80          +0.8
-S2     FF      106.0        -42.3          -44          +1.7
-S3     SS      200.6        -55.3          -60          +4.7
-S3     FF      115.3        -33.1          -33          -0.1
-S4     SS      199.8        -56.1          -60          +3.9
-S4     FF      115.0        -33.4          -33          -0.4
+flops  SS      257.6        0              0            (skew 32.3)
+flops  FF      149.7        0              0            (skew 27.4)
+S1     SS      153.6        -104.0         -100         -4.0
+S1     FF      89.4         -60.3          -55          -5.3
+S2     SS      177.0        -80.6          -80          -0.6
+S2     FF      106.0        -43.7          -44          +0.3
+S3     SS      203.8        -53.9          -60          +6.1
+S3     FF      117.8        -31.9          -33          +1.1
+S4     SS      200.6        -57.0          -60          +3.0
+S4     FF      115.5        -34.2          -33          -1.2
 ====== ======= ============ ============== ============ ==============
 
 Every group stays within 20 ps of its plan at both corners. In run 006
 the eligibility registers (S4) drifted late by some 8 ps between the
 branch tuning and the end of the tree stage, as repair and legalization
-moved the cells of their own tree; in runs 009 and 010 they ended within
+moved the cells of their own tree. Since run 009 they have ended within
 4 ps of plan. They are tuned on estimated clock wires, and routing moves
 them by a few ps more.
+
+6 Offsets on the final layout
+=============================
+
+The path report (``make paths``) times the final layout one corner a
+session, with the extracted parasitics, as the sign-off does. For each
+group it gives the worst path that the offset serves and the worst path
+that loses it, in the functional mode, leaving out the scan inputs. An
+early group serves setup on the paths that it launches and hold on the
+paths that it captures, and takes the same from the others. The slack at
+zero offset moves the group's sink on that path to the flop mean and
+keeps every other arrival, so it differs from the slack by exactly that
+sink's offset. The tables below are from run 023. Figures on SRAM paths
+rest on the typical-only SRAM model and are estimates.
+
+Setup at SS is given in the table below.
+
+====== ======= =================================================== ======== ======== ======================================================= ======== ========
+Group  Offset  Worst served path                                   Slack    At zero  Worst losing path                                       Slack    At zero
+====== ======= =================================================== ======== ======== ======================================================= ======== ========
+S1     -104.9  cache odd high ``rd_out[3]`` to ``g_ring[37]``       +178.3   +73.4    arbiter ``pick_ring[2]`` to cache even low ``addr_in[1]``  +156.7   +260.8
+               ``.head_ready``
+S2     -80.6   ring context ``rd_out[18]`` to prefetch              +190.0   +109.4   register file ``ctx_req_addr[4]`` to ring context          +390.5   +471.1
+               ``available_three``                                                    ``addr_in[4]``
+S3     -55.7   gate list A ``rd_out[29]`` to class 7 ``shadow0[29]`` +617.9   +562.2   ``write_data[11]`` to gate list A ``wd_in[11]``            +676.1   +731.9
+S4     -55.8   ``ring_after[13]`` to ``pick_ring[1]``               +134.1   +78.4    ``ring_start_ring[2]`` to ``eligible[471]``                +173.9   +229.8
+====== ======= =================================================== ======== ======== ======================================================= ======== ========
+
+Hold at FF is given in the table below.
+
+====== ======= =================================================== ======== ======== ======================================================= ======== ========
+Group  Offset  Worst served path                                   Slack    At zero  Worst losing path                                       Slack    At zero
+====== ======= =================================================== ======== ======== ======================================================= ======== ========
+S1     -58.9   completion ``g_entry[1].data[49]`` to cache odd low  +50.8    -8.1     cache odd high ``rd_out[20]`` to ``txd_desc[84]``          +124.8   +182.7
+               ``wd_in[49]``
+S2     -43.7   prefetch ``select_ring[3]`` to ring context          +47.2    +3.5     ring context ``rd_out[35]`` to prefetch                    +117.7   +161.3
+               ``addr_in[4]``                                                         ``address_high[15]``
+S3     -31.3   ``list_b_row[2]`` to gate list B ``addr_in[2]``      +20.7    -10.6    gate list B ``rd_out[18]`` to ``list_rsp_rdata[18]``       +168.0   +199.3
+S4     -33.4   ``ring_class[66]`` to ``eligible[406]``              +72.6    +39.2    ``eligible[419]`` to ``last_ring[37]``                     +33.7    +69.0
+====== ======= =================================================== ======== ======== ======================================================= ======== ========
+
+No offset serves a setup path that would miss, or become the block's
+worst, without it. At zero offset the worst served path of each group
+would keep at least +73.4 ps at SS, against the block's worst of
++51.8 ps, a shaper credit path outside every group (run 023).
+The reasons that each is kept are these.
+
+- S1 and S3 keep hold at the macro inputs. Without them the worst write
+  path into the cache would read -8.1 ps at FF and into the gate lists
+  -10.6 ps, and the 292 and 84 inputs of those macros would need hold
+  buffers beside pins that all lie on one edge.
+- S2 keeps hold at the ring-context inputs for the same reason, with
+  +3.5 ps at zero offset, under the 10 ps margin of the hold repair.
+- S4 serves no path at sign-off in either check. It was sized at
+  placement with ideal clocks (section 3), when its served paths had
+  +104.0 ps against +227.3 ps on the losing side, and routing has since
+  left the eligibility loop well clear. It is kept because it costs no
+  buffer (no hold buffer protects its losing side, section 7) and its
+  losing side keeps +33.7 ps of hold, and because taking it out means a
+  new tree for no gain in either check.
+
+7 Scan chains and hold buffers
+==============================
+
+7.1 Chain order
+---------------
+
+The chains are stitched by location after the first global placement,
+before any clock tree exists (specification, section 10.1). A scan link
+joins a flop's output straight to the next scan input, so it has only
+the clock-to-output (about 47 ps at FF) against the capture clock's lead,
+the hold time, the 8 ps of uncertainty and the 10 ps margin of the
+repair. Wherever the next flop's leaf of the tree arrives more than about
+23 ps later, the link needs a hold buffer.
+
+Once the tree is built, the flow orders the flops between each chain's
+clock changes by clock net (``order_chains_by_clock_net`` in the scan
+script). The flops of one net form a group, the groups follow each other
+in order of their mean x, so the chain still runs west to east, and the
+first and last flop of each run keep their places, with every lockup
+latch and the scan ports. The chains keep their members and lengths.
+
+7.2 Hold buffers by cause
+-------------------------
+
+The path report classes every hold buffer of the final layout by the
+worst hold path through it at FF over both modes (specification, section
+10.3, and the project's own checks document, section 4.1). The table
+below compares the layout of runs 010 to 022, with the chains in location
+order, with that of run 023. Shares are of the cell area of each layout.
+
+======================== ========= ========= ======= ========= ========= ======= ========
+Cause                    Buffers   Area      Share   Buffers   Area      Share   Budget
+                         (022)     (um2)     (%)     (023)     (um2)     (%)     (%)
+======================== ========= ========= ======= ========= ========= ======= ========
+scan inputs and lockups  3,725     286.7     3.88    1,363     107.1     1.48    2.0
+ports                    632       50.8      0.69    668       53.7      0.74    1.0
+register ring            321       26.3      0.36    471       40.2      0.56    1.0
+skew groups' losing      0         0         0       0         0         0       0.5
+sides
+crossings                0         0         0       0         0         0       0.2
+other                    172       12.8      0.17    230       17.6      0.24    0.5
+total                    4,850     376.6     5.10    2,732     218.5     3.03    8.0
+======================== ========= ========= ======= ========= ========= ======= ========
+
+Ordering the chains by clock net took the clock net changes along the
+chains from 5,330 to 1,930 and the scan buffers down by 63%. The cell
+area fell from 7,380.8 to 7,218.2 um2, and the flow's setup slack at SS
+rose from +22.9 to +44.8 ps. The 1,363 scan buffers that remain were not
+traced link by link.
+
+The port buffers are nearly all on the completion data of the cache
+(``dma_cpl_data`` into ``g_entry``, 506) and on ``txd_desc`` (92). Their
+cause is the interface budget, a minimum input delay of 0 from the
+register at the mean arrival, which the block cannot change. The ring's
+buffers protect the ``rr_clk`` registers of the ring node
+(``slot_data``, ``response_data`` and ``held_wdata`` first), whose paths
+include those from the ``rr_in`` ports. The port and ring classes grew
+by 36 and 150 buffers with the new chain order. The cause was not traced.

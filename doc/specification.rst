@@ -319,27 +319,48 @@ groups with the measured arrivals.
 9 Size
 ======
 
-9.1 Planned count
+9.1 Count by unit
 -----------------
 
-The planned count at eight classes, before scan and clock tree, is given
-below. About 3,500 cells scale with each class.
+The count of each unit at eight classes, before scan and clock tree, is
+given below. The first plan estimated 47,000 cells. The synthesized count
+comes from the flat netlist of the frozen RTL (``unit_cells.txt`` of the
+synthesis stage, which counts each cell under the first two levels of its
+instance name and each macro as one cell). The plan column now holds the
+synthesized figures, rounded. The counts are estimates for sizing the
+outline, and the design is neither padded nor cut to meet them.
 
-==================================== ===========
-Unit                                 Cells
-==================================== ===========
-ring node and handshake              1,500
-register file                        6,000
-time base                            500
-prefetch                             6,000
-descriptor cache control             5,000
-gate control                         5,000
-lookahead                            3,000
-shapers (8)                          11,000
-arbiter                              6,000
-issue and done                       3,000
-total                                47,000
-==================================== ===========
+==================================== =========== ============ ===========
+Unit                                 First plan  Synthesized  Plan
+==================================== =========== ============ ===========
+ring node and handshake              1,500       537          550
+register file                        6,000       6,650        6,650
+time base                            500         313          300
+prefetch, with the context macro     6,000       4,205        4,200
+descriptor cache, with four macros   5,000       6,114        6,100
+gate control, with two macros        5,000       4,830        4,850
+lookahead                            3,000       3,180        3,200
+shapers (8)                          11,000      5,425        5,400
+arbiter                              6,000       5,606        5,600
+issue and done                       3,000       843          850
+reset synchronizers                  0           9            10
+no unit                              0           1,579        1,600
+total                                47,000      39,291       39,300
+==================================== =========== ============ ===========
+
+The row without a unit holds the cells that synthesis builds across unit
+boundaries and names at the top level (1,576), and the three cells of the
+unit wrappers. The shapers came out at half the first estimate, because
+the charge of an issue is computed once, in carry-save form
+(``charge_sum`` and ``charge_carry``), and not in each class. The
+issue and done stages hold mostly registers. About 1,100 cells sit in the
+instances of each class (550 in its shaper, 430 in its gate list control,
+110 in its registers), so each class added or removed moves the count by
+about 1,100 plus its share of the arbiter's eligibility logic.
+
+Scan, the clock trees and repair bring the count to 49,795 placed cells in
+the final layout (``final_cells.txt``, run 022), of which about a tenth are
+hold buffers (section 10.3).
 
 10 Test, power and threshold voltages
 =====================================
@@ -370,8 +391,29 @@ no resistance, so the flow's own drop analysis sets one.
 
 Flops and clock buffers are LVT, and logic LVT and RVT, with SLVT only where
 a path needs it (at most 25% of cells). Hold buffers stay under 8% of cell
-area. That budget covers the schedule's short paths, the register ring's
-pass-through and the scan chains at the fast corner.
+area at the fast corner. Each buffer is counted against the endpoint that
+it protects, and each cause has the budget below, in percent of cell
+area. The budgets add up to 5.2%, which leaves the rest of the 8% for
+repair after a late change.
+
+============================================ ==========
+Cause (endpoint protected)                   Budget (%)
+============================================ ==========
+scan inputs and lockup latches               2.0
+ports                                        1.0
+register ring (``rr_clk`` paths)             1.0
+losing sides of the skew groups S1 to S4     0.5
+crossings between clocks                     0.2
+other register paths                         0.5
+============================================ ==========
+
+Scan links join a flop's output straight to the next scan input, so a
+link between two leaves of the tree needs a buffer whenever the capture
+clock is late by more than the clock-to-output less the hold margin. The
+chains are therefore ordered by clock net once the tree is built
+(Massasauga-TAS skew schedule, section 7). Port inputs have a minimum delay
+of 0 from the register at the mean clock arrival, so nearly every input
+bit captured later than that register needs a buffer.
 
 11 RTL freeze
 =============
