@@ -160,7 +160,7 @@ $(BUILD)/stamps/views.done: $(BUILD)/stamps/views.stamp
 paths: $(BUILD)/paths/hold_classes_fast.txt
 
 $(BUILD)/paths/hold_classes_fast.txt: $(FINAL) flow/path_report.tcl flow/skew.tcl flow/scan.tcl flow/checks.tcl flow/settings.tcl $(CONSTRAINTS)
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	    echo "layout: paths at the $$corner corner, log $(LOGS)/10_paths_$$corner.log"; \
 	    PATHS_CORNER=$$corner $(LAYOUT_ENV) $(call lay_out,flow/path_report.tcl,$(LOGS)/10_paths_$$corner.log); \
 	done

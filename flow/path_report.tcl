@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] skew.tcl]
 set_thread_count $thread_count
 set out    $::env(FLOW_OUT)
 set corner $::env(PATHS_CORNER)
-set tag    [dict get {slow SS fast FF} $corner]
+set tag    [dict get {slow SS typical TT fast FF} $corner]
 
 # ------------------------------------------------------------------
 # Libraries and layout
@@ -46,6 +46,36 @@ read_spef $out/final.spef
 check_parasitics
 
 file mkdir $out/paths
+
+# ------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------
+
+# Insertion delay from each clock port to its registers outside the
+# groups and to each group, and the register that the port budgets
+# count from.
+set handle [open $out/paths/arrivals_$corner.txt w]
+puts $handle "# rising arrival at [string toupper $tag], midway between early and late, func"
+puts $handle [format "%-10s %-6s %6s %8s %8s %8s  %s" clock sinks count mean_ps least_ps most_ps reference]
+set scheduled_pins [scheduled_names $block $skew_groups]
+foreach clock {core_clk rr_clk tb_clk} {
+    lassign [arrival_spread [plain_register_pins $clock $scheduled_pins] func_$corner] count mean least most
+    set reference [at_mean_arrival $clock]
+    set reference_pin [lindex $reference [expr {[lsearch $reference -reference_pin] + 1}]]
+    puts $handle [format "%-10s %-6s %6d %8.1f %8.1f %8.1f  %s at %.1f ps" $clock flops $count $mean $least $most \
+        [get_full_name $reference_pin] [clock_arrival $reference_pin func_$corner]]
+}
+foreach {group offsets patterns} $skew_groups {
+    set pins [lmap inst [group_members $block $patterns] { sta_clock_pin $inst }]
+    lassign [arrival_spread $pins func_$corner] count mean least most
+    puts $handle [format "%-10s %-6s %6d %8.1f %8.1f %8.1f" core_clk $group $count $mean $least $most]
+}
+close $handle
+if {$corner eq "typical"} {
+    puts "paths: done at $corner"
+    exit
+}
+
 set check [dict get {slow max fast min} $corner]
 set check_name [dict get {max setup min hold} $check]
 
