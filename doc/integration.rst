@@ -13,8 +13,7 @@ The SoC places two instances of ``massasauga_tas``, one per USB4 port.
 Each sits between the DMA engine to the north and the tunneling adapter to
 the south, with the register ring entering on the west edge and leaving on
 the east edge, so that chained instances abut ring out to ring in. The
-block's supply pins are M8 straps. Signals use M1 to M7, so M8 and above are
-free over the block except for its own supply straps.
+block's supply pins are M8 straps (section 6). Signals use M1 to M7.
 
 2 Clocks and resets
 ===================
@@ -30,6 +29,33 @@ given in the Massasauga-TAS interface, section 8.
 In scan shift, all three clock ports run at 10 ns in phase from the tester,
 with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset
 synchronizers, so the reset ports control the flops directly in test.
+
+2.1 Insertion delay
+-------------------
+
+The SoC tree must be balanced against the insertion delay of each clock,
+from its port to the registers, given below for the final layout of run
+023 (path report, ``arrivals_CORNER.txt``). Each arrival is the rising
+edge at the register's clock pin, midway between the early and the late
+path, on the extracted parasitics. The ``core_clk`` registers outside the
+skew groups are listed as flops, and the groups S1 to S4 are clocked
+early on purpose (Massasauga-TAS skew schedule). Macro arrivals rest on
+the typical-only SRAM model only for their pin loads.
+
+============ ============================= ======== ================ ================ ================
+Clock        Sinks                         Count    SS (ps)          TT (ps)          FF (ps)
+============ ============================= ======== ================ ================ ================
+``core_clk`` flops, mean (least to most)   7,849    257.6 (242.9 to  188.3 (174.5 to  149.7 (135.9 to
+                                                    275.2)           202.6)           163.2)
+``core_clk`` S1, cache macros              4        153.6            112.5            89.4
+``core_clk`` S2, ring-context macro        1        177.0            131.6            106.0
+``core_clk`` S3, gate-list macros          2        203.8            148.5            117.8
+``core_clk`` S4, eligibility registers     577      200.6            146.0            115.5
+``rr_clk``   flops, mean (least to most)   271      260.1 (254.6 to  196.4 (191.6 to  159.9 (153.4 to
+                                                    270.0)           203.0)           165.7)
+``tb_clk``   flops, mean (least to most)   10       75.0 (74.4 to    53.2 (52.7 to    41.4 (41.0 to
+                                                    75.3)            53.5)            41.6)
+============ ============================= ======== ================ ================ ================
 
 3 Peer blocks
 =============
@@ -53,6 +79,59 @@ from before the reset and then announce all its free entries with one
 ``pkt_credit`` cycle each. For the full rate it needs at least
 ``(T + 6) / 2`` entries, where ``T`` is its latency in core cycles from
 ``txd_valid`` to ``pkt_done_valid``.
+
+3.3 Port budgets
+----------------
+
+The block is signed off with the port budgets below (constraints of the
+functional mode). Each delay counts from the clock edge at the register
+of that clock whose arrival lies nearest the mean of its registers, so
+that the budget follows the block's own insertion delay (section 2.1).
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads
+4 fF. An input's maximum delay is the time that the driving block takes
+after that edge, and an output's maximum delay is the time that the
+receiving block needs before the next edge.
+
+=================== ================================================ ============ ========== ==========
+Interface           Ports                                            Clock        Max (ps)   Min (ps)
+=================== ================================================ ============ ========== ==========
+DMA, inputs         ``dma_req_ready``, ``dma_cpl_valid``,            ``core_clk`` 530        0
+                    ``dma_cpl_tag``, ``dma_cpl_data``,
+                    ``dma_cpl_error``
+DMA, outputs        ``dma_req_valid``, ``dma_req_tag``,              ``core_clk`` 530        0
+                    ``dma_req_addr``, ``dma_req_count``,
+                    ``dma_cpl_ready``
+adapter, outputs    ``txd_valid``, ``txd_ring``, ``txd_class``,      ``core_clk`` 590        0
+                    ``txd_desc``, ``txd_active``
+adapter, inputs     ``pkt_done_valid``, ``pkt_done_ring``,           ``core_clk`` 640        0
+                    ``pkt_done_bytes``, ``pkt_credit``
+ring, inputs        ``rr_in_*``                                      ``rr_clk``   4,000      0
+ring, outputs       ``rr_out_*``                                     ``rr_clk``   4,000      0
+time base           ``tb_tick``                                      ``tb_clk``   3,200      0
+resets              ``core_rst_n``, ``rr_rst_n``, ``tb_rst_n``       own clock    one period no hold
+scan outputs        ``scan_out``                                     ``core_clk`` 1,176      no hold
+=================== ================================================ ============ ========== ==========
+
+In the shift mode every clock runs at 10 ns, ``scan_en`` and
+``test_mode`` are held at 1, and every input and output of each clock,
+``scan_in`` and ``scan_out`` with ``core_clk``, has a budget of 4,000 ps
+maximum and 0 minimum.
+
+The sign-off command picks the reference register for each corner. In
+run 023 it picked the registers below. Their arrivals, from the path
+report's sessions, lie within 3 ps of the mean of their clock's
+registers in the functional mode.
+
+============ ========================================================= ========== ========== ==========
+Clock        Register (SS, TT, FF)                                     SS (ps)    TT (ps)    FF (ps)
+============ ========================================================= ========== ========== ==========
+``core_clk`` ``u_schedule.u_time_base.core_time[52]``,                 253.5      185.4      147.1
+             ``u_regfile.u_classes.g_class[3].idle[1]``,
+             ``u_issue_path.u_issue.p2_short``
+``rr_clk``   ``u_ring_node.slot_tag[0]``, ``u_ring_node.held_wdata[5]``, 260.3      195.9      159.8
+             ``u_ring_node.held_wdata[18]``
+``tb_clk``   ``u_schedule.u_time_base.running``                        74.5       52.8       41.0
+============ ========================================================= ========== ========== ==========
 
 4 Software
 ==========
@@ -95,3 +174,84 @@ unless every driver of a loaded net has them. The views of every run up to
 021 were timed without any wire parasitics, as the extraction was not read
 back: their clock-to-output arcs at FF read about 136 ps where the
 corrected views of run 022 read 200 to 225 ps, and they must not be used.
+
+6 Supplies and routing
+======================
+
+The block has one supply, ``VDD`` at the core voltage, and ``VSS``. Its
+supply pins are horizontal M8 straps across the whole width, listed
+below. The SoC grid joins them from M9 with vias.
+
+======= ===== ============ ============ ===================================== ==================
+Net     Layer Width (um)   Pitch (um)   Centre lines, y (um)                  x (um)
+======= ===== ============ ============ ===================================== ==================
+VDD     M8    1.6          10.8         5.68, 16.48, 27.28, 38.08, 48.88      1.08 to 264.384
+VSS     M8    1.6          10.8         3.08, 13.88, 24.68, 35.48, 46.28,     1.08 to 264.384
+                                        57.08
+======= ===== ============ ============ ===================================== ==================
+
+Inside the block the grid has M1 and M2 rails on every row, M5 and M6
+straps at 5.4 um, M7 straps at 10.8 um that join M6 to M8, and the M8
+pins. Signals are routed on M2 to M7, with the cell pins on M1, and the
+clock trees on M4 to M7. The pins of the signal ports are on M5 on the north
+and south edges and on M4 on the west and east edges. The SRAM macros lie inside
+the block with a 2 um halo of their own.
+
+The SoC may route on M9 over the block. The layout leaves M8 free between
+the supply straps, but the LEF abstract obstructs M1 to M8 over the whole
+outline, so a router that reads it will not use those tracks. The block
+asks for no keep-out beyond its outline.
+
+7 Power
+=======
+
+The power of the block at the sustained workload of the testbench (64
+rings, ``core_clk`` at 1.176 ns, ``rr_clk`` at 10 ns and ``tb_clk`` at
+8 ns), at TT, from the activity of that run on the final layout, is
+given below (sign-off, run 023). The SRAM power rests on the typical
+SRAM model and is an estimate.
+
+=================================== ===========
+Part                                Power (mW)
+=================================== ===========
+SRAM macros                         31.0
+clock tree                          2.26
+sequential cells                    3.33
+combinational cells                 0.91
+total, leakage 0.94 included        37.5
+=================================== ===========
+
+The block's own static drop, with ideal supplies on every M8 pin and each
+SRAM at 2 mW, is 1.05% on ``VDD`` (7.33 mV, at the even low cache macro)
+and 0.97% on ``VSS`` (6.81 mV, at gate list B) in run 023. The
+specification allows 3% per rail in all, so the SoC grid's own drop to the
+block's pins must stay under 1.95% on ``VDD`` and 2.03% on ``VSS``. The
+drop is static only.
+
+8 Scan
+======
+
+Full scan uses 12 chains of 724 or 725 flops, 8,690 flops in all, from
+``scan_in[11:0]`` on the west edge to ``scan_out[11:0]`` on the east
+edge. Every chain starts and ends on a ``core_clk`` flop, and a lockup
+latch (``DLLx1``, on the launching clock) sits wherever it changes clock,
+as listed below. The scan flops have only an inverted output, so a
+chain inverts once per flop (run 023, ``make scan-sim``).
+
+======== ====== ========= ==================================================
+Chain    Flops  Lockups   Clocks along the chain
+======== ====== ========= ==================================================
+0, 1     725    4 each    core, ring, core, ring, core
+2 to 6   724    4 each    core, ring, core, ring, core
+7        724    6         core, ring, core, time base, core, ring, core
+8        724    8         core, ring, core, time base, core, time base,
+                          core, time base, core
+9        724    4         core, ring, core, time base, core
+10, 11   724    2 each    core, ring, core
+======== ====== ========= ==================================================
+
+In shift, ``scan_en`` and ``test_mode`` are held at 1 and all three clocks
+run at 10 ns (100 MHz) in phase. The reset synchronizer flops and the
+first stage of each two-flop synchronizer stand on no chain. In the
+functional mode ``scan_en``, ``test_mode`` and ``scan_in`` must be held at
+0, and ``scan_out`` carries no function.
