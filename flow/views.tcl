@@ -68,8 +68,189 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/views/massasauga_tas_$corner.spef
 read_spef $out/views/massasauga_tas_$corner.spef
 check_parasitics
-write_timing_model -scene func_$corner -library_name massasauga_tas_$corner \
-    $out/views/massasauga_tas_$corner.lib
+set view $out/views/massasauga_tas_$corner.lib
+write_timing_model -scene func_$corner -library_name massasauga_tas_$corner $view
 # Slack under the view's constraints, whose inputs have no driving cell,
 # so that hold reads a few ps below sign-off's.
 report_checks -scene func_$corner -path_delay min_max -format end > $out/views/slack_$corner.rpt
+
+# ------------------------------------------------------------------
+# Bounds without clock latency
+# ------------------------------------------------------------------
+
+# The resets and the scan outputs are bounded by set_max_delay
+# -ignore_clock_latency, but the model writes every arc from the clock
+# pin, with the block's clock latency in it. A top timed under the
+# block's own constraints then read the reset bounds up to 238 ps
+# looser than the block at SS, and the scan-output bounds up to 278 ps
+# tighter. Each row of these tables is therefore moved by the clock
+# arrival at the arc's register, taken at the clock slew of that row.
+# Setup arcs hold derated times and take the early arrival.
+# Clock-to-output arcs are nominal and take the late arrival, or the
+# early one in their early group.
+proc worst_bound {direction port} {
+    set worst ""
+    foreach path [find_timing_paths -$direction $port -path_delay max -scene func_$::corner \
+            -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    if {$worst eq "" || ![$worst is_path_delay]} { return "" }
+    return $worst
+}
+
+# Ports whose worst path is such a bound, with the clock port and the
+# register's clock pin of each transition. An input's bound ignores the
+# latency when its capture clock has no delay, and an output's when its
+# path starts ahead of the register's clock arrival.
+set bound_inputs {}
+set bound_outputs {}
+foreach port [all_inputs] {
+    if {[worst_bound from $port] eq ""} continue
+    foreach transition {rise fall} {
+        set path [worst_bound ${transition}_from $port]
+        if {$path eq "" || [$path target_clk_delay] != 0.0} continue
+        set clock [get_property $path endpoint_clock]
+        dict set bound_inputs [get_full_name $port] $transition \
+            [list [lindex [get_property $clock sources] 0] [get_property $path endpoint_clock_pin]]
+    }
+}
+foreach port [all_outputs] {
+    if {[worst_bound to $port] eq ""} continue
+    foreach transition {rise fall} {
+        set path [worst_bound ${transition}_to $port]
+        if {$path eq ""} continue
+        set instance [get_property [get_property $path startpoint] instance]
+        set clock_pin [get_pins -of_objects $instance -filter "is_register_clock == 1"]
+        if {[llength $clock_pin] != 1} { error "views: [get_full_name $instance] has no single clock pin" }
+        if {[get_property [lindex [get_property $path points] 0] arrival] >= [get_property $clock_pin arrival_min_rise]} continue
+        dict set bound_outputs [get_full_name $port] $transition \
+            [list [lindex [get_property [get_property $path startpoint_clock] sources] 0] $clock_pin]
+    }
+}
+
+# Templates and their first index, which is the clock slew in every
+# table that is moved.
+set handle [open $view]
+set lines [split [read $handle] "\n"]
+close $handle
+set templates {}
+foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+        set variable ""
+    } elseif {[regexp {^\s*variable_1 : (\w+);} $line -> variable]} {
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index] && $variable ne ""} {
+        dict set templates $template [list $variable [split $index ,]]
+        set variable ""
+    }
+}
+
+# {pin {type {table transition}}}
+set moves {}
+foreach {ports type tables} [list $bound_inputs setup_rising {rise rise_constraint fall fall_constraint} \
+                                  $bound_outputs rising_edge {rise cell_rise fall cell_fall}] {
+    dict for {port transitions} $ports {
+        foreach {transition table} $tables {
+            if {[dict exists $transitions $transition]} { dict set moves $port $type $table $transition }
+        }
+    }
+}
+
+# Calls back for each table that is moved, with its pin, timing type,
+# early group flag, table name and clock slews. The rows of the table
+# take the offsets that the call back returns, if any.
+proc walk_tables {lines callback} {
+    set edited {}
+    set pin ""
+    set group {"" 0}
+    set rows {}
+    set inside 0
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+            set group {"" 0}
+        } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+            set group {"" 0}
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            lset group 0 $type
+        } elseif {[regexp {^\s*sdf_cond : } $line]} {
+            lset group 1 1
+        } elseif {[regexp {^\s*(\w+)\((\w+)\) \{} $line -> table template]
+                  && [dict exists $::moves $pin [lindex $group 0] $table]} {
+            lassign [dict get $::templates $template] variable slews
+            if {$variable ni {related_pin_transition input_net_transition}} {
+                error "views: $pin $table has no clock slew rows ($variable)"
+            }
+            set rows [{*}$callback $pin {*}$group $table $slews]
+            set inside [llength $rows]
+        } elseif {$inside && [regexp {^(\s*(?:values\()?")([^"]+)(".*)$} $line -> head values tail]} {
+            if {![llength $rows]} { error "views: $pin has a table with more rows than its template" }
+            set offset [lindex $rows 0]
+            set rows [lrange $rows 1 end]
+            set line $head[join [lmap value [split $values ,] { format %.2f [expr {$value + $offset}] }] ,]$tail
+        } elseif {$inside && [regexp {^\s*\}} $line]} {
+            if {[llength $rows]} { error "views: $pin has a table with fewer rows than its template" }
+            set inside 0
+        }
+        lappend edited $line
+    }
+    return $edited
+}
+
+# Rising clock arrival, early and late, at each register for every
+# slew that a table names, one timing update a slew. The arrivals are
+# read from the functional scene alone: property values would take the
+# extreme over both modes.
+proc arrivals {lines} {
+    set ::slews {}
+    walk_tables $lines {apply {{pin type early table slews} { lappend ::slews {*}$slews; return {} }}}
+    set pins {}
+    foreach ports [list $::bound_inputs $::bound_outputs] {
+        dict for {port transitions} $ports {
+            dict for {transition register} $transitions { lappend pins {*}$register }
+        }
+    }
+    set clock_ports [lsort -unique [lmap {clock_port pin} $pins { set clock_port }]]
+    set found {}
+    foreach slew [lsort -real -unique $::slews] {
+        set_input_transition $slew $clock_ports
+        foreach {clock_port pin} $pins {
+            with_output_to_variable text [list report_arrival -scene func_$::corner -digits 3 $pin]
+            if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+                error "views: no rising clock arrival at [get_full_name $pin]"
+            }
+            dict set found $slew [get_full_name $pin] [list $early $late]
+        }
+    }
+    set_input_transition 0 $clock_ports
+    return $found
+}
+
+proc offsets {pin type early table slews} {
+    dict set ::moved "$pin $type $table" 1
+    set transition [dict get $::moves $pin $type $table]
+    if {$type eq "setup_rising"} {
+        set register [get_full_name [lindex [dict get $::bound_inputs $pin $transition] 1]]
+        return [lmap slew $slews { lindex [dict get $::derated $slew $register] 0 }]
+    }
+    set register [get_full_name [lindex [dict get $::bound_outputs $pin $transition] 1]]
+    lmap slew $slews { expr {-[lindex [dict get $::nominal $slew $register] [expr {$early ? 0 : 1}]]} }
+}
+
+# Setup offsets are read under the derates, clock-to-output ones
+# without them.
+set derated [arrivals $lines]
+unset_timing_derate
+set nominal [arrivals $lines]
+set moved {}
+set lines [walk_tables $lines offsets]
+dict for {pin types} $moves {
+    dict for {type tables} $types {
+        foreach table [dict keys $tables] {
+            if {![dict exists $moved "$pin $type $table"]} { error "views: the model has no $table of $pin to move" }
+        }
+    }
+}
+set handle [open $view w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
+puts "views: [dict size $bound_inputs] inputs and [dict size $bound_outputs] outputs bounded without clock latency,\
+[llength [dict keys $moves]] pins moved"
