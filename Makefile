@@ -166,6 +166,53 @@ $(BUILD)/paths/hold_classes_fast.txt: $(FINAL) flow/path_report.tcl flow/skew.tc
 	done
 	@cat $(BUILD)/paths/offsets_slow.txt $(BUILD)/paths/offsets_fast.txt $@
 
+# Each view against the flat block it stands for. The block, and a top
+# that holds one instance of the view, are timed in sessions of their
+# own at each corner, then every port arc, the clock latency and the
+# pins are compared. The check judges the views as they stand and never
+# rebuilds them.
+.PHONY: view-check view-check-selftest
+
+VIEW_CHECK := $(BUILD)/view_check
+
+# $(call view_sessions,VIEWS,FOLDER,CORNERS): a session that stops
+# leaves its result without the end line, which the verdict reads as
+# not run.
+define view_sessions
+for corner in $(3); do \
+    echo "view-check: flat block and view at the $$corner corner, logs in $(2)"; \
+    $(PYTHON) scripts/view_check.py top --lib $(1)/massasauga_tas_$$corner.lib --out $(2)/top_$$corner.v || continue; \
+    for side in flat top; do \
+        ( FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEW_CORNER=$$corner VIEW_SIDE=$$side VIEW_DIR=$(1) \
+          VIEW_RESULT=$(2)/$${side}_$$corner.txt VIEW_TOP=$(2)/top_$$corner.v VIEW_FLAT=$(2)/flat_$$corner.txt \
+          $(call lay_out,flow/view_check.tcl,$(2)/$${side}_$$corner.log) ) || true; \
+    done; \
+done
+endef
+
+view-check:
+	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+	@$(call view_sessions,$(VIEWS),$(VIEW_CHECK),$(VIEW_CORNERS))
+	@$(PYTHON) scripts/view_check.py judge --views $(VIEWS) --results $(VIEW_CHECK) --corners $(VIEW_CORNERS) \
+	    | tee $(VIEW_CHECK)/verdict.txt
+
+# Each case spoils a copy of the typical view, and the check must fail
+# on it with the complaint that the case names.
+view-check-selftest:
+	@rm -rf $(VIEW_CHECK)_selftest
+	@for case in tests/cases/views_*; do \
+	    folder=$(VIEW_CHECK)_selftest/$$(basename $$case); \
+	    echo "view-check-selftest: $$case"; \
+	    mkdir -p $$folder/views; \
+	    cp $(VIEWS)/massasauga_tas_typical.lib $(VIEWS)/massasauga_tas.lef $$folder/views/; \
+	    $(PYTHON) $$case/spoil.py $$folder/views; \
+	    $(call view_sessions,$$folder/views,$$folder,typical); \
+	    set +e; $(PYTHON) scripts/view_check.py judge --views $$folder/views --results $$folder --corners typical \
+	        > $$folder/verdict.txt; status=$$?; set -e; \
+	    grep -v '^#' $$case/expected.txt | grep -Ef - $$folder/verdict.txt || true; \
+	    $(call expect_failure,$$folder/verdict.txt,$$case); \
+	done; echo "view-check-selftest: PASS, every spoilt view fails"
+
 # ------------------------------------------------------------------
 # GDS and picture
 # ------------------------------------------------------------------
@@ -197,7 +244,7 @@ $(PICTURE): $(FINAL_DEF) scripts/picture.py flow/settings.tcl
 # Every stage is rebuilt as its inputs ask, then the whole sign-off run
 # and the project's own checks follow. Each runs even when another
 # fails, and any failure fails the target.
-OWN_CHECKS := check-targets scan-sim xprop-sim
+OWN_CHECKS := check-targets scan-sim xprop-sim view-check
 
 signoff: $(FINAL_GDS) views paths
 	@status=0; \

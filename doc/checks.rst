@@ -10,9 +10,10 @@ Massasauga-TAS own sign-off checks
 ========
 
 Massasauga-TAS is signed off by the installed ``signoff`` command and by
-three checks of the project's own, which cover what the command does not
-measure: a shift of every scan chain, a four-state run of the resets, and
-the targets of the specification that no sign-off check reads. Each check
+four checks of the project's own, which cover what the command does not
+measure: a shift of every scan chain, a four-state run of the resets, the
+targets of the specification that no sign-off check reads, and the
+hand-off views against the block they stand for. Each check
 is a make target, reads the layout and the reports as they stand and never
 rebuilds them. A check that finds no input, cannot parse one or sees its
 simulator or timer stop fails as not run.
@@ -27,6 +28,8 @@ Target               Checks                                      Input
 ``xprop-sim``        no control output unknown after reset       RTL and synthesized netlist
 ``check-targets``    utilization, clock tree, skew schedule,     floorplan and final DEF,
                      hold buffers, SLVT share                    clock arrivals at each corner
+``view-check``       every port arc, the clock latency and the   final database and parasitics,
+                     pins of each view against the flat block    views of each corner
 ===================  ==========================================  =================================
 
 Each check prints one line for each target, with the key first and the
@@ -273,10 +276,96 @@ Timing of the data paths, clock slew and port skew belong to the sign-off
 command. The figures rest on the typical-only SRAM views and on placement
 estimates wherever the dump names no SPEF or extraction.
 
-5 Checks inside the flow
+5 Hand-off views
+================
+
+5.1 Sessions
+------------
+
+``flow/view_check.tcl`` runs two sessions at each corner, each with that
+corner alone. The flat session reads the final database, the functional
+constraints as they are and the final SPEF, which it reads after the
+scene is defined because the router leaves parasitics read earlier
+unused. It notes each port budget as the constraints set it, with its
+reference register, and measures that register's early and late rising
+clock arrival. The top session reads the technology and cell LEFs, the
+view's LEF abstract, the cell Liberty of the corner and the view, and a
+netlist that ``scripts/view_check.py`` writes from the view's pins, with
+one instance of the view and every port wired to a top port. It reads
+the same functional constraints. No register stands behind its clocks,
+so each budget counts from the clock port and is moved by the flat
+session's arrival. Input maxima take the late arrival and input minima
+the early one, while output maxima give up the early arrival and output
+minima the late one, as the flat timing counts them.
+
+For every port each session writes the worst path's figures below. Ports
+that the constraints hold constant are written as such, and the clock
+ports are judged by their latency.
+
+=====================  ===================================================
+Figure                 Definition
+=====================  ===================================================
+input setup            capturing edge less uncertainty, budget arrival and
+                       slack, or the bound less budget arrival and slack
+                       for a ``set_max_delay`` path
+input hold             budget arrival less slack, uncertainty and the
+                       capturing edge
+clock to output        arrival at the output port, max and min
+clock latency          earliest and latest rising arrival at the
+                       registers, without derates, in the block, and in
+                       the top the arrival at the view's clock pin plus
+                       the view's clock-tree delay at that pin's slew
+pins                   layer and rectangle of every shape, from the
+                       layout's ports and from the abstract
+=====================  ===================================================
+
+5.2 Pass rule
+-------------
+
+Each figure of the view must lie within 2 ps or 2% of the flat figure,
+whichever is larger. The budgets of each input must be equal on both
+sides. Every port must have the same arcs on both sides, and a port that
+is not held constant must have at least one. Each pin must have the same
+shapes in the abstract as in the layout, on the same layer and edge and
+at the same position to 0.5 nm, and the outlines must agree. A figure
+whose flat path passes an SRAM, or whose latency ends at an SRAM clock
+pin, is marked as an estimate. For each arc outside the tolerance, the
+check names a cause: a bound without clock latency, a driving cell whose
+delay differs because the view lumps the port net into the pin load, or
+else the view's arc itself. A session that stops leaves its result
+without the end line, and a missing file, a line that does not parse or
+a view without a clock-tree figure fails the corner as not run.
+
+5.3 Bad cases
+-------------
+
+Each case below spoils a copy of the typical view, and the check runs
+both sessions on it at TT.
+
+=======================  ============================================  =====================================
+Case                     Change                                        Expected failure
+=======================  ============================================  =====================================
+``views_arc_shift``      20 ps added to every clock-to-output delay    ``txd_valid``, max and min clock to
+                         of ``txd_valid``                              output
+``views_pin_moved``      ``tb_tick`` moved 0.288 um north in the       pin ``tb_tick``, position
+                         abstract
+``views_pin_dropped``    ``tb_tick`` left out of the Liberty view      ``tb_tick`` on one side only
+=======================  ============================================  =====================================
+
+5.4 Not checked
+---------------
+
+Only the functional mode has views. Each port is judged by its worst
+path, with rise and fall together. Outputs are compared by arrival, not
+slack, because the block's output budgets gain clock reconvergence credit
+that a top cannot have. Liberty limits, clock pulse width and period
+arcs, the abstract's obstructions, and the netlist and SPEF views are not
+compared.
+
+6 Checks inside the flow
 ========================
 
-Besides the three checks above, the layout stages stop on a fault that
+Besides the four checks above, the layout stages stop on a fault that
 would make their own results meaningless. ``make ci-flow-selftest`` runs
 each on a spoilt input (``flow/checks_selftest.tcl``) and fails unless
 each stops.

@@ -175,6 +175,114 @@ unless every driver of a loaded net has them. The views of every run up to
 back: their clock-to-output arcs at FF read about 136 ps where the
 corrected views of run 022 read 200 to 225 ps, and they must not be used.
 
+5.1 Views against the flat block
+--------------------------------
+
+Each Liberty view is compared with the routed block that it stands for
+(``make view-check``, Massasauga-TAS own sign-off checks, section 5). At
+each corner the block is timed flat on its own parasitics under the
+functional constraints, and a top that holds one instance of the view is
+timed under the same clocks, port budgets, driving cells and loads, with
+the LEF abstract read. The port budgets of the top count from the clock
+port, moved by the clock arrival that the flat session finds at the
+budgets' reference register, so both sides carry the same budgets. An arc
+passes within 2 ps or 2% of its flat value, whichever is larger.
+
+The worst difference of the view against the flat block in run 023 is
+given below, in ps, as the view's figure less the flat one. Setup is the
+time before the capturing edge by which data must reach the input port,
+and hold is the time after that edge for which it must stay, both ahead
+of the driving cell and without clock uncertainty. A positive setup or a
+negative hold figure means that the view asks for data earlier than the
+block does.
+
+=========================  ========  ========  ========  ========================
+Arc                        SS        TT        FF        Worst port
+=========================  ========  ========  ========  ========================
+input setup                +6.30     +7.47     +6.93     ``rr_in_addr[13]``
+input hold                 -7.47     -7.23     -6.18     ``rr_in_addr[13]``
+input setup, other ports   +0.93     +1.26     +1.07     ``dma_cpl_data[144]``
+input hold, other ports    -1.16     -0.98     -1.21     ``dma_cpl_data[144]``
+clock to output, max       +0.81     +0.75     +0.74     differs by corner
+clock to output, min       -0.56     -0.73     -0.36     differs by corner
+clock latency, earliest    +0.31     +0.44     +0.46     ``tb_clk``
+clock latency, latest      +0.45     +0.52     +0.64     ``tb_clk``
+=========================  ========  ========  ========  ========================
+
+The fast view agrees with the flat block at FF as closely as the others
+at their corners, so no view carries another corner's clock-to-output
+arcs. The 669 pins of the abstract, with 678 shapes, match the layout in
+layer, edge and position.
+
+Four inputs lie outside the tolerance at every corner, as listed below.
+Each has a long port net ahead of its first cell. The view lumps that
+wire into the pin capacitance, so the top's driving cell sees all of it,
+while in the block the wire's resistance shields part of it. The data
+then reach the block up to 9.8 ps later in the top. The view is
+therefore pessimistic for setup and up to 7.5 ps optimistic for hold on
+these inputs. The cause lies in the layout, not in the view stage, and a
+buffer at each of these pins would remove it. Until then, a top must
+keep 8 ps of extra hold margin on the four inputs. Their hold slack in the
+block is 42 ps or more.
+
+=======================  =========  ========================  ========================
+Input                    Pin load   Setup, SS / TT / FF       Hold, SS / TT / FF
+                         (fF)       (ps)                      (ps)
+=======================  =========  ========================  ========================
+``rr_in_addr[13]``       17.3       +6.30 / +7.47 / +6.93     -7.47 / -7.23 / -6.18
+``rr_in_addr[15]``       15.7       +2.88 / +3.17 / +4.37     -3.40 / -3.60 / -3.83
+``rr_in_addr[2]``        15.2       +3.06 / +3.16 / +3.62     -3.68 / -3.79 / -4.04
+``dma_cpl_data[175]``    10.8       +2.24 / +2.17 / +2.06     -1.93 / -2.38 / -2.12
+=======================  =========  ========================  ========================
+
+The resets and the scan outputs are bounded without clock latency
+(section 3.3). The timing model writes every arc from the clock pin with
+the block's clock latency in it, so the views as first written gave a
+top the reset bounds looser and the scan-output bounds tighter than the
+block by that latency. The view stage now moves each row of these
+tables by the clock arrival at the arc's register for that row's clock
+slew (``flow/views.tcl``). The worst differences before and after are
+given below, in ps.
+
+=====================  ================  ========  ========  ========
+Ports                  Views             SS        TT        FF
+=====================  ================  ========  ========  ========
+resets, setup          as written        -237.52   -179.15   -144.92
+resets, setup          moved             +0.20     +0.16     +0.12
+scan outputs, max      as written        +277.71   +206.08   +165.61
+scan outputs, max      moved             +0.43     +0.33     +0.33
+=====================  ================  ========  ========  ========
+
+A top must bound these ports as the block does, with
+``-ignore_clock_latency``. Their arcs serve the functional mode only, and
+the scan outputs' arcs, which hold no clock latency, cannot time the
+shift mode.
+
+The view's clock-to-output arcs and its clock-tree figures are nominal,
+and a top's derates act on them as on its own cells. The setup and hold
+arcs already hold the block's derates (0.95 early and 1.05 late, 0.90 and
+1.10 on the SRAMs), which a top's derates leave unchanged. The latency
+above is therefore compared without derates. With them, the block's
+latest ``core_clk`` arrival at SS is 298.7 ps, 14 ps over the view's
+284.6 ps.
+
+The following were not compared.
+
+* The shift mode, for which no view is written.
+* Paths other than the worst one of each port, and rise and fall apart.
+* Output slack. The block's output budgets share clock tree with their
+  reference register and gain clock reconvergence credit (9 ps on
+  ``dma_req_valid`` at SS), which a top cannot have, so outputs are
+  compared by their arrival.
+* Pin capacitance other than as the load of the driving cells, the
+  Liberty limits, and the pulse width and period arcs of the clocks.
+* The abstract's obstructions, and the netlist and SPEF views.
+* ``scan_en``, ``scan_in`` and ``test_mode``, which the functional mode
+  holds at 0 and which have no arcs.
+
+No worst port path of run 023 passes an SRAM. Only the earliest
+``core_clk`` latency ends at an SRAM clock pin, and it is an estimate.
+
 6 Supplies and routing
 ======================
 
