@@ -69,6 +69,29 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # Every port that switches meets a buffer of its own.
 buffer_ports -inputs -outputs
 
+# A port that already fed a single buffer, which the timing-driven
+# placement put near its load, gets none, and later repair moved or
+# replaced port buffers too, up to 80 um from the pin. The lone buffer
+# of each port is placed at its pin and the port net is kept from
+# repair, so the pin's load stays one buffer input.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set kept 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    set cells [lsort -unique [lmap term [$net getITerms] { $term getInst }]]
+    if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+    set buffer [lindex $cells 0]
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+}
+puts "place: $kept port buffers placed at their pins"
+
 estimate_parasitics -placement
 # scan_en is held by case analysis in both modes and would keep all
 # its loads unbuffered.
