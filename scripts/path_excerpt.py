@@ -15,6 +15,8 @@ START = re.compile(r"^Startpoint: (\S+)(?: \((.*)\))?$")
 END = re.compile(r"^Endpoint: (\S+)(?: \((.*)\))?$")
 GROUP = re.compile(r"^Path Group: (.+)$")
 SLACK = re.compile(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)$")
+ARRIVAL = re.compile(r"^\s+(-?[\d.]+)\s+data arrival time$")
+PIN = re.compile(r"\s(\S+/\w+) \(\S+\)$")
 CLOCKED = re.compile(r"clocked by ([^\s)]+)\)?$")
 
 ELIGIBILITY = re.compile(r"^u_issue_path\.u_arbiter\.(eligible|ring_after|issue_ok)")
@@ -64,10 +66,13 @@ def read_paths(path):
             group = GROUP.match(lines[at])
             if group:
                 entry["group"] = group[1]
+            if ARRIVAL.match(lines[at]) and "end_pin" not in entry:
+                pin = PIN.search(lines[at - 1])
+                entry["end_pin"] = pin[1] if pin else ""
             at += 1
         slack = SLACK.match(lines[at]) if at < len(lines) else None
-        if not slack or "group" not in entry:
-            raise Unreadable(f"{path}: the path from {entry['start']} to {entry['end']} has no slack or group")
+        if not slack or "group" not in entry or not entry.get("end_pin"):
+            raise Unreadable(f"{path}: the path from {entry['start']} to {entry['end']} has no slack, group or end pin")
         entry["slack_ps"] = 1000 * float(slack[1])
         paths.append(entry)
         at += 1
@@ -78,7 +83,8 @@ def read_paths(path):
 
 def path_class(entry, mode):
     start, end = entry["start"], entry["end"]
-    if any(name.startswith(("scan_lockup", "scan_in", "scan_out")) for name in (start, end)):
+    if entry["end_pin"].endswith("/SI") or any(name.startswith(("scan_lockup", "scan_in", "scan_out"))
+                                               for name in (start, end)):
         return "scan"
     if entry["group"] == "path delay" or (entry["start_clock"] and entry["end_clock"]
                                           and entry["start_clock"] != entry["end_clock"]):
@@ -106,7 +112,7 @@ def main():
             paths = sorted(read_paths(folder / mode / corner / f"{report}.rpt"), key=lambda entry: entry["slack_ps"])
             print(f"{mode} {report} at {corner}, worst {count}")
             for entry in paths[:count]:
-                print(f"  {entry['slack_ps']:7.1f} ps  {path_class(entry, mode):16s} {entry['start']} -> {entry['end']}")
+                print(f"  {entry['slack_ps']:7.1f} ps  {path_class(entry, mode):16s} {entry['start']} -> {entry['end_pin']}")
     except Unreadable as error:
         print(f"path_excerpt.py: FAIL, {error}", file=sys.stderr)
         return 1
