@@ -249,6 +249,25 @@ dict for {pin types} $moves {
         }
     }
 }
+# The model names 0.70 V and 25 C at every corner. The header takes
+# the corner's own values from the kit's sequential library, so that a
+# top that matches libraries by their conditions finds the right view.
+set kit [open [lsearch -inline -glob $libraries *SEQ_LVT_*]]
+set conditions [read $kit 20000]
+close $kit
+if {![regexp {nom_voltage : ([0-9.]+);} $conditions -> voltage]
+    || ![regexp {nom_temperature : (-?[0-9.]+);} $conditions -> temperature]} {
+    error "views: no nominal conditions in the $tag library"
+}
+set header 0
+set lines [lmap line $lines {
+    if {[regsub {^(\s*nom_voltage : )[0-9.]+;} $line "\\1$voltage;" line]} { incr header }
+    if {[regsub {^(\s*nom_temperature : )-?[0-9.]+;} $line "\\1$temperature;" line]} { incr header }
+    if {[regsub {^(\s*voltage_map\("VDD", )[0-9.]+\);} $line "\\1$voltage);" line]} { incr header }
+    set line
+}]
+if {$header != 3} { error "views: $header of the 3 header lines for the conditions found" }
+
 set handle [open $view w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
