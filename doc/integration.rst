@@ -35,7 +35,7 @@ synchronizers, so the reset ports control the flops directly in test.
 
 The SoC tree must be balanced against the insertion delay of each clock,
 from its port to the registers, given below for the final layout of run
-023 (path report, ``arrivals_CORNER.txt``). Each arrival is the rising
+026 (path report, ``arrivals_CORNER.txt``). Each arrival is the rising
 edge at the register's clock pin, midway between the early and the late
 path, on the extracted parasitics. The ``core_clk`` registers outside the
 skew groups are listed as flops, and the groups S1 to S4 are clocked
@@ -45,16 +45,16 @@ the typical-only SRAM model only for their pin loads.
 ============ ============================= ======== ================ ================ ================
 Clock        Sinks                         Count    SS (ps)          TT (ps)          FF (ps)
 ============ ============================= ======== ================ ================ ================
-``core_clk`` flops, mean (least to most)   7,849    257.6 (242.9 to  188.3 (174.5 to  149.7 (135.9 to
-                                                    275.2)           202.6)           163.2)
-``core_clk`` S1, cache macros              4        153.6            112.5            89.4
-``core_clk`` S2, ring-context macro        1        177.0            131.6            106.0
-``core_clk`` S3, gate-list macros          2        203.8            148.5            117.8
-``core_clk`` S4, eligibility registers     577      200.6            146.0            115.5
-``rr_clk``   flops, mean (least to most)   271      260.1 (254.6 to  196.4 (191.6 to  159.9 (153.4 to
-                                                    270.0)           203.0)           165.7)
-``tb_clk``   flops, mean (least to most)   10       75.0 (74.4 to    53.2 (52.7 to    41.4 (41.0 to
-                                                    75.3)            53.5)            41.6)
+``core_clk`` flops, mean (least to most)   7,849    252.5 (235.4 to  186.9 (172.4 to  149.6 (136.6 to
+                                                    270.7)           204.6)           166.4)
+``core_clk`` S1, cache macros              4        151.4            112.5            90.2
+``core_clk`` S2, ring-context macro        1        169.9            128.6            104.8
+``core_clk`` S3, gate-list macros          2        194.3            144.6            116.0
+``core_clk`` S4, eligibility registers     577      194.3            143.5            114.9
+``rr_clk``   flops, mean (least to most)   271      275.2 (269.4 to  206.7 (198.8 to  167.4 (158.6 to
+                                                    285.8)           216.1)           176.4)
+``tb_clk``   flops, mean (least to most)   10       74.7 (74.3 to    53.0 (52.7 to    41.3 (40.9 to
+                                                    75.0)            53.3)            41.5)
 ============ ============================= ======== ================ ================ ================
 
 3 Peer blocks
@@ -118,19 +118,20 @@ In the shift mode every clock runs at 10 ns, ``scan_en`` and
 maximum and 0 minimum.
 
 The sign-off command picks the reference register for each corner. In
-run 023 it picked the registers below. Their arrivals, from the path
-report's sessions, lie within 3 ps of the mean of their clock's
-registers in the functional mode.
+run 026 it picked the registers below. Their arrivals, from the path
+report's sessions, lie within 4 ps of the mean of their clock's
+registers outside the skew groups (section 2.1).
 
 ============ ========================================================= ========== ========== ==========
 Clock        Register (SS, TT, FF)                                     SS (ps)    TT (ps)    FF (ps)
 ============ ========================================================= ========== ========== ==========
-``core_clk`` ``u_schedule.u_time_base.core_time[52]``,                 253.5      185.4      147.1
-             ``u_regfile.u_classes.g_class[3].idle[1]``,
-             ``u_issue_path.u_issue.p2_short``
-``rr_clk``   ``u_ring_node.slot_tag[0]``, ``u_ring_node.held_wdata[5]``, 260.3      195.9      159.8
-             ``u_ring_node.held_wdata[18]``
-``tb_clk``   ``u_schedule.u_time_base.running``                        74.5       52.8       41.0
+``core_clk`` ``u_fetch_path.u_desc_cache.g_ring[57].alloc[1]``,        248.5      185.2      148.5
+             ``u_schedule.u_lookahead.g_lane[1].u_lane.b_time[30]``,
+             ``u_schedule.u_lookahead.g_lane[1].u_lane.b_time[9]``
+``rr_clk``   ``u_ring_node.held_wdata[30]``, ``scan_lockup_5_23``,     275.5      204.9      167.2
+             ``u_ring_node.u_output.rr_out_data[15]``
+``tb_clk``   ``u_schedule.u_time_base.gray[2]``,                       74.6       52.7       41.0
+             ``u_schedule.u_time_base.running`` (TT and FF)
 ============ ========================================================= ========== ========== ==========
 
 4 Software
@@ -168,6 +169,30 @@ netlist, SPEF for each of these corners, and the constraints of both modes.
 Their figures rest on typical-only SRAM timing and are estimates where the
 SRAM paths bind.
 
+Each view, the make target that builds it and the place where it lands
+under ``build/flow`` are given below. ``make signoff`` builds all of them
+from a clean checkout. The corners are SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C) of the kit's libraries.
+
+=========================== ============ ======================================== ==========================================
+View                        Target       File                                     Rests on
+=========================== ============ ======================================== ==========================================
+GDS                         ``gds``      ``final.gds``                            the kit's cell layouts; the SRAMs are
+                                                                                  empty cells of their LEF size
+LEF abstract                ``final``    ``views/massasauga_tas.lef``             the final layout, every used layer
+                                                                                  obstructed
+netlist                     ``final``    ``views/massasauga_tas.v``               the final layout, without fill
+constraints, both modes     ``final``    ``views/massasauga_tas_func.sdc``,       the project's constraints, as the router
+                                         ``views/massasauga_tas_shift.sdc``       wrote them after the tree
+Liberty, each corner        ``views``    ``views/massasauga_tas_CORNER.lib``      the extracted parasitics and the
+                                                                                  typical-only SRAM timing (estimates)
+SPEF, each corner           ``views``    ``views/massasauga_tas_CORNER.spef``     the kit's single set of extraction rules
+=========================== ============ ======================================== ==========================================
+
+The timing model names 0.70 V and 25 C whatever its corner, so the view
+stage writes the corner's nominal voltage and temperature into each
+Liberty header (since run 026).
+
 Each Liberty view comes from a session that loads its corner alone, times
 the block on the parasitics extracted from the final layout, and stops
 unless every driver of a loaded net has them. The views of every run up to
@@ -188,25 +213,23 @@ port, moved by the clock arrival that the flat session finds at the
 budgets' reference register, so both sides carry the same budgets. An arc
 passes within 2 ps or 2% of its flat value, whichever is larger.
 
-The worst difference of the view against the flat block in run 023 is
+The worst difference of the view against the flat block in run 026 is
 given below, in ps, as the view's figure less the flat one. Setup is the
 time before the capturing edge by which data must reach the input port,
 and hold is the time after that edge for which it must stay, both ahead
 of the driving cell and without clock uncertainty. A positive setup or a
 negative hold figure means that the view asks for data earlier than the
-block does.
+block does. Every arc is within its tolerance at every corner.
 
 =========================  ========  ========  ========  ========================
 Arc                        SS        TT        FF        Worst port
 =========================  ========  ========  ========  ========================
-input setup                +6.30     +7.47     +6.93     ``rr_in_addr[13]``
-input hold                 -7.47     -7.23     -6.18     ``rr_in_addr[13]``
-input setup, other ports   +0.93     +1.26     +1.07     ``dma_cpl_data[144]``
-input hold, other ports    -1.16     -0.98     -1.21     ``dma_cpl_data[144]``
-clock to output, max       +0.81     +0.75     +0.74     differs by corner
-clock to output, min       -0.56     -0.73     -0.36     differs by corner
-clock latency, earliest    +0.31     +0.44     +0.46     ``tb_clk``
-clock latency, latest      +0.45     +0.52     +0.64     ``tb_clk``
+input setup                +0.80     +0.72     +0.90     ``dma_cpl_data[16]``
+input hold                 -0.97     -0.88     -0.99     ``dma_cpl_data[16]``
+clock to output, max       +0.79     +0.76     +0.61     differs by corner
+clock to output, min       -0.46     -0.57     -0.29     differs by corner
+clock latency, earliest    +0.26     +0.45     +0.45     ``tb_clk``
+clock latency, latest      +0.46     +0.51     +0.63     ``tb_clk``
 =========================  ========  ========  ========  ========================
 
 The fast view agrees with the flat block at FF as closely as the others
@@ -214,19 +237,20 @@ at their corners, so no view carries another corner's clock-to-output
 arcs. The 669 pins of the abstract, with 678 shapes, match the layout in
 layer, edge and position.
 
-Four inputs lie outside the tolerance at every corner, as listed below.
-Each has a long port net ahead of its first cell. The view lumps that
-wire into the pin capacitance, so the top's driving cell sees all of it,
-while in the block the wire's resistance shields part of it. The data
-then reach the block up to 9.8 ps later in the top. The view is
-therefore pessimistic for setup and up to 7.5 ps optimistic for hold on
-these inputs. The cause lies in the layout, not in the view stage, and a
-buffer at each of these pins would remove it. Until then, a top must
-keep 8 ps of extra hold margin on the four inputs. Their hold slack in the
-block is 42 ps or more.
+On the layout of run 023, four inputs lay outside the tolerance at
+every corner, as listed below. Each had a port net of 70 to 80 um ahead
+of its first cell, a buffer that the timing-driven placement had put
+near its load and that the port buffering then left alone. The view
+lumps that wire into the pin capacitance, so the top's driving cell saw
+all of it, while in the block the wire's resistance shields part of it.
+The view was therefore pessimistic for setup and up to 7.5 ps optimistic
+for hold on these inputs. Since run 026 the placement puts each port's
+buffer at its pin and keeps the port net from repair, and the farthest
+input cell lies 22 um from its pin (the completion data, whose pins lie
+over the cache macros).
 
 =======================  =========  ========================  ========================
-Input                    Pin load   Setup, SS / TT / FF       Hold, SS / TT / FF
+Input (run 023)          Pin load   Setup, SS / TT / FF       Hold, SS / TT / FF
                          (fF)       (ps)                      (ps)
 =======================  =========  ========================  ========================
 ``rr_in_addr[13]``       17.3       +6.30 / +7.47 / +6.93     -7.47 / -7.23 / -6.18
@@ -241,8 +265,9 @@ the block's clock latency in it, so the views as first written gave a
 top the reset bounds looser and the scan-output bounds tighter than the
 block by that latency. The view stage now moves each row of these
 tables by the clock arrival at the arc's register for that row's clock
-slew (``flow/views.tcl``). The worst differences before and after are
-given below, in ps.
+slew (``flow/views.tcl``). The worst differences before and after, on the
+layout of run 023, are given below, in ps. In run 026 the moved arcs
+agree within 0.56 ps.
 
 =====================  ================  ========  ========  ========
 Ports                  Views             SS        TT        FF
@@ -263,8 +288,8 @@ and a top's derates act on them as on its own cells. The setup and hold
 arcs already hold the block's derates (0.95 early and 1.05 late, 0.90 and
 1.10 on the SRAMs), which a top's derates leave unchanged. The latency
 above is therefore compared without derates. With them, the block's
-latest ``core_clk`` arrival at SS is 298.7 ps, 14 ps over the view's
-284.6 ps.
+latest ``core_clk`` arrival at SS is 293.4 ps, 14 ps over the view's
+279.6 ps (run 026).
 
 The following were not compared.
 
@@ -280,7 +305,7 @@ The following were not compared.
 * ``scan_en``, ``scan_in`` and ``test_mode``, which the functional mode
   holds at 0 and which have no arcs.
 
-No worst port path of run 023 passes an SRAM. Only the earliest
+No worst port path of run 026 passes an SRAM. Only the earliest
 ``core_clk`` latency ends at an SRAM clock pin, and it is an estimate.
 
 6 Supplies and routing
@@ -316,22 +341,22 @@ asks for no keep-out beyond its outline.
 The power of the block at the sustained workload of the testbench (64
 rings, ``core_clk`` at 1.176 ns, ``rr_clk`` at 10 ns and ``tb_clk`` at
 8 ns), at TT, from the activity of that run on the final layout, is
-given below (sign-off, run 023). The SRAM power rests on the typical
+given below (sign-off, run 026). The SRAM power rests on the typical
 SRAM model and is an estimate.
 
 =================================== ===========
 Part                                Power (mW)
 =================================== ===========
 SRAM macros                         31.0
-clock tree                          2.26
-sequential cells                    3.33
-combinational cells                 0.91
+clock tree                          2.22
+sequential cells                    3.34
+combinational cells                 0.97
 total, leakage 0.94 included        37.5
 =================================== ===========
 
 The block's own static drop, with ideal supplies on every M8 pin and each
 SRAM at 2 mW, is 1.05% on ``VDD`` (7.33 mV, at the even low cache macro)
-and 0.97% on ``VSS`` (6.81 mV, at gate list B) in run 023. The
+and 0.97% on ``VSS`` (6.81 mV, at gate list B) in run 026. The
 specification allows 3% per rail in all, so the SoC grid's own drop to the
 block's pins must stay under 1.95% on ``VDD`` and 2.03% on ``VSS``. The
 drop is static only.
@@ -344,7 +369,7 @@ Full scan uses 12 chains of 724 or 725 flops, 8,690 flops in all, from
 edge. Every chain starts and ends on a ``core_clk`` flop, and a lockup
 latch (``DLLx1``, on the launching clock) sits wherever it changes clock,
 as listed below. The scan flops have only an inverted output, so a
-chain inverts once per flop (run 023, ``make scan-sim``).
+chain inverts once per flop (run 026, ``make scan-sim``).
 
 ======== ====== ========= ==================================================
 Chain    Flops  Lockups   Clocks along the chain

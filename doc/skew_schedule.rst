@@ -141,24 +141,24 @@ S4     FF      117.7        -35.4          -33          -2.4
 5.2 After routing
 -----------------
 
-The arrivals below were measured on the final layout of run 023, whose
-scan chains are ordered by clock net (section 7), with extracted wires
-(``final_skew.txt``). The figures of runs 009 to 022, before that
-change, were within 2 ps of these.
+The arrivals below were measured on the final layout of run 026, whose
+scan chains are ordered by clock net (section 7) and whose port buffers
+stand at their pins, with extracted wires (``final_skew.txt``). The
+figures of runs 009 to 024 were within 8 ps of these at every group.
 
 ====== ======= ============ ============== ============ ==============
 Group  Corner  Mean (ps)    Offset (ps)    Plan (ps)    Error (ps)
 ====== ======= ============ ============== ============ ==============
-flops  SS      257.6        0              0            (skew 32.3)
-flops  FF      149.7        0              0            (skew 27.4)
-S1     SS      153.6        -104.0         -100         -4.0
-S1     FF      89.4         -60.3          -55          -5.3
-S2     SS      177.0        -80.6          -80          -0.6
-S2     FF      106.0        -43.7          -44          +0.3
-S3     SS      203.8        -53.9          -60          +6.1
-S3     FF      117.8        -31.9          -33          +1.1
-S4     SS      200.6        -57.0          -60          +3.0
-S4     FF      115.5        -34.2          -33          -1.2
+flops  SS      252.5        0              0            (skew 35.4)
+flops  FF      149.6        0              0            (skew 29.8)
+S1     SS      151.4        -101.1         -100         -1.1
+S1     FF      90.2         -59.4          -55          -4.4
+S2     SS      169.9        -82.5          -80          -2.5
+S2     FF      104.8        -44.8          -44          -0.8
+S3     SS      194.3        -58.2          -60          +1.8
+S3     FF      116.0        -33.6          -33          -0.6
+S4     SS      194.3        -58.2          -60          +1.8
+S4     FF      114.9        -34.7          -33          -1.7
 ====== ======= ============ ============== ============ ==============
 
 Every group stays within 20 ps of its plan at both corners. In run 006
@@ -179,7 +179,7 @@ early group serves setup on the paths that it launches and hold on the
 paths that it captures, and takes the same from the others. The slack at
 zero offset moves the group's sink on that path to the flop mean and
 keeps every other arrival, so it differs from the slack by exactly that
-sink's offset. The tables below are from run 023. Figures on SRAM paths
+sink's offset. The tables below are from run 026. Figures on SRAM paths
 rest on the typical-only SRAM model and are estimates.
 
 Setup at SS is given in the table below.
@@ -187,12 +187,12 @@ Setup at SS is given in the table below.
 ====== ======= =================================================== ======== ======== ======================================================= ======== ========
 Group  Offset  Worst served path                                   Slack    At zero  Worst losing path                                       Slack    At zero
 ====== ======= =================================================== ======== ======== ======================================================= ======== ========
-S1     -104.9  cache odd high ``rd_out[3]`` to ``g_ring[37]``       +178.3   +73.4    arbiter ``pick_ring[2]`` to cache even low ``addr_in[1]``  +156.7   +260.8
+S1     -99.7   cache odd high ``rd_out[0]`` to ``g_ring[22]``       +224.8   +125.1   arbiter ``pick_ring[3]`` to cache even low ``addr_in[0]``  +153.5   +260.6
                ``.head_ready``
-S2     -80.6   ring context ``rd_out[18]`` to prefetch              +190.0   +109.4   register file ``ctx_req_addr[4]`` to ring context          +390.5   +471.1
-               ``available_three``                                                    ``addr_in[4]``
-S3     -55.7   gate list A ``rd_out[29]`` to class 7 ``shadow0[29]`` +617.9   +562.2   ``write_data[11]`` to gate list A ``wd_in[11]``            +676.1   +731.9
-S4     -55.8   ``ring_after[13]`` to ``pick_ring[1]``               +134.1   +78.4    ``ring_start_ring[2]`` to ``eligible[471]``                +173.9   +229.8
+S2     -82.5   ring context ``rd_out[4]`` to prefetch               +163.2   +80.7    register file ``ctx_req_valid`` to ring context ``ce_in``  +356.2   +438.7
+               ``address_low[19]``
+S3     -57.8   gate list A ``rd_out[29]`` to class 5 ``shadow0[29]`` +597.5   +539.7   ``write_data[11]`` to gate list A ``wd_in[11]``            +657.9   +715.8
+S4     -58.5   ``eligible[459]`` to ``last_ring[0]``                +89.2    +30.7    ``ring_start_ring[4]`` to ``eligible[31]``                 +144.5   +201.8
 ====== ======= =================================================== ======== ======== ======================================================= ======== ========
 
 Hold at FF is given in the table below.
@@ -200,33 +200,31 @@ Hold at FF is given in the table below.
 ====== ======= =================================================== ======== ======== ======================================================= ======== ========
 Group  Offset  Worst served path                                   Slack    At zero  Worst losing path                                       Slack    At zero
 ====== ======= =================================================== ======== ======== ======================================================= ======== ========
-S1     -58.9   completion ``g_entry[1].data[49]`` to cache odd low  +50.8    -8.1     cache odd high ``rd_out[20]`` to ``txd_desc[84]``          +124.8   +182.7
-               ``wd_in[49]``
-S2     -43.7   prefetch ``select_ring[3]`` to ring context          +47.2    +3.5     ring context ``rd_out[35]`` to prefetch                    +117.7   +161.3
-               ``addr_in[4]``                                                         ``address_high[15]``
-S3     -31.3   ``list_b_row[2]`` to gate list B ``addr_in[2]``      +20.7    -10.6    gate list B ``rd_out[18]`` to ``list_rsp_rdata[18]``       +168.0   +199.3
-S4     -33.4   ``ring_class[66]`` to ``eligible[406]``              +72.6    +39.2    ``eligible[419]`` to ``last_ring[37]``                     +33.7    +69.0
+S1     -56.7   completion ``g_entry[1].data[116]`` to cache even    +51.8    -4.9     cache even low ``rd_out[30]`` to ``txd_desc[30]``          +113.9   +182.5
+               high ``wd_in[52]``
+S2     -44.8   prefetch ``select_word0`` to ring context            +52.4    +7.6     ring context ``rd_out[3]`` to prefetch ``address_low[3]``  +123.2   +168.1
+               ``addr_in[0]``
+S3     -33.9   ``list_b_row[0]`` to gate list B ``addr_in[0]``      +25.0    -8.9     gate list B ``rd_out[3]`` to ``list_rsp_rdata[3]``         +168.7   +202.7
+S4     -33.2   ``ring_class[66]`` to ``eligible[406]``              +81.3    +48.1    ``eligible[387]`` to ``last_ring[38]``                     +43.3    +77.8
 ====== ======= =================================================== ======== ======== ======================================================= ======== ========
 
-No offset serves a setup path that would miss, or become the block's
-worst, without it. At zero offset the worst served path of each group
-would keep at least +73.4 ps at SS, against the block's worst of
-+51.8 ps, a shaper credit path outside every group (run 023).
-The reasons that each is kept are these.
+The offsets are kept for the reasons below. The block's worst setup path
+at sign-off lies outside every group (README, section 1.1).
 
-- S1 and S3 keep hold at the macro inputs. Without them the worst write
-  path into the cache would read -8.1 ps at FF and into the gate lists
-  -10.6 ps, and the 292 and 84 inputs of those macros would need hold
-  buffers beside pins that all lie on one edge.
+- S4 serves setup on the round-robin pointers. The worst path from the
+  eligibility registers to ``last_ring`` has +89.2 ps at SS and would
+  have +30.7 ps at zero offset, under the block's worst, while its losing
+  side keeps +144.5 ps. It costs no hold buffer (section 7), and its
+  losing side keeps +43.3 ps of hold at FF.
+- S1 and S3 serve no setup path that would miss, or become the block's
+  worst, without them (+125.1 and +539.7 ps at zero offset). They keep
+  hold at the macro inputs. Without them the worst write path into the
+  cache would read -4.9 ps at FF and into the gate lists -8.9 ps, and the
+  292 and 84 inputs of those macros would need hold buffers beside pins
+  that all lie on one edge.
 - S2 keeps hold at the ring-context inputs for the same reason, with
-  +3.5 ps at zero offset, under the 10 ps margin of the hold repair.
-- S4 serves no path at sign-off in either check. It was sized at
-  placement with ideal clocks (section 3), when its served paths had
-  +104.0 ps against +227.3 ps on the losing side, and routing has since
-  left the eligibility loop well clear. It is kept because it costs no
-  buffer (no hold buffer protects its losing side, section 7) and its
-  losing side keeps +33.7 ps of hold, and because taking it out means a
-  new tree for no gain in either check.
+  +7.6 ps at zero offset, under the 10 ps margin of the hold repair. Its
+  served setup path would keep +80.7 ps without it.
 
 7 Scan chains and hold buffers
 ==============================
@@ -256,33 +254,39 @@ The path report classes every hold buffer of the final layout by the
 worst hold path through it at FF over both modes (specification, section
 10.3, and the project's own checks document, section 4.1). The table
 below compares the layout of runs 010 to 022, with the chains in location
-order, with that of run 023. Shares are of the cell area of each layout.
+order, with that of run 026. Shares are of the cell area of each layout.
 
 ======================== ========= ========= ======= ========= ========= ======= ========
 Cause                    Buffers   Area      Share   Buffers   Area      Share   Budget
-                         (022)     (um2)     (%)     (023)     (um2)     (%)     (%)
+                         (022)     (um2)     (%)     (026)     (um2)     (%)     (%)
 ======================== ========= ========= ======= ========= ========= ======= ========
-scan inputs and lockups  3,725     286.7     3.88    1,363     107.1     1.48    2.0
-ports                    632       50.8      0.69    668       53.7      0.74    1.0
-register ring            321       26.3      0.36    471       40.2      0.56    1.0
+scan inputs and lockups  3,725     286.7     3.88    1,435     114.8     1.58    2.0
+ports                    632       50.8      0.69    801       65.2      0.90    1.0
+register ring            321       26.3      0.36    522       43.1      0.59    1.0
 skew groups' losing      0         0         0       0         0         0       0.5
 sides
 crossings                0         0         0       0         0         0       0.2
-other                    172       12.8      0.17    230       17.6      0.24    0.5
-total                    4,850     376.6     5.10    2,732     218.5     3.03    8.0
+other                    172       12.8      0.17    407       32.7      0.45    0.5
+total                    4,850     376.6     5.10    3,165     255.8     3.52    8.0
 ======================== ========= ========= ======= ========= ========= ======= ========
 
-Ordering the chains by clock net took the clock net changes along the
-chains from 5,330 to 1,930 and the scan buffers down by 63%. The cell
-area fell from 7,380.8 to 7,218.2 um2, and the flow's setup slack at SS
-rose from +22.9 to +44.8 ps. The 1,363 scan buffers that remain were not
-traced link by link.
+Ordering the chains by clock net (run 023) took the clock net changes
+along the chains from 5,330 to 1,930, the scan buffers from 3,725 to
+1,363 and all hold buffers from 4,850 to 2,732, and the flow's setup
+slack at SS rose from +22.9 to +44.8 ps. The scan buffers that remain
+were not traced link by link.
 
-The port buffers are nearly all on the completion data of the cache
-(``dma_cpl_data`` into ``g_entry``, 506) and on ``txd_desc`` (92). Their
-cause is the interface budget, a minimum input delay of 0 from the
-register at the mean arrival, which the block cannot change. The ring's
-buffers protect the ``rr_clk`` registers of the ring node
-(``slot_data``, ``response_data`` and ``held_wdata`` first), whose paths
-include those from the ``rr_in`` ports. The port and ring classes grew
-by 36 and 150 buffers with the new chain order. The cause was not traced.
+Placing each port's buffer at its pin and keeping the port net from
+repair (run 026) then added 433 buffers, in every class, and took the
+flow's setup slack to +39.8 ps. A hold buffer can no longer stand on a
+port net, so the ports' buffers now follow the port buffer, and the
+placement of every later stage changed with them. The cause of the
+growth in the other classes was not traced.
+
+The port buffers are mostly on the completion data of the cache
+(``dma_cpl_data`` into ``g_entry``, 715 of 801). Their cause is
+the interface budget, a minimum input delay of 0 from the register at
+the mean arrival, which the block cannot change. The ring's buffers
+protect the ``rr_clk`` registers of the ring node (``slot_data`` and
+``response_data`` first), whose paths include those
+from the ``rr_in`` ports.

@@ -358,9 +358,9 @@ instances of each class (550 in its shaper, 430 in its gate list control,
 110 in its registers), so each class added or removed moves the count by
 about 1,100 plus its share of the arbiter's eligibility logic.
 
-Scan, the clock trees and repair bring the count to 49,795 placed cells in
-the final layout (``final_cells.txt``, run 022), of which about a tenth are
-hold buffers (section 10.3).
+Scan, the clock trees and repair bring the count to 47,991 placed cells in
+the final layout (``final_cells.txt``, run 026), of which 3,165 are hold
+buffers (section 10.3).
 
 10 Test, power and threshold voltages
 =====================================
