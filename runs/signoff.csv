@@ -2,16 +2,16 @@ name,figure,value
 massasauga_tas,bench_bank_rate_mps,425
 massasauga_tas,bench_cycles,30976
 massasauga_tas,bench_desc_rate_mps,425
-massasauga_tas,cell_area_um2,7218.19
+massasauga_tas,cell_area_um2,7258.86
 massasauga_tas,core_area_um2,15427
 massasauga_tas,die_area_um2,16126.9
 massasauga_tas,excepted_endpoints,354
 massasauga_tas,exceptions,21
-massasauga_tas,hold_slack_ns,0.008206
+massasauga_tas,hold_slack_ns,0.011103
 massasauga_tas,max_delays_ns,19.176
 massasauga_tas,period_ns,1.176
-massasauga_tas,power_mw,37.4989
-massasauga_tas,setup_slack_ns,0.051834
+massasauga_tas,power_mw,37.5268
+massasauga_tas,setup_slack_ns,0.045922
 massasauga_tas,synth_cells,39284
 massasauga_tas,timed_endpoints,36785
-massasauga_tas,wire_length_um,487718
+massasauga_tas,wire_length_um,491193
