@@ -80,8 +80,15 @@ port net any more. The five worst hold paths are now scan links at
 the worst port path has +13.1 ps in the path report. The worst setup
 path is still the shaper's credit update.
 
-4 Not run
+4 Run 027: DRC draws
+====================
+
+``signoff run --only drc --seed N``, each with its own ``--out``, for
+seeds 10 to 15 on the run 026 layout, passed every draw, in 424 to 497 s
+each.
+
+5 Not run
 =========
 
-The DRC ran the default draw alone on this layout. The figures are of a
-working build; the clean-checkout run follows.
+The figures are of a working build; the clean-checkout run follows. The
+DRC windows that no draw took were not checked.

@@ -23,3 +23,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 024,2026-12-23,6416b83 (clean clone),whole sign-off PASS (make signoff --record; die area goal 16127 of 16130; final DEF equal to run 023),51.8,0.0,8.2,0,0,7218.2
 025,2026-12-23,run 023 layout (final DEF equal),drc alone with seeds 10 to 15: pass,,,,,0,
 026,2026-12-23,bb75383 (flow) and working tree,whole sign-off PASS (make signoff --record; port buffers at their pins; view check pass),45.9,0.0,11.1,0,0,7258.9
+027,2026-12-23,run 026 layout,drc alone with seeds 10 to 15: pass,,,,,0,
