@@ -7,8 +7,10 @@
 read_db $::env(EQ_DATABASE)
 set block [ord::get_db_block]
 
+# The placement keeps port nets dont_touch, which forbids the change.
 foreach port [$block getBTerms] {
     if {![string match "scan_out*" [$port getName]]} continue
+    [$port getNet] setDoNotTouch 0
     $port disconnect
     odb::dbBTerm_destroy $port
 }
