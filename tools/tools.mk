@@ -137,3 +137,54 @@ endef
 # ------------------------------------------------------------------
 
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# ------------------------------------------------------------------
+# Mutant equivalence (gatesyn, eqcheck)
+# ------------------------------------------------------------------
+
+MUTANT_THREADS := 4
+MUTANT_WALL    := 900
+MUTANT_GATES   := tools/mutant_gates.tcl
+MUTANT_JOB     := tools/eqcheck_mutant.yaml.in
+MUTANT_HINTS   := tools/mutant_hints
+
+# $(call mutant_gates,TOP,FILE_LIST,FOLDER,NAME): the suffix .gates.v
+# makes the dump generic gates rather than Verilog of the words.
+define mutant_gates
+env GATES_TOP=$(1) GATES_FILES=$(2) GATES_OUT=$(3)/in/$(4).gates.v GATES_THREADS=$(MUTANT_THREADS) \
+    GATES_LIBS="$(EQ_LIBS)" gatesyn $(MUTANT_GATES) > $(3)/$(4).log 2>&1 || { tail -5 $(3)/$(4).log; exit 1; }
+endef
+
+# $(call mutant_job,TOP,FOLDER)
+define mutant_job
+sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+    -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@WALL@|$(MUTANT_WALL)|' $(MUTANT_JOB) > $(2)/job.yaml
+endef
+
+# $(call mutant_hints,RELATION,FOLDER): a mutant whose relation has a
+# file of hints gets them. The register that the relation maps is
+# renamed in the mutant first, so that it pairs by the relation and not
+# with its namesake.
+define mutant_hints
+if [ -f $(MUTANT_HINTS)/$(1).lec ]; then \
+    cp $(MUTANT_HINTS)/$(1).lec $(2)/in/hints.lec && echo "hints: ['in/hints.lec']" >> $(2)/job.yaml || exit 1; \
+    for register in $$(sed -n 's/^# renamed //p' $(2)/in/hints.lec); do \
+        REGISTER=$$register perl -pi -e 's/\\\Q$$ENV{REGISTER}\E(?=[\[ \$$])/\\$$ENV{REGISTER}_mutant/g' $(2)/in/mutant.gates.v; \
+    done; \
+fi
+endef
+
+# $(call check_mutant,NAME,FOLDER): one verdict line, and the verdict
+# word alone in FOLDER/verdict. Exit 1 of eqcheck is a difference at a
+# port or macro pin, 2 is no answer, and any other status, or hints
+# that eqcheck refused, means that the check did not run as meant.
+define check_mutant
+start=$$(date +%s); folder=$$(realpath $(2)); \
+( cd $$folder && eqcheck --config job.yaml > eqcheck.log 2>&1 ) && status=0 || status=$$?; \
+case $$status in 0) verdict=proved ;; 1) verdict=counterexample ;; 2) verdict=undecided ;; *) verdict="not run" ;; esac; \
+if grep -q "^hints:" $$folder/job.yaml && grep -q '"hints": *"not taken' $$folder/report.json; then \
+    verdict="not run"; grep -o '"hints": *"not taken[^"]\{0,160\}' $$folder/report.json; fi; \
+echo "$$verdict" > $$folder/verdict; \
+echo "mutant-equivalence: $(1) $$verdict in $$(( $$(date +%s) - start )) s, exit $$status, log $(2)/eqcheck.log"; \
+grep -m1 -o "Verdict: .\{0,200\}" $$folder/eqcheck.log || true
+endef
