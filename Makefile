@@ -540,3 +540,54 @@ ci: ci-tools
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Surviving mutants
+# ------------------------------------------------------------------
+
+# Each patch of tests/mutants is a mutant that the sign-off mutant
+# check leaves alive. Its mutated copy of the RTL is compared with the
+# frozen RTL from reset, and only a proof passes.
+.PHONY: mutant-equivalence mutant-equivalence-selftest
+
+MUTANT_DIR     := $(BUILD)/mutant_equivalence
+MUTANT_PATCHES := $(wildcard tests/mutants/*.patch)
+
+# $(call mutant_equivalence,PATCH,NAME,FOLDER,RELATION): both designs
+# as gates, the job with the register relation of RELATION where there
+# is one, and the verdict in FOLDER/verdict
+define mutant_equivalence
+rm -rf $(3) && mkdir -p $(3)/in && cp -r rtl $(3)/rtl || exit 1; \
+patch --quiet -p1 -d $(3) < $(1) || exit 1; \
+printf '%s\n' $(abspath $(RTL_FILES)) > $(3)/frozen.f; \
+printf "$$(realpath $(3))/%s\n" $(RTL_FILES) > $(3)/mutant.f; \
+$(call mutant_gates,$(TOP),$(3)/frozen.f,$(3),frozen); \
+$(call mutant_gates,$(TOP),$(3)/mutant.f,$(3),mutant); \
+$(call mutant_job,$(TOP),$(3)); \
+$(call mutant_hints,$(4),$(3)); \
+$(call check_mutant,$(2),$(3))
+endef
+
+mutant-equivalence:
+	@[ -n "$(MUTANT_PATCHES)" ] || { echo "mutant-equivalence: FAIL, not run: no patch in tests/mutants"; exit 1; }
+	@status=0; for patch in $(MUTANT_PATCHES); do \
+	    name=$$(basename $$patch .patch); folder=$(MUTANT_DIR)/$$name; \
+	    ( $(call mutant_equivalence,$$patch,$$name,$$folder,$$name) ) || echo "not run" > $$folder/verdict; \
+	    [ "$$(cat $$folder/verdict)" = proved ] || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "mutant-equivalence: PASS, every survivor proved" || { echo "mutant-equivalence: FAIL"; exit 1; }
+
+# Each case is a mutant that is not equivalent, so the checker must
+# find a difference. A case with relation.txt takes the register
+# relation of the survivor named there, which must not mask it.
+mutant-equivalence-selftest:
+	@mkdir -p $(MUTANT_DIR)_selftest
+	@for case in tests/cases/mutant_*; do \
+	    folder=$(MUTANT_DIR)_selftest/$$(basename $$case); \
+	    relation=$$(grep -sv '^#' $$case/relation.txt || true); \
+	    echo "mutant-equivalence-selftest: $$case"; \
+	    ( $(call mutant_equivalence,$$case/rtl.patch,$$(basename $$case),$$folder,$$relation) ) > $$folder.log 2>&1 || true; \
+	    cat $$folder.log; \
+	    [ "$$(cat $$folder/verdict 2>/dev/null)" = counterexample ] && status=1 || status=0; \
+	    $(call expect_failure,$$folder.log,$$case); \
+	done; echo "mutant-equivalence-selftest: PASS, every caught mutant differs"

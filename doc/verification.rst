@@ -667,6 +667,32 @@ taken is caught by the catch-up phase of the ``swap`` run (section 3.4).
 Two survivors remain, listed below with the reason that no check of the
 testbench fails on them.
 
+Each survivor was also compared with the frozen RTL by the equivalence
+checker (``make mutant-equivalence``). Each patch of ``tests/mutants`` is
+applied to a copy of the RTL, both designs are synthesized to generic
+gates, and the checker compares them sequentially at the ports, from the
+reset of all three domains held for seven rounds of every clock, in the
+functional mode (``scan_en`` and ``test_mode`` at 0), with registers not
+paired one to one and registers without a reset taken as alike in both.
+Its outcome is given below. Two mutants that the testbench catches are
+the target's bad cases (``make mutant-equivalence-selftest``), and the
+checker found each different at the ports, in 5 s and 62 s.
+
+======================================= ============================== ==========================================
+Mutant                                  Outcome                        Run
+======================================= ============================== ==========================================
+pending-list wait of the register       proved equivalent              about 13 s, with a hints file that
+pipeline inverted (control)                                            relates the two wait flags to the list
+                                                                       access in flight
+reset of the class field of             undecided, argument kept       the search for a relation ran out of its
+``LAST_DONE`` lost (all)                                               share at 621 s, with no difference at a
+                                                                       port found
+======================================= ============================== ==========================================
+
+The proof closes the argument for the wait flag. For the ``LAST_DONE``
+class field the checker reached no answer, which is no pass, so that
+mutant rests on the argument below.
+
 ======================================= ==========================================================
 Mutant                                  Reason
 ======================================= ==========================================================
@@ -677,14 +703,14 @@ reset of the class field of             Equivalent for every reset the interface
                                         reset. A core reset lasts at least four core cycles
                                         (section 2), so the field is 0 when the reset ends, and
                                         the resets run reads ``LAST_DONE`` as 0 after it.
-pending-list wait of the register       Equivalent by the argument that follows; no proof tool
-pipeline inverted (control)             was run on it. The mutant holds the wait flag high in
-                                        almost every cycle, so a list response would be answered
-                                        even with no list access waiting. But a list response
-                                        only follows a list request, which only follows the
-                                        execute stage of a list access, the register pipeline
-                                        takes one access at a time, and the core reset clears
-                                        both sides. So every response meets the flag high in both
+pending-list wait of the register       Equivalent, proved by the equivalence checker (above), and
+pipeline inverted (control)             by the argument that follows. The mutant holds the wait
+                                        flag high in almost every cycle, so a list response would
+                                        be answered even with no list access waiting. But a list
+                                        response only follows a list request, which only follows
+                                        the execute stage of a list access, the register pipeline
+                                        takes one access at a time, and the core reset clears both
+                                        sides. So every response meets the flag high in both
                                         designs, and the answers fall in the same cycles.
 ======================================= ==========================================================
 
