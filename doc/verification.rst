@@ -670,13 +670,21 @@ testbench fails on them.
 Each survivor was also compared with the frozen RTL by the equivalence
 checker (``make mutant-equivalence``). Each patch of ``tests/mutants`` is
 applied to a copy of the RTL, both designs are synthesized to generic
-gates, and the checker compares them sequentially at the ports, from the
-reset of all three domains held for seven rounds of every clock, in the
-functional mode (``scan_en`` and ``test_mode`` at 0), with registers not
-paired one to one and registers without a reset taken as alike in both.
-Its outcome is given below. Two mutants that the testbench catches are
-the target's bad cases (``make mutant-equivalence-selftest``), and the
-checker found each different at the ports, in 5 s and 62 s.
+gates, and the checker compares them sequentially at the ports and macro
+pins, from the reset of all three domains held for seven rounds of every
+clock, in the functional mode (``scan_en`` and ``test_mode`` at 0), with
+registers not paired one to one and registers without a reset taken as
+alike in both. The comparison has no depth bound. A proof rests on an
+inductive relation between the registers of the two designs, which the
+checker finds itself or takes from hints that it proves, and a
+difference comes with a trace from the reset. Its outcome is given
+below. The target's bad cases (``make mutant-equivalence-selftest``) are
+two mutants that are not equivalent: the execute stage set by reset,
+which the ``resets`` run catches in the sign-off draw, and the
+pending-list wait dropped before the response, run with the relation
+written for the inverted wait. The checker found the first different at the write enable
+of a gate-list macro 14 frames after the reset, in 5 s, and the second
+at ``rr_out_addr`` 106 frames after it, in 62 s.
 
 ======================================= ============================== ==========================================
 Mutant                                  Outcome                        Run
