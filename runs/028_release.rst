@@ -66,3 +66,26 @@ sustained workload, static IR drop 1.05% on VDD and 0.97% on VSS,
 The release run drew the default DRC windows (38 of 189); seeds 10 to
 15 ran on the same layout in run 027. The shift mode has no timing view,
 so the view check covers the functional mode alone.
+
+4 Run 029: the release commit
+=============================
+
+The mutant equivalence target and a fix of the equivalence netlist for
+CI landed after ``3356ff4``, neither of them an input of the layout, so
+the run was repeated at the release commit ``bba4100``. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone rebuilt every stage in 15 min
+9 s, with the final DEF again equal to run 026's and ``runs/signoff.csv``
+unchanged, and ``signoff run --release`` passed on that layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-targets: PASS, 10 targets
+   scan-sim: PASS
+   xprop-sim: PASS
+   view-check: PASS, corners slow typical fast
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS massasauga_tas: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed 11 of 11 steps in 9 min 7 s in a clean clone of
+the commit that follows it.

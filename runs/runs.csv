@@ -25,3 +25,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 026,2026-12-23,bb75383 (flow) and working tree,whole sign-off PASS (make signoff --record; port buffers at their pins; view check pass),45.9,0.0,11.1,0,0,7258.9
 027,2026-12-23,run 026 layout,drc alone with seeds 10 to 15: pass,,,,,0,
 028,2026-12-23,3356ff4 (clean clone),whole sign-off PASS (make signoff --record; final DEF equal to run 026; view check pass) and signoff run --release PASS,45.9,0.0,11.1,0,0,7258.9
+029,2026-12-23,bba4100 (clean clone; release 1.0),whole sign-off PASS (make signoff --record; final DEF equal to run 026; own checks and view check pass) and signoff run --release PASS,45.9,0.0,11.1,0,0,7258.9
