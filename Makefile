@@ -591,3 +591,111 @@ mutant-equivalence-selftest:
 	    [ "$$(cat $$folder/verdict 2>/dev/null)" = counterexample ] && status=1 || status=0; \
 	    $(call expect_failure,$$folder.log,$$case); \
 	done; echo "mutant-equivalence-selftest: PASS, every caught mutant differs"
+
+# ------------------------------------------------------------------
+# Release 1.1: functional ECO on the routed 1.0 layout
+# ------------------------------------------------------------------
+
+# The frozen RTL and testbench stay as they are. Their patched copies
+# live under build/eco/src, and eco/design.json names those copies.
+.PHONY: eco-src eco-bench eco-bench-frozen
+
+ECO_BUILD   := build/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_DESIGN  := eco/design.json
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+FROZEN_SRC  := $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
+
+$(ECO_BUILD)/stamps/src.stamp: FORCE
+	@mkdir -p $(ECO_BUILD)/stamps
+	@$(PYTHON) scripts/stamp.py $@ $(FROZEN_SRC) $(ECO_PATCHES)
+
+$(ECO_SRC)/done: $(ECO_BUILD)/stamps/src.stamp
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-src: $$patch"; \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco-src: $(ECO_SRC)/done
+
+# The patched testbench on the patched RTL.
+eco-bench: eco-src
+	@$(MAKE) --no-print-directory bench DESIGN=$(ECO_DESIGN) BENCH_DIR=$(ECO_BUILD)/bench
+
+# The 1.0 testbench, unchanged, on the patched RTL.
+eco-bench-frozen: eco-src
+	@$(PYTHON) -c 'import json; d = json.load(open("$(ECO_DESIGN)")); f = json.load(open("$(DESIGN)")); \
+	    d["bench"] = f["bench"]; d["model"] = f["model"]; json.dump(d, open("$(ECO_BUILD)/design_frozen_bench.json", "w"))'
+	@$(MAKE) --no-print-directory bench DESIGN=$(ECO_BUILD)/design_frozen_bench.json BENCH_DIR=$(ECO_BUILD)/bench_frozen
+
+# Each case is a mutant of the new logic, patched onto a copy of the
+# patched RTL. The runs that its runs.txt lists must fail on it.
+.PHONY: eco-bench-selftest
+
+eco-bench-selftest: eco-src
+	@for case in tests/cases/eco_mutant_*; do \
+	    folder=$(ECO_BUILD)/bench_selftest/$$(basename $$case); \
+	    echo "eco-bench-selftest: $$case"; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_SRC)/rtl $$folder/rtl; \
+	    patch --quiet --fuzz=0 -p1 -d $$folder < $$case/rtl.patch || exit 1; \
+	    $(PYTHON) -c 'import json, sys; d = json.load(open("$(ECO_DESIGN)")); \
+	        d["files"] = [f.replace("$(ECO_SRC)/rtl/", sys.argv[1] + "/rtl/") for f in d["files"]]; \
+	        d["bench"]["plusargs"] = [l.strip() for l in open(sys.argv[2]) if l.strip() and not l.startswith("#")]; \
+	        json.dump(d, open(sys.argv[1] + "/design.json", "w"))' $$folder $$case/runs.txt; \
+	    if $(MAKE) --no-print-directory bench DESIGN=$$folder/design.json BENCH_DIR=$$folder/runs \
+	        > $$folder/verdict.txt 2>&1; then status=0; else status=1; fi; \
+	    grep -h -m 3 -E "^ERROR|FAIL" $$folder/verdict.txt $$folder/runs/run_*.log || true; \
+	    $(call expect_failure,$$folder/verdict.txt $$folder/runs/run_*.log,$$case); \
+	done; echo "eco-bench-selftest: PASS, every mutant of the new logic fails"
+
+# Synthesis of the patched RTL, with the 1.0 script and settings. Its
+# netlist is what the ECO's sign-off compares the ECO layout with.
+ECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SYNTH_DIR := $(ECO_BUILD)/1_synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_BUILD)/stamps/synth.stamp: $(ECO_SRC)/done FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_RTL_FILES) $(ECO_DESIGN) constraints/func.sdc $(SYNTH_SCRIPT) \
+	    $(SYNTH_LIBS) $(SYNTH_LEFS) -top=$(TOP) -threads=$(THREADS)
+
+$(ECO_NETLIST): $(ECO_BUILD)/stamps/synth.stamp
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@printf '%s\n' $(abspath $(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/files.f
+	@echo "synthesis: patched RTL, log $(ECO_SYNTH_DIR)/synth.log"
+	@$(call synthesize,$(TOP),$(ECO_SYNTH_DIR)/files.f,constraints/func.sdc,$(ECO_SYNTH_DIR))
+	@$(PYTHON) scripts/unit_cells.py $@ $(CELL_LEFS) > $(ECO_SYNTH_DIR)/unit_cells.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------
+# Release 1.1: the ECO layout
+# ------------------------------------------------------------------
+
+# The ECO script edits the routed 1.0 database; placement, the trees and
+# the full routing are not run again.
+ECO_FINAL     := $(ECO_BUILD)/final.odb
+ECO_FINAL_DEF := $(ECO_BUILD)/final.def
+ECO_FINAL_GDS := $(ECO_BUILD)/final.gds
+ECO_LOGS      := $(ECO_BUILD)/logs
+ECO_ENV       := FLOW_OUT=$(ECO_BUILD) ECO_START=$(BUILD) FLOW_NETLIST=$(ECO_NETLIST) FLOW_THREADS=$(THREADS)
+
+.PHONY: eco-layout eco-views eco-paths eco-gds
+
+$(ECO_BUILD)/stamps/layout.stamp: $(FINAL) $(ECO_NETLIST) FORCE
+	@mkdir -p $(ECO_BUILD)/stamps $(ECO_LOGS)
+	@$(PYTHON) scripts/stamp.py $@ $(FINAL) $(BUILD)/final.spef $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) \
+	    flow/eco_fit_fail.tcl -threads=$(THREADS)
+
+$(ECO_FINAL): $(ECO_BUILD)/stamps/layout.stamp
+	@echo "layout: release 1.1 ECO on $(FINAL), log $(ECO_LOGS)/eco.log"
+	@$(ECO_ENV) $(call lay_out,flow/eco_fit_fail.tcl,$(ECO_LOGS)/eco.log)
+	@grep -E "^(eco|scan|final):" $(ECO_LOGS)/eco.log
+	@cat $(ECO_BUILD)/final_slack.txt
+
+$(ECO_FINAL_DEF): $(ECO_FINAL)
+
+eco-layout: $(ECO_FINAL)

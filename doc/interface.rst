@@ -422,6 +422,13 @@ it. While one event is outstanding, further causes merge, and one more event
 follows its acknowledgement. No cause is lost, and the number of event
 frames may be smaller than the number of causes.
 
+From release 1.1 on, a failed fit check (section 4.4) is a cause of its own,
+``FIT_FAIL`` in bit 3. It sets in the cycle in which ``FIT_FAIL_COUNT``
+counts, and its events follow the rules above exactly as the other causes
+do, so an event frame's data can carry bit 3. In release 1.0 the cause
+register has bits 2 to 0 only, and bit 3 of ``CAUSE``, of ``CAUSE_EN`` and of
+an event frame's data reads 0.
+
 6.5 Free slots
 --------------
 
@@ -451,8 +458,9 @@ Address Name             Type Reset        Fields
                                            [4] TXD_ACTIVE, [5] CREDIT_SEEN,
                                            [13:8] ADAPTER_CREDITS
 0x0003  CAUSE            W1C  0            [0] LIST_SWAPPED, [1] DMA_ERROR,
-                                           [2] STALE_CPL
-0x0004  CAUSE_EN         RW   0            [2:0] one enable per cause bit
+                                           [2] STALE_CPL, [3] FIT_FAIL (1.1)
+0x0004  CAUSE_EN         RW   0            [3:0] one enable per cause bit
+                                           ([2:0] in 1.0)
 0x0005  EVENT_TAG        RW   0            [5:0] tag of event frames
 0x0006  TICK_NS          RW   8            [7:0] ns per tick
 0x0007  LINK_RATE        RW   80           [7:0] link rate in 1/16 byte per ns

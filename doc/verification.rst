@@ -764,3 +764,128 @@ list rows past ``LAST`` that were never written  they read as zero, so a class t
                                                  would add no time. Only the catch-up phase puts a
                                                  trap entry behind ``LAST``
 ================================================ =====================================================
+
+7 Release 1.1
+=============
+
+Release 1.1 adds ``FIT_FAIL``, bit 3 of ``CAUSE``, and its enable, bit 3 of
+``CAUSE_EN`` (Massasauga-TAS interface, sections 6.4 and 7.1). The frozen
+testbench stays as it is, and the change to it is applied as a patch onto a
+copy, together with the change to the RTL. Every run of release 1.0 is kept.
+
+7.1 Cause model
+---------------
+
+The cause model has four bits, and ``CAUSE_EN`` reads back with mask 0xF.
+A failed fit is not seen at the ports, so ``FIT_FAIL`` is predicted from
+the conditions under which a fit can fail at all. With no list running the
+budget is unlimited, and with ``CTRL.ISSUE_EN`` at 0 for 16 cycles no pick is
+made. Outside those cycles the bit is taken as uncertain until ``CAUSE`` is
+read back, as for a cause set between a clear and its answer. Every read
+of ``FIT_FAIL_COUNT`` is compared with the one before it. A count that moved
+while no fit could fail is an error, and a count that moved with no clear of
+bit 3 since the earlier read makes the bit certain to be set. At the end of
+every run ``FIT_FAIL_COUNT`` and ``CAUSE`` are read once more, so a
+``FIT_FAIL`` set in a run without a list fails that run.
+
+7.2 The fitcause run
+--------------------
+
+The ``fitcause`` run first issues descriptors of up to 65,535 bytes, with a
+DMA error, a stale completion and a swap to a list open everywhere, and
+requires ``FIT_FAIL_COUNT`` and ``CAUSE[3]`` to stay 0. It then sets
+``LINK_RATE`` to 1, so that the top class has a budget of about 56,000 bytes
+and a 65,535-byte head of ring 21 never fits. Ring 20 of class 0 fills the
+adapter, whose packet-done reports are released one at a time. Each report
+clears the blocked flag, so each gives exactly one failed fit. The phases
+and their checks are listed below.
+
+=============================== ==============================================================
+Phase                           Checks
+=============================== ==============================================================
+no list, open list              ``FIT_FAIL_COUNT`` 0 and ``CAUSE[3]`` 0 after issue, reports,
+                                a DMA error, a stale completion and a swap
+first failed fit, enable 0      count 1, ``CAUSE`` reads 0x8, no event frame
+writes of 0 and of 0x7          ``CAUSE`` still reads 0x8
+enable written while set        ``CAUSE_EN`` reads 0xF, no event frame, none either at a further
+                                failed fit while the bit is set
+cleared, then set               ``CAUSE`` reads 0 after the clear, then one event frame with data
+                                0x8, tag 0x2D and address 0x0003
+disabled again                  the bit sets and counts, no event frame, none when enabled later
+merge                           200 frames of other nodes take every slot, a stale completion and
+                                then a failed fit follow. Two event frames: 0x4, then 0xC
+clear against set               the report is released 0 to 71 core cycles after the clear is
+                                sent. An event frame must follow exactly when ``CAUSE[3]`` reads
+                                1 afterwards, and both outcomes must occur
+ring reset, bit set             in traffic, the first access after the reset reads ``CAUSE``
+                                0x8 and ``CAUSE_EN`` 0x8, and exactly one event frame of 0x8
+ring reset at a failed fit      at least one event frame of 0x8 after the reset, two at most
+time-base reset                 ``CAUSE`` 0x8 during and at the first access after it,
+                                ``CAUSE_EN`` 0x8, no event frame
+core reset                      ``CAUSE`` is read until the core answers, and bits 3, 1 and 0
+                                must then be 0. ``CAUSE_EN`` and the count read 0, no event frame
+after the core reset            no list runs, the 65,535-byte head fits, count and bit stay 0
+=============================== ==============================================================
+
+Bit 2 is left out of the check after the core reset, because completions
+requested before it come back as stale. In the clear-against-set sweep the
+failed fit crossed the clear between steps, with 40 steps cleared and 32
+left set. The 65,535-byte head never issued while the list ran.
+
+7.3 Mutants of the new logic
+----------------------------
+
+Each mutant is a change of the patched register file, kept as a case under
+``tests/cases/eco_mutant_*``. ``make eco-bench-selftest`` applies each one
+and requires its runs to fail with the lines of its ``expected.txt``. The
+mutants and the first failed check are listed below.
+
+================== ============================================ ============= ==================================================
+Case               Mutant                                       Run           First failed check
+================== ============================================ ============= ==================================================
+fit_from_issue     bit 3 set by every issue                     fitcause      ``CAUSE`` bit 3 reads 1, expected 0
+                                                                workload      ``CAUSE`` reads 0x8 at the end of the run
+clear_ignored      a write of 1 leaves bit 3 set                fitcause      ``CAUSE`` reads 0x8 after the clear
+clear_wins         a clear in the set cycle wins for bit 3      fitcause (2)  event frame with data 0 in the sweep
+enable_narrow      ``CAUSE_EN[3]`` not writable                 ring,         ``CAUSE_EN`` reads 0x7, 0xF expected
+                                                                fitcause
+snapshot_no_fit    bit 3 missing from the event snapshot        fitcause      event frame with data 0
+no_rise            a newly set bit 3 starts no event            fitcause      no event frame for an enabled failed fit
+ringdown_no_fit    bit 3 missing from the ring-down resend      fitcause      no event frame after the ring reset
+cause_unreset      a core reset leaves bit 3 set                fitcause      first ``CAUSE`` read after the core reset
+read_zero          ``CAUSE`` reads 0 in bit 3                   fitcause      ``CAUSE`` reads 0 after the first failed fit
+================== ============================================ ============= ==================================================
+
+The clear_wins case runs ``fitcause`` with seeds 1 and 2, and both fail in
+the sweep. It is caught because the event still starts in that cycle while
+the bit is lost. A clear that wins and also suppresses the event would only
+move the sweep's crossing by one cycle, which the testbench cannot place,
+so that variant is a listed miss.
+
+7.4 Results
+-----------
+
+The release 1.1 runs give the results below. ``make eco-bench`` ran all
+twelve in the project's simulator in 18 s, and the bench item of the
+sign-off run passed them in Verilator 5.046 in 44 s. The times in the
+table are the ``fitcause`` run's own, with its compilation in the project's
+simulator.
+
+============== ====== ========================== ============== ==============
+Run            Result Figures                    Simulator (s)  Verilator (s)
+============== ====== ========================== ============== ==============
+11 runs of 1.0 pass   desc_rate_mps 425
+fitcause       pass   94,709 cycles              2.9            6.8
+============== ====== ========================== ============== ==============
+
+The testbench of release 1.0, unchanged, passes 10 of its 11 runs on the
+patched RTL. The ``ring`` run fails with ``register 0004 reads 0000000f,
+expected 00000007``, because it writes all ones to ``CAUSE_EN`` and release
+1.0 requires bit 3 to read 0. This is kept as a listed miss of the 1.0
+testbench. A ``fitcause`` run with seed 2 also passed, and is left out of
+the list because the sign-off bench takes at most twelve runs.
+
+In Verilator a ring reset launched straight after a wait on ``core_clk``
+once showed ``rr_out_valid`` at 1 four ``rr_clk`` edges into the reset. The
+``fitcause`` run now starts each ring reset one ``rr_clk`` edge after its
+last wait, and the cause of the first failure was not found.
