@@ -425,3 +425,99 @@ from a sign-off report, a review finding or a failing test, and its commit
 names that reason. At 54% utilization the frozen netlist gives a core of
 15,427 um2 (263.30 x 58.59 um) and a die of 16,127 um2 (265.46 x
 60.75 um).
+
+12 Release 1.1
+==============
+
+12.1 Change
+-----------
+
+Release 1.1 adds the ``FIT_FAIL`` cause, bit 3 of ``CAUSE`` and
+``CAUSE_EN`` (Massasauga-TAS interface, sections 6.4 and 7.1). Nothing
+else changes. The frozen RTL and testbench of release 1.0 stay as they are,
+so ``make signoff`` still rebuilds the 1.0 layout. The change is a patch to
+a copy of the RTL and of the testbench, and the layout change is a
+functional ECO on the routed 1.0 database that adds cells and wires and
+moves nothing.
+
+In the 1.0 netlist the register file has ``cause[2:0]``,
+``cause_enable[2:0]`` and ``event_causes[2:0]``. Synthesis keeps every
+register, so the ring node already holds ``event_data[3]``, loaded from a
+tie cell, and its output already feeds the slot multiplexer of the event
+frame. The ECO therefore needs the logic below, written with the register
+values (the scan flops have only an inverted output, so the gates take
+the complements where that saves an inverter).
+
+============================ ================================================================
+Signal                       Function
+============================ ================================================================
+``commit``                   ``stage_execute & ~(swap_armed & (write_swap_low | write_swap_high
+                             | write_swap_ctrl))``
+``clear3``                   ``commit & write_cause & access_data[3]``
+``cause[3]`` (new flop)      next ``~reset & (fit_fail_valid | (cause[3] & ~clear3))``
+``cause_enable[3]`` (new)    next ``~reset & (commit & write_cause_enable ? access_data[3] :
+                             cause_enable[3])``
+``event_causes[3]`` (new)    next ``cause[3] & cause_enable[3]``, on the event clock gate
+``event_data[3]`` (ring)     next ``event_causes[3]``, in place of the tie cell
+``event_pending``            next is the 1.0 function OR ``~reset & ((fit_fail_valid &
+                             cause_enable[3] & (~cause[3] | clear3)) | (ring_down & cause[3] &
+                             cause_enable[3]))``
+``read_data[3]``             next is the 1.0 function OR ``read_global & ((address == 3 &
+                             cause[3]) | (address == 4 & cause_enable[3]))``, with the address
+                             bits ``access_address[5:0]``
+``ring_down``                ``ring_reset_seen | (ring_hold != 0)``, rebuilt from its registers
+============================ ================================================================
+
+The OR terms are exact, because bit 3 of the 1.0 functions of
+``event_pending`` and ``read_data`` gets no contribution from the cause
+register. The new flops take the 1.0 register names with index 3, so that
+the equivalence check pairs them with the resynthesized netlist.
+
+12.2 Placement, clocks and scan
+-------------------------------
+
+The new flops stand beside their bit-2 neighbours in the register file
+region, at the west end of the strip. ``cause[3]`` and
+``cause_enable[3]`` join the core tree leaf that clocks ``cause[2]`` and
+``cause_enable[2]``, and ``event_causes[3]`` joins the leaf behind the
+event clock gate that clocks ``event_causes[2]``, so no clock gate and no
+tree buffer is added. Each new flop is stitched into the chain of its
+neighbour, right after it and on the same clock net, so no lockup latch is
+needed and the chain count stays at 12. The new logic is placed at the
+centre of its pins. Filler cells give way only where a new cell goes, and
+every other cell stays locked in place.
+
+``fit_fail_valid`` starts at the issue stage, about 165 um east of the
+register file, and already reaches the ``FIT_FAIL_COUNT`` counter there
+through repair buffers. The new logic taps the copy whose driver lies
+nearest to it, so no long new wire is needed. ``event_causes[3]`` crosses
+to ``rr_clk`` as held data, like bits 2 to 0, under the same crossing
+entry and the 1,176 ps bound between the clocks.
+
+12.3 Targets
+------------
+
+The logic above maps to about 22 gates: two for ``commit``, one for
+``clear3``, two each for the next states of ``cause[3]`` and
+``cause_enable[3]``, one for ``event_causes[3]``, one inverter for the
+crossing, about seven for ``event_pending`` (``ring_down`` included) and
+about six for ``read_data[3]``. Hold repair may add a few buffers on each
+new flop input, the scan links included, so the ECO allows up to 16 hold
+buffers. The nets rerouted are the new nets (one for each new cell) and
+every existing net that gains or loses a pin: about 20 source nets of the
+new logic, two clock leaves, the scan enable nets, three chain links and
+the three rewired data inputs. The bounds below are set as goals of the
+ECO's sign-off configuration.
+
+============================ =========== =====================================================
+Figure                       Bound       Basis
+============================ =========== =====================================================
+cells added                  at most 45  3 flops, about 22 gates, up to 16 hold buffers, margin
+cells removed                0           besides filler cells
+cells moved                  0           every start cell locked
+cells resized                at most 10  repair of a driver that gains a load
+nets rerouted                at most 100 about 45 new nets and 45 changed nets, margin
+============================ =========== =====================================================
+
+Every target of the specification holds for the ECO layout as for 1.0,
+with the same limits.
