@@ -242,16 +242,23 @@ $(PICTURE): $(FINAL_DEF) scripts/picture.py flow/settings.tcl
 # ------------------------------------------------------------------
 
 # Every stage is rebuilt as its inputs ask, then the whole sign-off run
-# and the project's own checks follow. Each runs even when another
-# fails, and any failure fails the target.
+# and the project's own checks follow, for release 1.0 and then for the
+# release 1.1 ECO on it. Each runs even when another fails, any failure
+# fails the target, and both verdicts are printed at the end.
 OWN_CHECKS := check-targets scan-sim xprop-sim view-check
 
-signoff: $(FINAL_GDS) views paths
-	@status=0; \
-	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+signoff: $(FINAL_GDS) views paths eco-ready
+	@status=0; failed=""; eco_failed=""; \
+	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(BUILD)/paths/signoff_paths.txt; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; done; \
+	signoff run signoff/massasauga_tas_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(ECO_BUILD)/signoff.log || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(ECO_SIGNOFF_OUT) > $(ECO_BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(ECO_BUILD)/paths/signoff_paths.txt; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { status=1; eco_failed="$$eco_failed $$check"; }; done; \
+	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log); own checks $${failed:+FAIL:}$${failed:-pass}"; \
+	echo "release 1.1 ECO: $$(tail -1 $(ECO_BUILD)/signoff.log); own checks $${eco_failed:+FAIL:}$${eco_failed:-pass}"; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -520,7 +527,7 @@ check-targets-selftest:
 
 CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-tools ci-function
+.PHONY: ci ci-tools ci-function ci-eco
 
 ci-tools:
 	@for command in $(TOOL_COMMANDS) signoff verilator openroad; do \
@@ -531,9 +538,15 @@ ci-tools:
 ci-function: ci-tools
 	signoff run signoff/massasauga_tas.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
+# Release 1.1: lock, design and testbench of the ECO configuration on the
+# patched RTL.
+ci-eco: ci-tools eco-src
+	signoff run signoff/massasauga_tas_eco.toml -j 8 --only lock,design,bench --out $(CI_OUT)/eco
+
 ci: ci-tools
 	@passed=0; failed=0; \
-	for step in ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest equivalence early xprop-sim; do \
+	for step in ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest equivalence early xprop-sim \
+	        ci-eco eco-bench eco-bench-selftest; do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
@@ -699,3 +712,74 @@ $(ECO_FINAL): $(ECO_BUILD)/stamps/layout.stamp
 $(ECO_FINAL_DEF): $(ECO_FINAL)
 
 eco-layout: $(ECO_FINAL)
+
+# The ECO keeps the 1.0 floorplan, which the target checks read.
+$(ECO_BUILD)/2_floorplan.def: $(FINAL)
+	@cp $(BUILD)/2_floorplan.def $@
+
+ECO_VIEWS_DONE := $(ECO_BUILD)/stamps/views.done
+ECO_PATHS_DONE := $(ECO_BUILD)/paths/hold_classes_fast.txt
+
+eco-views: $(ECO_VIEWS_DONE)
+
+$(ECO_VIEWS_DONE): $(ECO_FINAL) flow/views.tcl flow/settings.tcl flow/checks.tcl $(CONSTRAINTS)
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "layout: ECO views at the $$corner corner, log $(ECO_LOGS)/views_$$corner.log"; \
+	    VIEW_CORNER=$$corner $(ECO_ENV) $(call lay_out,flow/views.tcl,$(ECO_LOGS)/views_$$corner.log); \
+	done
+	@touch $@
+
+eco-paths: $(ECO_PATHS_DONE)
+
+$(ECO_PATHS_DONE): $(ECO_FINAL) flow/path_report.tcl flow/skew.tcl flow/scan.tcl flow/checks.tcl flow/settings.tcl $(CONSTRAINTS)
+	@for corner in slow typical fast; do \
+	    echo "layout: ECO paths at the $$corner corner, log $(ECO_LOGS)/paths_$$corner.log"; \
+	    PATHS_CORNER=$$corner $(ECO_ENV) $(call lay_out,flow/path_report.tcl,$(ECO_LOGS)/paths_$$corner.log); \
+	done
+	@cat $(ECO_BUILD)/paths/offsets_slow.txt $(ECO_BUILD)/paths/offsets_fast.txt $@
+
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL) scripts/gds_merge.py
+	@echo "gds: merging $(ECO_FINAL_DEF) with the cell layouts"
+	@$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(ECO_FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram7_*' --out $@
+
+# ------------------------------------------------------------------
+# Release 1.1: sign-off
+# ------------------------------------------------------------------
+
+ECO_SIGNOFF_OUT ?= build/signoff/massasauga_tas_eco
+
+# The project's own checks, pointed at the ECO layout and the patched
+# design. The four-state run takes the netlist of the ECO layout.
+ECO_CHECK_VARS := BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) NETLIST=$(ECO_NETLIST) \
+                  SCAN_DATABASE=$(ECO_FINAL) SCAN_REPORT=$(ECO_LOGS)/eco.log
+
+.PHONY: eco-signoff eco-own-checks eco-ready
+
+eco-ready: $(ECO_FINAL_GDS) eco-views eco-paths $(ECO_BUILD)/2_floorplan.def
+
+eco-own-checks: $(ECO_BUILD)/2_floorplan.def
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; done; \
+	exit $$status
+
+eco-signoff: $(ECO_FINAL_GDS) eco-views eco-paths $(ECO_BUILD)/2_floorplan.def
+	@status=0; \
+	signoff run signoff/massasauga_tas_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(ECO_SIGNOFF_OUT) > $(ECO_BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(ECO_BUILD)/paths/signoff_paths.txt; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+ECO_PICTURE := doc/eco_layout.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+# The window of the ECO layout that holds the new cells.
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/picture.py
+	@$(PYTHON_KLAYOUT) scripts/eco_picture.py --start $(FINAL_DEF) --def $(ECO_FINAL_DEF) --lef $(CELL_LEFS) \
+	    --out $@ > $(ECO_LOGS)/picture.log 2>&1 || { tail -5 $(ECO_LOGS)/picture.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/picture.log

@@ -103,3 +103,26 @@ S5    A ring reset with an event pending stops      medium   the core sends a ne
 S6    The low limit and an unclipped charge         medium   the charge is LENGTH times SHAPER_SEND,       shaper
       contradict, so the send slope has no effect            saturated at SHAPER_LO
 ===== ============================================= ======== ============================================= ======================
+
+3 Release 1.1
+=============
+
+The change of release 1.1 and its ECO plan (specification, section 12) were
+reviewed in the same way, against the patched RTL and the routed 1.0
+layout, before the ECO script was written. The reviewer worked through the
+gate-level functions (``event_pending`` exhaustively over its 22 inputs),
+the crossing of the new event bit, and the setup and hold budgets of the
+``fit_fail_valid`` path at SS and FF, and found no fault there. The two
+faults that were shown are listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Failing case                                  Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+E1    Each new flop stitched right after its bit-2  low      each new flop joins, after a flop of its own  chain report of the
+      neighbour makes chain 5 726 flops long and             clock net, the shortest chain at that point;  ECO log and scan-sim
+      leaves the others at 724 and 725, so the               ``cause_enable[3]`` goes to chain 4 after     on the ECO layout:
+      chains are no longer balanced                          ``list_access``                               724 and 725 flops
+E2    Rewiring ``event_data[3]`` leaves its 1.0 tie low      the tie cell stays, since the ECO removes no  frozen placement and
+      cell without a load, so either a start cell            start cell, and its net keeps only the        ``cells_removed`` 0;
+      is removed or a dangling cell is left                  driver; section 12.3 counts that net          structure check
+===== ============================================= ======== ============================================= ======================

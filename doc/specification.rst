@@ -481,43 +481,52 @@ region, at the west end of the strip. ``cause[3]`` and
 ``cause_enable[3]`` join the core tree leaf that clocks ``cause[2]`` and
 ``cause_enable[2]``, and ``event_causes[3]`` joins the leaf behind the
 event clock gate that clocks ``event_causes[2]``, so no clock gate and no
-tree buffer is added. Each new flop is stitched into the chain of its
-neighbour, right after it and on the same clock net, so no lockup latch is
-needed and the chain count stays at 12. The new logic is placed at the
-centre of its pins. Filler cells give way only where a new cell goes, and
-every other cell stays locked in place.
+tree buffer is added. Each new flop is stitched into the chains after a
+flop of its own clock net, so no lockup latch is needed and the chain count
+stays at 12. Of those flops, one in the shortest chain at that point is
+taken, the nearest first, so the chains stay balanced at 724 and 725
+flops. The new logic is placed at the centre of the cells it connects to.
+Filler cells within 3 um of a new cell give way, and every other cell is
+locked in place.
 
 ``fit_fail_valid`` starts at the issue stage, about 165 um east of the
 register file, and already reaches the ``FIT_FAIL_COUNT`` counter there
-through repair buffers. The new logic taps the copy whose driver lies
-nearest to it, so no long new wire is needed. ``event_causes[3]`` crosses
-to ``rr_clk`` as held data, like bits 2 to 0, under the same crossing
-entry and the 1,176 ps bound between the clocks.
+through repair buffers. The new logic taps the copy of each signal whose
+nearest pin lies closest to it, so no long new wire is needed.
+``event_causes[3]`` crosses to ``rr_clk`` as held data, like bits 2 to 0,
+under the same crossing entry and the 1,176 ps bound between the clocks.
+The tie cell that loaded ``event_data[3]`` in 1.0 stays in place with its
+output net unloaded, because the ECO removes no cell of the start layout.
+
+Repair (design rules, setup and hold with the 5 ps margin of the 1.0 ECO
+stage) runs with every standing cell and net held, so it can change only
+the new cells and nets.
 
 12.3 Targets
 ------------
 
-The logic above maps to about 22 gates: two for ``commit``, one for
-``clear3``, two each for the next states of ``cause[3]`` and
+The logic above maps to 29 gates: three for ``commit``, one for
+``clear3``, two for the next state of ``cause[3]``, four for that of
 ``cause_enable[3]``, one for ``event_causes[3]``, one inverter for the
-crossing, about seven for ``event_pending`` (``ring_down`` included) and
-about six for ``read_data[3]``. Hold repair may add a few buffers on each
-new flop input, the scan links included, so the ECO allows up to 16 hold
-buffers. The nets rerouted are the new nets (one for each new cell) and
-every existing net that gains or loses a pin: about 20 source nets of the
-new logic, two clock leaves, the scan enable nets, three chain links and
-the three rewired data inputs. The bounds below are set as goals of the
-ECO's sign-off configuration.
+crossing, eight for ``event_pending`` with ``ring_down``, and nine for
+``read_data[3]``. Hold repair may add a few buffers on each new flop
+input, the scan links included, so the ECO allows up to 13 hold buffers.
+The nets rerouted are the new nets (one for each new cell) and every
+existing net that gains or loses a pin: about 25 source nets of the new
+logic, two clock leaves, the scan enable nets, three chain links and the
+three rewired data inputs. The bounds below are set as goals of the ECO's
+sign-off configuration.
 
 ============================ =========== =====================================================
 Figure                       Bound       Basis
 ============================ =========== =====================================================
-cells added                  at most 45  3 flops, about 22 gates, up to 16 hold buffers, margin
-cells removed                0           besides filler cells
+cells added                  at most 45  3 flops, 29 gates, up to 13 hold buffers
+cells removed                0           every start cell stays
 cells moved                  0           every start cell locked
 cells resized                at most 10  repair of a driver that gains a load
-nets rerouted                at most 100 about 45 new nets and 45 changed nets, margin
+nets rerouted                at most 100 about 45 new nets and 40 changed nets, margin
 ============================ =========== =====================================================
 
-Every target of the specification holds for the ECO layout as for 1.0,
-with the same limits.
+Filler cells are not counted, since the sign-off's comparison leaves them
+out. Every target of the specification holds for the ECO layout as for
+1.0, with the same limits.

@@ -115,10 +115,11 @@ proc add_cell {name master x y pins} {
     return $inst
 }
 
-# A gate with a new output net of the same name.
+# A gate and its new output net. Cell and net names must differ, since
+# a netlist gives both one name space.
 proc gate {name master x y pins} {
     set net [add_net eco_$name]
-    add_cell eco_$name $master $x $y [concat $pins [list Y $net]]
+    add_cell eco_${name}_gate $master $x $y [concat $pins [list Y $net]]
     return $net
 }
 
