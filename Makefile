@@ -664,6 +664,11 @@ eco-bench-selftest: eco-src
 	    $(call expect_failure,$$folder/verdict.txt $$folder/runs/run_*.log,$$case); \
 	done; echo "eco-bench-selftest: PASS, every mutant of the new logic fails"
 
+# The own checks run again in a make whose BUILD is the ECO folder, and
+# that make must not see the ECO's stages as the 1.0 stages of the same
+# files.
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # Synthesis of the patched RTL, with the 1.0 script and settings. Its
 # netlist is what the ECO's sign-off compares the ECO layout with.
 ECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
@@ -752,7 +757,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL) scripts/gds_merge.py
 ECO_SIGNOFF_OUT ?= build/signoff/massasauga_tas_eco
 
 # The project's own checks, pointed at the ECO layout and the patched
-# design. The four-state run takes the netlist of the ECO layout.
+# design. As for 1.0, the four-state run takes the synthesized netlist.
 ECO_CHECK_VARS := BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) NETLIST=$(ECO_NETLIST) \
                   SCAN_DATABASE=$(ECO_FINAL) SCAN_REPORT=$(ECO_LOGS)/eco.log
 
@@ -783,3 +788,5 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/pic
 	@$(PYTHON_KLAYOUT) scripts/eco_picture.py --start $(FINAL_DEF) --def $(ECO_FINAL_DEF) --lef $(CELL_LEFS) \
 	    --out $@ > $(ECO_LOGS)/picture.log 2>&1 || { tail -5 $(ECO_LOGS)/picture.log; exit 1; }
 	@tail -1 $(ECO_LOGS)/picture.log
+
+endif

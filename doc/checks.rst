@@ -32,6 +32,11 @@ Target               Checks                                      Input
                      pins of each view against the flat block    views of each corner
 ===================  ==========================================  =================================
 
+The same four checks judge the release 1.1 ECO layout. ``make signoff``
+runs them a second time with the ECO's folder, the patched design file and
+its synthesized netlist, with the ECO database and the chain report of the
+ECO log (``make eco-own-checks``).
+
 Each check prints one line for each target, with the key first and the
 figure after it. That line is the row that ``signoff/pending`` takes while
 the target is missed (for example ``hold_buffer_area  9.1% of cell area``).

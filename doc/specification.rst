@@ -498,7 +498,7 @@ under the same crossing entry and the 1,176 ps bound between the clocks.
 The tie cell that loaded ``event_data[3]`` in 1.0 stays in place with its
 output net unloaded, because the ECO removes no cell of the start layout.
 
-Repair (design rules, setup and hold with the 5 ps margin of the 1.0 ECO
+Repair (design rules, setup, and hold with the 10 ps margin of the routing
 stage) runs with every standing cell and net held, so it can change only
 the new cells and nets.
 

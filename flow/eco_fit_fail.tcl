@@ -419,7 +419,9 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 set before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+# New paths get the routing stage's hold margin, not the smaller one of
+# the 1.0 ECO stage, so that they end no nearer to zero than the rest.
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
 foreach object $held {
     $object setDoNotTouch 0

@@ -15,3 +15,19 @@ massasauga_tas,setup_slack_ns,0.045922
 massasauga_tas,synth_cells,39284
 massasauga_tas,timed_endpoints,36785
 massasauga_tas,wire_length_um,491193
+massasauga_tas_eco,bench_bank_rate_mps,425
+massasauga_tas_eco,bench_cycles,31163
+massasauga_tas_eco,bench_desc_rate_mps,425
+massasauga_tas_eco,cell_area_um2,7262.72
+massasauga_tas_eco,core_area_um2,15427
+massasauga_tas_eco,die_area_um2,16126.9
+massasauga_tas_eco,excepted_endpoints,356
+massasauga_tas_eco,exceptions,21
+massasauga_tas_eco,hold_slack_ns,0.010581
+massasauga_tas_eco,max_delays_ns,19.176
+massasauga_tas_eco,period_ns,1.176
+massasauga_tas_eco,power_mw,37.5251
+massasauga_tas_eco,setup_slack_ns,0.045894
+massasauga_tas_eco,synth_cells,39458
+massasauga_tas_eco,timed_endpoints,36799
+massasauga_tas_eco,wire_length_um,491714
