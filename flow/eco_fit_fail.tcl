@@ -508,12 +508,18 @@ foreach scene {func_slow shift_slow} {
 foreach scene {func_fast shift_fast} {
     report_checks -scene $scene -path_delay min -group_path_count 5 > $out/final_${scene}_hold.rpt
 }
-foreach inst $new_cells {
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] in {D SI}} {
-            report_checks -scene func_slow -path_delay max -to [$inst getName]/[[$term getMTerm] getName] >> $out/eco_new_paths.rpt
-            report_checks -scene func_fast -path_delay min -to [$inst getName]/[[$term getMTerm] getName] >> $out/eco_new_paths.rpt
-        }
+
+# Worst path into each new or rewired register input, in both modes
+set endpoints {}
+foreach inst [concat [lrange $new_cells 0 end] [list [register u_regfile.event_pending] \
+        [register {u_regfile.read_data[3]}] [register {u_ring_node.event_data[3]}]]] {
+    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
+    foreach pin {D SI} { lappend endpoints [$inst getName]/$pin }
+}
+file delete $out/eco_new_paths.rpt
+foreach endpoint $endpoints {
+    foreach {scene delay} {func_slow max func_fast min shift_slow max shift_fast min} {
+        report_checks -scene $scene -path_delay $delay -to $endpoint >> $out/eco_new_paths.rpt
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_limits.rpt
