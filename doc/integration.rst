@@ -189,6 +189,14 @@ Liberty, each corner        ``views``    ``views/massasauga_tas_CORNER.lib``    
 SPEF, each corner           ``views``    ``views/massasauga_tas_CORNER.spef``     the kit's single set of extraction rules
 =========================== ============ ======================================== ==========================================
 
+Release 1.1 hands over the same views of the ECO layout, under
+``build/eco`` (``make eco-gds``, ``eco-views``). Its LEF abstract, pins and
+outline equal those of 1.0, since no port changes. Its Liberty views hold
+the same arcs as 1.0's, with every delay and constraint within 0.35 ps of
+1.0's and the area 3.9 um2 larger (run 032), so a top built on the 1.0
+views takes the 1.1 views in their place. The view check passed on them in
+run 032.
+
 The timing model names 0.70 V and 25 C whatever its corner, so the view
 stage writes the corner's nominal voltage and temperature into each
 Liberty header (since run 026).
@@ -382,6 +390,11 @@ Chain    Flops  Lockups   Clocks along the chain
 9        724    4         core, ring, core, time base, core
 10, 11   724    2 each    core, ring, core
 ======== ====== ========= ==================================================
+
+In release 1.1 chains 4, 5 and 7 gain one flop each (``cause_enable[3]``,
+``cause[3]`` and ``event_causes[3]``), so chains 0, 1, 4, 5 and 7 hold 725
+flops and the others 724, 8,693 in all, with the lockup latches of 1.0
+(run 032, ``make scan-sim`` on the ECO layout).
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and all three clocks
 run at 10 ns (100 MHz) in phase. The reset synchronizer flops and the

@@ -26,3 +26,6 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 027,2026-12-23,run 026 layout,drc alone with seeds 10 to 15: pass,,,,,0,
 028,2026-12-23,3356ff4 (clean clone),whole sign-off PASS (make signoff --record; final DEF equal to run 026; view check pass) and signoff run --release PASS,45.9,0.0,11.1,0,0,7258.9
 029,2026-12-23,bba4100 (clean clone; release 1.0),whole sign-off PASS (make signoff --record; final DEF equal to run 026; own checks and view check pass) and signoff run --release PASS,45.9,0.0,11.1,0,0,7258.9
+030,2026-12-23,1956f56 and working tree,release 1.1 ECO layout with repair on the whole design (flow report; 27 hold buffers padded standing endpoints),-33.9,-1205.1,11.5,,0,
+031,2026-12-23,abc976e,release 1.1 ECO sign-off PASS (make eco-signoff --record; repair held to new cells; chains 724/725),45.9,0.0,7.0,0,0,7262.6
+032,2026-12-23,4ed21ef,release 1.1 ECO sign-off PASS (make eco-signoff --record; ECO hold margin 10 ps; own checks pass),45.9,0.0,10.6,0,0,7262.7
