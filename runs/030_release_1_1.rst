@@ -2,9 +2,9 @@
 .. 030_release_1_1.rst   release 1.1, FIT_FAIL ECO on the 1.0 layout
 .. ------------------------------------------------------------------
 
-=================================================
-Runs 030 to 034: release 1.1, the FIT_FAIL ECO
-=================================================
+==============================================
+Runs 030 to 033: release 1.1, the FIT_FAIL ECO
+==============================================
 
 1 Change
 ========
@@ -141,7 +141,23 @@ Endpoint                                setup SS (ps) hold FF (ps)  Worst setup 
 ``event_data[3]`` (``rr_clk``)          +986.8        +22.3         ``event_causes[3]``
 ======================================= ============= ============= ===========================
 
-5 Not run
+5 Run 033: clean-checkout sign-off of both releases
+====================================================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+``4ed21ef`` rebuilt every stage of 1.0, then the patched copy, its
+synthesis and the ECO, and ran both sign-off configurations and the
+project's own checks on each, in 29 min 15 s on 15 cores. The 1.0 final
+DEF was equal byte for byte to run 029's (MD5 ``7631582e...``), the ECO's
+to run 032's (MD5 ``3e5dea26...``), and ``runs/signoff.csv`` was
+rewritten unchanged. The last lines of the run are these:
+
+.. code-block:: text
+
+   release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks pass
+   release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+
+6 Not run
 =========
 
 The sign-off DRC drew its default windows (38 of 189) on the ECO layout,
