@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 ==============================================
-Runs 030 to 033: release 1.1, the FIT_FAIL ECO
+Runs 030 to 034: release 1.1, the FIT_FAIL ECO
 ==============================================
 
 1 Change
@@ -157,7 +157,36 @@ rewritten unchanged. The last lines of the run are these:
    release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks pass
    release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
 
-6 Not run
+6 Run 034: the release commit
+=============================
+
+The run records of run 033 landed after ``4ed21ef``, together with a
+change of the ECO's path report that leaves its layout as it was, so the
+run was repeated at the release commit ``82f824a``. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone rebuilt both releases in
+24 min 35 s, with the 1.0 final DEF again equal to run 029's and the
+ECO's to run 032's, and ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks pass
+   release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+
+``signoff run signoff/massasauga_tas_eco.toml --release`` then ran on that
+clone's build, with its own ``--out``, and passed every release bar, the
+record among them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 378 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS massasauga_tas_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed 14 of 14 steps in 7 min 52 s in a clean clone of
+the same commit.
+
+7 Not run
 =========
 
 The sign-off DRC drew its default windows (38 of 189) on the ECO layout,

@@ -30,3 +30,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 031,2026-12-23,abc976e,release 1.1 ECO sign-off PASS (make eco-signoff --record; repair held to new cells; chains 724/725),45.9,0.0,7.0,0,0,7262.6
 032,2026-12-23,4ed21ef,release 1.1 ECO sign-off PASS (make eco-signoff --record; ECO hold margin 10 ps; own checks pass),45.9,0.0,10.6,0,0,7262.7
 033,2026-12-23,4ed21ef (clean clone),whole sign-off of 1.0 and the 1.1 ECO: both SIGNOFF PASS (make signoff --record; 1.0 final DEF equal to run 029; ECO DEF equal to run 032; own checks pass on both),45.9,0.0,10.6,0,0,7262.7
+034,2026-12-23,82f824a (clean clone; release 1.1),whole sign-off of 1.0 and the 1.1 ECO: both SIGNOFF PASS (make signoff --record; 1.0 final DEF equal to run 029; ECO DEF equal to run 032; own checks pass on both) and ECO signoff run --release PASS,45.9,0.0,10.6,0,0,7262.7
