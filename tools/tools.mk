@@ -18,7 +18,9 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 # The LVT sequential library comes first, and tools/synth.tcl bars
 # the RVT flops, so flops are LVT. The RVT sequential library stays for
 # the clock gate that the RTL instantiates. The SS corner is the one
-# that synthesis times.
+# that synthesis times. A layout whose CELL_FLAVORS hold SL (the 1 GHz
+# grade) also gets the SLVT logic libraries, from which synthesis
+# takes cells for the critical cones.
 SYNTH_LIBS := \
     $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -30,6 +32,8 @@ SYNTH_LIBS := \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+    $(foreach kind,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120, \
+        $(if $(filter SL,$(CELL_FLAVORS)),$(LIB_DIR)/asap7sc7p5t_$(kind).lib.gz)) \
     $(LIB_DIR)/fakeram7_128x64.lib \
     $(LIB_DIR)/fakeram7_256x32.lib
 
@@ -37,6 +41,7 @@ SYNTH_LEFS := \
     $(LEF_DIR)/asap7_tech_1x_201209.lef \
     $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
     $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(if $(filter SL,$(CELL_FLAVORS)),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef) \
     $(LEF_DIR)/fakeram7_128x64.lef \
     $(LEF_DIR)/fakeram7_256x32.lef
 
