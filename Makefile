@@ -2,12 +2,16 @@
 # Makefile   synthesis, layout through placement, and checks
 # ------------------------------------------------------------------
 
+# Threshold flavours of the cells in the layout: the grade adds SL.
+CELL_FLAVORS ?= L R
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 BUILD       ?= build/flow
+FLOW_BUILD  := build/flow
 LOGS        := $(BUILD)/logs
 DESIGN      := design.json
 PYTHON      ?= python3
@@ -15,10 +19,22 @@ PYTHON      ?= python3
 TOP         ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL_FILES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
+# The core period in ps, which constraints/func.sdc reads, and the
+# grade's own layout settings (flow/settings.tcl sources them last).
+# Releases 1.0 and 1.1 run at 1176 ps with no grade settings.
+export CORE_PERIOD_PS ?= 1176
+export FLOW_GRADE     ?=
+GRADE_STAMP := -period=$(CORE_PERIOD_PS) $(FLOW_GRADE)
+SIGNOFF_CONFIG ?= signoff/massasauga_tas.toml
+# A grade's floorplan takes outline, regions, macros and pins from the
+# layout folder that FLOW_REFERENCE names.
+export FLOW_REFERENCE ?=
+REFERENCE_FILES := $(if $(FLOW_REFERENCE),$(FLOW_REFERENCE)/2_floorplan.def $(FLOW_REFERENCE)/2_regions.txt)
+
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/modes.tcl flow/scan.tcl flow/checks.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/modes.tcl flow/scan.tcl flow/checks.tcl $(GRADE_STAMP)
 FLOW_LATE   := flow/skew.tcl flow/reports.tcl
-CELL_LEFS   := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+CELL_LEFS   := $(foreach flavor,$(CELL_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                $(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 
 SYNTH_DIR   := $(BUILD)/1_synth
@@ -55,15 +71,15 @@ $(BUILD)/stamps/%.stamp: FORCE
 	@mkdir -p $(BUILD)/stamps $(LOGS)
 	@$(PYTHON) scripts/stamp.py $@ $(STAMP_INPUTS)
 
-$(BUILD)/stamps/synth.stamp:     STAMP_INPUTS = $(RTL_FILES) $(DESIGN) constraints/func.sdc $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS) -top=$(TOP) -threads=$(THREADS)
-$(BUILD)/stamps/floorplan.stamp: STAMP_INPUTS = $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl -threads=$(THREADS)
+$(BUILD)/stamps/synth.stamp:     STAMP_INPUTS = $(RTL_FILES) $(DESIGN) constraints/func.sdc $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS) -top=$(TOP) -threads=$(THREADS) $(GRADE_STAMP)
+$(BUILD)/stamps/floorplan.stamp: STAMP_INPUTS = $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl -threads=$(THREADS) $(REFERENCE_FILES)
 $(BUILD)/stamps/pdn.stamp:       STAMP_INPUTS = $(FLOORPLAN) $(CONSTRAINTS) $(FLOW_COMMON) flow/pdn.tcl
 $(BUILD)/stamps/place.stamp:     STAMP_INPUTS = $(PDN) $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl -threads=$(THREADS)
 $(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/cts.tcl tools/tools.mk -threads=$(THREADS)
 $(BUILD)/stamps/route.stamp:     STAMP_INPUTS = $(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/route.tcl -threads=$(THREADS)
 $(BUILD)/stamps/eco.stamp:       STAMP_INPUTS = $(ROUTED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/eco.tcl -threads=$(THREADS)
 $(BUILD)/stamps/final.stamp:     STAMP_INPUTS = $(ECO_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/final.tcl -threads=$(THREADS)
-$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/checks.tcl flow/views.tcl $(addprefix -corner=,$(VIEW_CORNERS))
+$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/checks.tcl flow/views.tcl $(GRADE_STAMP) $(addprefix -corner=,$(VIEW_CORNERS))
 $(BUILD)/stamps/gds.stamp:       STAMP_INPUTS = $(FINAL_DEF) scripts/gds_merge.py
 
 # Each stage's stamp hashes the result of the stage before.
@@ -217,7 +233,7 @@ view-check-selftest:
 # GDS and picture
 # ------------------------------------------------------------------
 
-CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS    := $(foreach flavor,$(CELL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 TECH_LEF    := $(LEF_DIR)/asap7_tech_1x_201209.lef
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
@@ -323,7 +339,7 @@ equivalence: $(PLACED)
 # ------------------------------------------------------------------
 
 early: $(PLACED)
-	signoff run signoff/massasauga_tas.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -339,7 +355,7 @@ FORCE:
 .PHONY: bench bench-selftest scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest catchup catchup-selftest check-targets check-targets-selftest
 
 CHECK_THREADS := 4
-CHECK_LEFS    := $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECK_LEFS    := $(CELL_LEFS) $(filter-out $(CELL_LEFS),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef)
 
 # $(call expect_failure,LOG,CASE): the run, whose exit status is in
 # $$status, must have failed, and LOG must match every line of the
@@ -667,7 +683,7 @@ eco-bench-selftest: eco-src
 # The own checks run again in a make whose BUILD is the ECO folder, and
 # that make must not see the ECO's stages as the 1.0 stages of the same
 # files.
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(BUILD),$(FLOW_BUILD))
 
 # Synthesis of the patched RTL, with the 1.0 script and settings. Its
 # netlist is what the ECO's sign-off compares the ECO layout with.
@@ -790,3 +806,52 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/pic
 	@tail -1 $(ECO_LOGS)/picture.log
 
 endif
+
+# ------------------------------------------------------------------
+# Release 1.2: the 1 GHz grade
+# ------------------------------------------------------------------
+
+# The release 1.1 function, laid out again from synthesis for a core
+# period of 1000 ps in the outline, regions, macro places and pins of
+# release 1.0. Its sources are the frozen RTL and testbench with the
+# release 1.1 patches and then the grade's own, under build/grade/src.
+# Every stage, check and sign-off of release 1.0 runs for the grade in
+# a make of its own with the grade's variables.
+GRADE_BUILD   := build/grade
+GRADE_SRC     := $(GRADE_BUILD)/src
+GRADE_DESIGN  := eco/design_1ghz.json
+GRADE_PATCHES := $(ECO_PATCHES) $(wildcard eco/rtl_1_2.patch) $(wildcard eco/tb_1_2.patch)
+GRADE_SIGNOFF := signoff/massasauga_tas_1ghz.toml
+GRADE_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz
+
+GRADE_VARS := BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
+              FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" SIGNOFF_CONFIG=$(GRADE_SIGNOFF) \
+              SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) PICTURE=doc/layout.png
+
+.PHONY: grade-src
+
+$(GRADE_BUILD)/stamps/src.stamp: FORCE
+	@mkdir -p $(GRADE_BUILD)/stamps
+	@$(PYTHON) scripts/stamp.py $@ $(FROZEN_SRC) $(GRADE_PATCHES)
+
+$(GRADE_SRC)/done: $(GRADE_BUILD)/stamps/src.stamp
+	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	@cp -r rtl tb $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	    echo "grade-src: $$patch"; \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+grade-src: $(GRADE_SRC)/done
+
+# grade-TARGET runs TARGET of release 1.0 for the grade, after the
+# grade's sources and the 1.0 floorplan that the grade takes its
+# outline from.
+ifeq ($(BUILD),$(FLOW_BUILD))
+grade-%: $(GRADE_SRC)/done $(FLOORPLAN) FORCE
+	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+endif
+
+# Release 1.2 tests of the reset latency and the cause logic
+-include tests/tests_1_2.mk

@@ -4,11 +4,17 @@
 
 # Units are ps and fF, as in the ASAP7 Liberty.
 
+# The core period serves every grade: 1176 ps for releases 1.0 and 1.1
+# (850 MHz), 1000 ps for the 1 GHz grade. The mode's vars in each
+# sign-off configuration, and make for the flow, set CORE_PERIOD_PS;
+# the hand-off views write the value in its place.
+set core_period $::env(CORE_PERIOD_PS)
+
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name core_clk -period 1176  [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rr_clk   -period 10000 [get_ports rr_clk]
 create_clock -name tb_clk   -period 8000  [get_ports tb_clk]
 
@@ -102,7 +108,7 @@ set_input_delay {*}$tick -min 0    [get_ports tb_tick]
 # Each reset is asserted asynchronously and released through its
 # domain's two-flop synchronizer, so it is bounded to one period of
 # that domain and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # Bounded to one rr_clk period, as above.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rr_rst_n]
@@ -117,7 +123,7 @@ set_false_path -hold -from [get_ports tb_rst_n]
 
 # The chain outputs show functional flops that nothing samples in this
 # mode, so they are bounded to one core_clk period without a hold check.
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
@@ -127,18 +133,18 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # Request toggle and held request data, ring node to register file.
 # They reach two-flop synchronizers or registers loaded behind them,
 # so the bound is one core_clk period and hold is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks rr_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rr_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rr_clk] -to [get_clocks core_clk]
 # Acknowledge toggle, event toggle and held read data, register file
 # to ring node, with the same synchronizer scheme and bound.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rr_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rr_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rr_clk]
 # Gray tick count and running flag, time base to core. The bits must
 # arrive within one core_clk period of each other.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks core_clk]
 # Scan chains enter the time base flops from core_clk lockup latches.
 # scan_en holds those paths still in this mode, so they get the same
 # bound as the crossings above.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tb_clk]

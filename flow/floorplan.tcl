@@ -50,7 +50,25 @@ proc macro_named {pattern} {
 # ------------------------------------------------------------------
 
 # The core is sized from the synthesized cells and the macros, so
-# scan flops, taps and repair buffers come on top of 54%.
+# scan flops, taps and repair buffers come on top of 54%. A grade that
+# takes the place of an earlier layout in the chip takes its outline,
+# unit regions, macro places and pins from that layout's floorplan
+# (floorplan_reference, with the layout's folder in FLOW_REFERENCE).
+set reference ""
+if {$floorplan_reference ne ""} {
+    set reference [file join $::env(FLOW_REFERENCE) $floorplan_reference]
+    set handle [open $reference]
+    set reference_def [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $reference_def -> reference_dbu]} {
+        error "floorplan: no units in $reference"
+    }
+}
+
+proc reference_um {value} {
+    expr {double($value) / $::reference_dbu}
+}
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -60,13 +78,33 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [area_of $inst]}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area * $core_aspect)}]
-set row_count   [expr {int(ceil($core_width / $core_aspect / $row_height))}]
-set site_count  [expr {int(ceil($core_width / $site_width))}]
-
-initialize_floorplan -site $site_name -rows $row_count -sites $site_count \
-    -core_space $core_margin
+if {$reference eq ""} {
+    set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width  [expr {sqrt($core_area * $core_aspect)}]
+    set row_count   [expr {int(ceil($core_width / $core_aspect / $row_height))}]
+    set site_count  [expr {int(ceil($core_width / $site_width))}]
+    initialize_floorplan -site $site_name -rows $row_count -sites $site_count \
+        -core_space $core_margin
+} else {
+    # The die of the reference, and its core as the span of its rows.
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $reference_def -> x0 y0 x1 y1]} {
+        error "floorplan: no DIEAREA in $reference"
+    }
+    set row_left 1e12; set row_bottom 1e12; set row_right -1e12; set row_top -1e12
+    foreach {- rx ry count step} [regexp -all -inline {ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $reference_def] {
+        set row_left   [expr {min($row_left, $rx)}]
+        set row_bottom [expr {min($row_bottom, $ry)}]
+        set row_right  [expr {max($row_right, $rx + $count * $step)}]
+        set row_top    [expr {max($row_top, $ry + round($row_height * $reference_dbu))}]
+    }
+    if {$row_right < $row_left} { error "floorplan: no rows in $reference" }
+    set row_count [expr {round(($row_top - $row_bottom) / ($row_height * $reference_dbu))}]
+    set site_count [expr {round(($row_right - $row_left) / ($site_width * $reference_dbu))}]
+    initialize_floorplan -site $site_name \
+        -die_area [list [reference_um $x0] [reference_um $y0] [reference_um $x1] [reference_um $y1]] \
+        -core_area [list [reference_um $row_left] [reference_um $row_bottom] [reference_um $row_right] [reference_um $row_top]]
+    puts [format "floorplan: outline of %s, %d rows of %d sites" $reference $row_count $site_count]
+}
 source $platform/openRoad/make_tracks.tcl
 
 set core        [$block getCoreArea]
@@ -154,9 +192,21 @@ foreach region $order {
     }
 }
 
-# Regions held at their least length drop out of the share-out.
+# Regions held at their least length drop out of the share-out. A
+# reference gives the lengths of its own regions.
 set held {}
-while {1} {
+if {$reference ne ""} {
+    set handle [open [file join [file dirname $reference] 2_regions.txt]]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        lassign $line name west east
+        set length($name) [expr {$east - $west}]
+    }
+    close $handle
+    foreach region $order {
+        if {![info exists length($region)]} { error "floorplan: region $region is not in the reference" }
+    }
+}
+while {$reference eq ""} {
     set free_length $core_width
     set free_wanted 0.0
     foreach region $order {
@@ -237,6 +287,31 @@ proc place_north {inst x orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# A reference places every macro where it stands there.
+proc place_as_reference {} {
+    set placed 0
+    foreach {- name master x y orientation} [regexp -all -inline \
+            {\n\s*- (\S+) (fakeram\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;} $::reference_def] {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            error "floorplan: macro $name ($master) of the reference is not in the design"
+        }
+        set orientation [dict get {N R0 FN MY S R180 FS MX} $orientation]
+        place_macro -macro_name $name -location [list [reference_um $x] [reference_um $y]] \
+            -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        incr placed
+    }
+    set macros 0
+    foreach inst [$::block getInsts] { if {[[$inst getMaster] isBlock]} { incr macros } }
+    if {$placed != $macros} { error "floorplan: the reference places $placed of $macros macros" }
+    puts "floorplan: $placed macros placed as in the reference"
+}
+
+if {$reference ne ""} {
+    place_as_reference
+} else {
+
 # Gate lists back to back in the middle of their region, pins out to
 # the gate control on either side.
 set list_a [macro_named *u_list_a.u_macro]
@@ -270,6 +345,7 @@ place_north $odd_hi  [expr {$second + $bank_width}] MY
 # Ring context in the north-east corner, pins west to the prefetch,
 # so that no short row is left beside it.
 place_north $context [expr {$core_right - [um [[$context getMaster] getWidth]]}] R0
+}
 
 # ------------------------------------------------------------------
 # Taps
@@ -297,6 +373,32 @@ proc span {edge west east} {
     format "%s:%.3f-%.3f" $edge $west $east
 }
 
+# A reference gives every pin its place, layer and shape.
+proc pins_as_reference {} {
+    set tech [[ord::get_db] getTech]
+    set placed 0
+    foreach {- name layer rx0 ry0 rx1 ry1 x y} [regexp -all -inline \
+            {\n\s*- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+            [lindex [regexp -inline {\nPINS .*?\nEND PINS} $::reference_def] 0]] {
+        set port [$::block findBTerm $name]
+        if {$port eq "NULL"} { error "floorplan: pin $name of the reference is not a port of the design" }
+        set scale [expr {double($::dbu) / $::reference_dbu}]
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {round(($x + $rx0) * $scale)}] \
+            [expr {round(($y + $ry0) * $scale)}] [expr {round(($x + $rx1) * $scale)}] [expr {round(($y + $ry1) * $scale)}]
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    set ports 0
+    foreach port [$::block getBTerms] { if {[$port getSigType] eq "SIGNAL"} { incr ports } }
+    if {$placed != $ports} { error "floorplan: the reference places $placed of $ports pins" }
+    puts "floorplan: $placed pins placed as in the reference"
+}
+
+if {$reference ne ""} {
+    pins_as_reference
+} else {
+
 # North and south pins sit over the logic that takes them. The die
 # starts at the origin, so die and core share their x coordinates.
 set middle [expr {($core_left + $core_right) / 2}]
@@ -316,6 +418,7 @@ set_io_pin_constraint -region right:* \
     -pin_names [port_names {rr_out_* scan_out*}]
 
 place_pins -hor_layers $pin_horizontal -ver_layers $pin_vertical -corner_avoidance 2
+}
 
 # ------------------------------------------------------------------
 # Results

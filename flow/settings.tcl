@@ -50,6 +50,11 @@ set regions {
 set macro_channels    {gates 0 cache 1 fetch 1}
 set free_margin       1.6
 
+# A floorplan DEF whose outline, regions, macros and pins a grade
+# takes, in the folder that FLOW_REFERENCE names; empty for a floorplan
+# of its own.
+set floorplan_reference ""
+
 set pin_horizontal    M4
 set pin_vertical      M5
 set clock_pin_span    12.0
@@ -133,3 +138,13 @@ set eco_hold_margin    5.0
 
 # Fill of every threshold flavour, since the rows hold both implants.
 set fill_masters       {FILLER FILLERxp5}
+
+# ------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------
+
+# A grade's settings file, named by FLOW_GRADE, follows the same stages
+# and holds only what differs from the settings above.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)
+}

@@ -37,7 +37,9 @@ read_db $out/final.odb
 # ------------------------------------------------------------------
 
 # The views are written without the driving cells of the inputs, which
-# the model would otherwise count into every arc of the clock port.
+# the model would otherwise count into every arc of the clock port, and
+# with the grade's core period in place of its variable, so that the
+# hand-off SDC stands alone.
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 file mkdir $out/views
 set ::clock_tree_built 1
@@ -45,7 +47,11 @@ foreach mode {func shift} {
     set source [open $constraints/$mode.sdc]
     set view [open $out/views/${mode}_view.sdc w]
     foreach line [split [read $source] "\n"] {
-        if {![string match set_driving_cell* $line]} { puts $view $line }
+        if {[string match set_driving_cell* $line]} continue
+        if {[string match {set core_period $::env(CORE_PERIOD_PS)} $line]} {
+            set line "set core_period $::env(CORE_PERIOD_PS)"
+        }
+        puts $view $line
     }
     close $source
     close $view

@@ -49,9 +49,11 @@ max    = 100
 # Modes
 # ------------------------------------------------------------------
 
+# The core period of releases 1.0 and 1.1, 850 MHz
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
