@@ -26,6 +26,9 @@ below holds for any value in that range. Classes at or above
 2 Clocks and resets
 ===================
 
+2.1 Clocks
+----------
+
 The block has three clocks, asynchronous to each other. Each has an
 active-low reset input, asserted asynchronously and released through a
 two-flop synchronizer of its own clock.
@@ -45,6 +48,49 @@ while all three clocks run. After that each reset may be asserted alone, for
 at least four cycles of its own clock, at any time. Section 8 gives the
 outcome of every single-domain reset.
 
+2.2 Reset edges
+---------------
+
+A reset input clears its synchronizer at once and then passes two registers
+of the reset tree, the first beside the synchronizer and the second at the
+entry of each unit group. The flops behind the tree reset synchronously, so
+a domain goes on running for two edges of its own clock after its reset
+input falls, and its output registers take their reset values at the third
+edge. At the release the two synchronizer flops add two edges, and the
+domain runs again from the fifth edge.
+
+Edges are counted on the domain's own clock. Edge 1 is the first rising edge
+after the reset input changes, and a change at the time of an edge counts
+as made after that edge. An output value of edge n is the value that edge
+n sets. An input is taken or ignored at edge n when its value at edge n is.
+The synchronizer may take a release that coincides with an edge at that edge
+itself, and every release figure is then one edge earlier. Assertion figures
+hold exactly at any phase.
+
+The edges of every domain are listed below, those of the assertion first
+and those of the release after them.
+
+======== ================ ============== ============== ================
+Clock    Outputs at reset Inputs ignored Inputs taken   Outputs may
+         value from edge  from edge      from edge      change from edge
+======== ================ ============== ============== ================
+core_clk 3                4              6              5
+rr_clk   3                2              5              6
+tb_clk   none             2              5              none
+======== ================ ============== ============== ================
+
+The core can still complete a DMA request or completion at edge 3 with the
+valid or ready that edge 2 set, and its reset discards what it took. A
+``pkt_*`` input of edge 3 or earlier has no effect after the reset either.
+At the release ``txd_active`` and ``dma_cpl_ready`` rise at edge 5, and the
+``pkt_*`` inputs are taken from edge 6, the first edge at which
+``txd_active`` is high. The ring node samples ``rr_in_*`` into its input
+register, so a frame of edge 1 still leaves at edge 2 and a frame of edge 2
+meets the output register in reset. After the release the first frame taken
+is that of edge 5, which leaves at edge 6. The time base has no output port.
+A ``tb_tick`` of edge 1 of its reset still moves core time, and one of edge 5
+after the release is the first counted.
+
 3 Ports
 =======
 
@@ -53,8 +99,9 @@ outcome of every single-domain reset.
 
 All ports are synchronous to the clock given in the table, except the
 resets. An input of a domain is ignored while that domain is in reset, and
-an output of a domain is at its reset value. The payloads beside a valid
-(``dma_req_tag``, ``dma_req_addr``, ``dma_req_count``, ``txd_ring``,
+an output of a domain is at its reset value, from the edges of section
+2.2. The payloads beside a valid (``dma_req_tag``, ``dma_req_addr``,
+``dma_req_count``, ``txd_ring``,
 ``txd_class``, ``txd_desc`` and ``rr_out_data``) have no reset value and
 are undefined while their valid is low.
 
@@ -486,8 +533,9 @@ Reading a ``_LO`` register of a 64-bit pair (time, issued, issued bytes)
 captures its ``_HI`` half, and a later read of that ``_HI`` returns the
 captured value, so a low-then-high pair of reads never tears. Counters wrap.
 Writing 1 to a ``CAUSE`` bit clears it, but a cause set in the same cycle
-stays set. Writes to ``SWAP_TIME_LO``, ``SWAP_TIME_HI`` and ``SWAP_CTRL``
-while a swap is armed are answered busy.
+stays set and counts as newly set for the events of section 6.4. Writes
+to ``SWAP_TIME_LO``, ``SWAP_TIME_HI`` and ``SWAP_CTRL`` while a swap is
+armed are answered busy.
 
 7.2 Class registers
 -------------------
@@ -553,7 +601,8 @@ at or above NUM_CLASSES are stored and never used.
 --------------
 
 While the core is in reset, ``dma_req_valid``, ``dma_cpl_ready``,
-``txd_valid`` and ``txd_active`` are 0 and the ``pkt_*`` inputs are ignored.
+``txd_valid`` and ``txd_active`` are 0 and the ``pkt_*`` inputs are ignored,
+from the edges of section 2.2.
 Every register of section 7 returns to its reset value, every ring is
 disabled, adapter credits and bytes in flight are 0, and no list runs. The
 memories keep their contents. The node answers requests with status reset.
@@ -566,16 +615,16 @@ the node did not pass to it after the reset, so no access is repeated.
 -----------------------
 
 While the ring is in reset, ``rr_out_valid`` is 0 and ``rr_in_*`` is
-ignored. A request held in the node is dropped, and the core discards its
-answer. The core keeps its cause bits. When it sees the ring reset end, it
+ignored, from the edges of section 2.2. A request held in the node is
+dropped, and the core discards its answer. The core keeps its cause bits. When it sees the ring reset end, it
 sends a new event if any enabled cause bit is set, so an event that was
 waiting or lost in the reset is sent again.
 
 8.3 Time-base reset
 -------------------
 
-The time base's running flag falls at the first ``tb_clk`` edge of the
-reset, and its count clears one cycle later. The core ignores the count
+The time base's running flag falls at edge 3 of the reset (section 2.2), and
+its count clears one cycle later. The core ignores the count
 while the flag is low and takes a new baseline when it rises. Core time
 therefore holds during the reset and resumes without a jump. Gate lists and
 shapers see no ticks meanwhile.

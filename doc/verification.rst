@@ -889,3 +889,164 @@ In Verilator a ring reset launched straight after a wait on ``core_clk``
 once showed ``rr_out_valid`` at 1 four ``rr_clk`` edges into the reset. The
 ``fitcause`` run now starts each ring reset one ``rr_clk`` edge after its
 last wait, and the cause of the first failure was not found.
+
+8 Release 1.2
+=============
+
+Release 1.2 is the 1 GHz grade of the release 1.1 function, with the RTL
+unchanged. It gives the reset edges of every domain (Massasauga-TAS
+interface, section 2.2) and checks them at exactly those edges, and it adds
+a unit testbench of the cause logic. The testbench change is applied as a
+patch after the one of release 1.1, and adds ``tas_tb_edges.svh``, included
+with the runs, and ``tas_cause_tb.sv``. The design lists twelve runs already,
+so the new runs stand beside its bench, in the project's simulator through
+``make grade-unit`` and ``make grade-edges`` and in Verilator as further
+benches of the sign-off.
+
+8.1 Ring reset in Verilator
+---------------------------
+
+The testbench drives each reset with a nonblocking assignment in the time
+step of a clock edge. The project's simulator applies it after every
+process of that edge, as the language defines. Verilator makes it visible
+to the other processes of the same edge. The design sees the same edge
+count in both, because its tree register takes the synchronizer's output
+of before the edge. The ring model counted low samples of ``rr_rst_n``, so
+in Verilator it took the edge of the fall as the first edge of the reset
+and checked ``rr_out_valid`` at the design's third edge, one edge before the
+output register resets. A frame that the node put out at its second edge
+then failed the check. In the project's simulator the same check fell on
+the design's own edge with no margin.
+
+The trace of the first ring reset of the ``fitcause`` run at 1.0 ns, as the
+original timing placed it, shows the two orders. The fall is driven at the
+edge of 92,648.137 ns.
+
+============ ========= ============== ============== =================
+Edge (ns)    Simulator ``rr_rst_n``   Low edges      ``rr_out_valid``
+                       at the edge    counted        sampled
+============ ========= ============== ============== =================
+92,648.137   project   1              0              0
+92,648.137   Verilator 0              1              0
+92,678.137   project   0              3              1
+92,678.137   Verilator 0              4              1, check fails
+============ ========= ============== ============== =================
+
+The ring model now counts the low edges from the time of the fall, which
+every driver of ``rr_rst_n`` records, and an edge in the time step of the
+fall is never counted. The ``fitcause`` run is back at its original timing,
+each ring reset started straight after its last wait, and passes in both
+simulators.
+
+8.2 The resetedges run
+----------------------
+
+The run resets each domain alone 25 times, for every pair of five fall
+phases and five release phases. The phases are 5% of a cycle after an
+edge, mid-cycle, 5% before an edge, on an edge by a nonblocking assignment
+in its time step, and on an edge by a blocking assignment one period after
+the edge before, which leaves the order of the two to the simulator. Edges
+are numbered from the time of the change, and every output is sampled a
+quarter cycle after each edge. The checks are listed below.
+
+=========== ==================================================================
+Domain      Checks
+=========== ==================================================================
+rr_clk      The ring model fills every slot with a numbered frame. After edges
+            1 and 2 of the fall the exit carries the frame of the edge before,
+            from edge 3 on it is empty with every field 0. After the release
+            it stays so up to edge 5, and from edge 6 on it carries the frame
+            taken at the edge before.
+core_clk    With the core idle, ``txd_active`` and ``dma_cpl_ready`` are 1
+            after edges 1 and 2 of the fall and 0 from edge 3, up to edge 4 of
+            the release, and 1 from edge 5. ``txd_valid`` and
+            ``dma_req_valid`` stay 0. One adapter credit lands on edge 5 or
+            edge 6 of the release by turns, and ``STATUS`` must show it only
+            when it landed on edge 6.
+tb_clk      With the ticks stopped, a tick on edge 1 of the fall and one on
+            edge 5 of the release must add two ``TICK_NS`` to core time, and
+            ticks on edges 2 and 4 none. After a release on an edge the second
+            tick goes on edge 3.
+=========== ==================================================================
+
+A release on an edge may be taken at that edge, and its figures are then
+one edge earlier. The checker takes that shift from the output at the edge
+before the figure and then requires every release check of that reset to
+match it. Of the 20 releases on an edge among the ring and core resets of a
+run, the project's simulator took the 10 blocking ones at the edge itself,
+and Verilator all 20. No shift is allowed at an assertion. The run ends with
+a count of 850 checks.
+
+8.3 Cause logic unit testbench
+------------------------------
+
+``tas_cause_tb`` holds ``tas_regfile`` alone and plays the ring node's side
+of the crossing. Every global write takes effect in the same pipeline
+stage, so the edge at which ``CTRL.ISSUE_EN`` follows a write, found three
+times, gives the edge of a ``CAUSE`` clear. The testbench then places
+``FIT_FAIL``, alone or with bit 0 or bit 2, from three edges before to three
+edges after the clear of the same bits, with the bits clear or set before,
+and with all causes enabled or none, in 84 trials. Its reference applies
+the rules of the Massasauga-TAS interface, sections 6.4 and 7.1, edge by
+edge. After each trial ``CAUSE``, the number of events and the causes of the
+last event must equal the reference.
+
+8.4 Mutants of the new checks
+-----------------------------
+
+Each mutant is a change of the grade's RTL, kept as a case under
+``tests/cases/grade_mutant_*``. ``make grade-bench-selftest`` applies each
+one, requires every run of its ``runs.txt`` to fail, and requires the lines
+of its ``expected.txt``. The mutants and the first failed check are listed
+below.
+
+=================== =========================================== =================================================
+Case                Mutant                                      First failed check
+=================== =========================================== =================================================
+clear_wins_silent   clear of bit 3 wins over its set, no event  ``CAUSE`` reads 0 after a set at the clear's edge
+clear_wins_event    clear of bit 3 wins, its event still starts ``CAUSE`` reads 0 after a set at the clear's edge
+rise_no_clear       set at the clear's edge starts no event     one event fewer than the reference
+snapshot_no_fit     bit 3 missing from the event snapshot       event carries 0, 8 expected
+ctrl_stuck          ``CTRL.ISSUE_EN`` ignores writes            no commit edge found
+ring_reset_late     extra tree register in the ring node        exit not empty at edge 3 of the fall
+ring_reset_early    no tree register in the ring node           exit empty at edge 2 of the fall
+ring_valid_in_reset ``rr_out_valid`` set in ring reset          ring model: ``rr_out_valid`` is 1 in ring reset
+core_reset_late     extra tree register in the issue path       ``txd_active`` still 1 at edge 3 of the fall
+core_reset_early    no tree register in the fetch path          ``dma_cpl_ready`` 0 at edge 2 of the fall
+credit_ungated      credits taken while ``txd_active`` is low   a credit on edge 5 of the release counts
+credit_late         credits taken one edge after ``txd_active`` a credit on edge 6 of the release is lost
+tick_late           extra tree register before the time base    core time moved by 8 ns, 16 expected
+tick_early          no tree register before the time base       core time moved by 8 ns, 16 expected
+=================== =========================================== =================================================
+
+The four tree mutants of the ring and the core are also run with
+``+max_errors=5000``, and their release checks fail as well, at edge 6 or 5
+of a ring release and at edge 5 or 4 of a core release. The shift allowed at a release on an edge hides a release one edge early
+or late in 5 of the 25 ring resets, and the other 20 catch it.
+
+8.5 Results
+-----------
+
+The release 1.2 runs give the results below, on the grade's sources with
+the RTL of release 1.1.
+
+==================================== ====== ============================= =======================
+Runs                                 Result Project's simulator           Verilator 5.046
+==================================== ====== ============================= =======================
+12 runs of the design at 1.0 ns      pass   ``make bench``                sign-off bench item
+resetedges at 1.0 and 1.176 ns       pass   ``make grade-edges``          sign-off further bench
+``tas_cause_tb`` at 1.0 and 1.176 ns pass   ``make grade-unit``           sign-off further bench
+14 mutant cases                      fail   ``make grade-bench-selftest``
+release 1.1 testbench at 1.176 ns    pass   ``make eco-bench``            ECO sign-off bench item
+release 1.1 testbench at 1.0 ns      pass   ``make bench``                sign-off bench item
+==================================== ====== ============================= =======================
+
+The further benches run in the sign-off's coverage and mutant checks, not
+in its bench item, and not at a release.
+
+The clear of ``FIT_FAIL`` that wins over a set in the same cycle and also
+starts no event, the listed miss of release 1.1, is now caught by the unit
+testbench. A fall of a reset at an edge is taken as after the edge by both
+simulators, because the synchronizer's output changes only after its own
+clear. How close to an edge the layout keeps that order is not checked by
+the RTL runs.
