@@ -75,7 +75,7 @@ $(BUILD)/stamps/synth.stamp:     STAMP_INPUTS = $(RTL_FILES) $(DESIGN) constrain
 $(BUILD)/stamps/floorplan.stamp: STAMP_INPUTS = $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl -threads=$(THREADS) $(REFERENCE_FILES)
 $(BUILD)/stamps/pdn.stamp:       STAMP_INPUTS = $(FLOORPLAN) $(CONSTRAINTS) $(FLOW_COMMON) flow/pdn.tcl
 $(BUILD)/stamps/place.stamp:     STAMP_INPUTS = $(PDN) $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl -threads=$(THREADS)
-$(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/cts.tcl tools/tools.mk -threads=$(THREADS)
+$(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/cts.tcl flow/cts_hold.tcl flow/cts_finish.tcl tools/tools.mk -threads=$(THREADS)
 $(BUILD)/stamps/route.stamp:     STAMP_INPUTS = $(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/route.tcl -threads=$(THREADS)
 $(BUILD)/stamps/eco.stamp:       STAMP_INPUTS = $(ROUTED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/eco.tcl -threads=$(THREADS)
 $(BUILD)/stamps/final.stamp:     STAMP_INPUTS = $(ECO_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/final.tcl -threads=$(THREADS)
@@ -134,6 +134,7 @@ cts: $(CTS_DB)
 $(CTS_DB): $(BUILD)/stamps/cts.stamp
 	@echo "layout: clock trees, log $(LOGS)/5_cts.log"
 	@$(LAYOUT_ENV) $(call lay_out,flow/cts.tcl,$(LOGS)/5_cts.log)
+	@$(LAYOUT_ENV) $(call lay_out,flow/cts_hold.tcl,$(LOGS)/5_cts_hold.log)
 	@cat $(BUILD)/5_cts_slack.txt $(BUILD)/5_cts_skew.txt
 
 route: $(ROUTED)
@@ -262,9 +263,12 @@ $(PICTURE): $(FINAL_DEF) scripts/picture.py flow/settings.tcl
 # release 1.1 ECO on it. Each runs even when another fails, any failure
 # fails the target, and both verdicts are printed at the end.
 OWN_CHECKS := check-targets scan-sim xprop-sim view-check
+# The grade's LEF pins, outline, rows and macro places must also equal
+# those of release 1.0.
+GRADE_OWN_CHECKS := $(OWN_CHECKS) lef-pins check-floorplan
 
-signoff: $(FINAL_GDS) views paths eco-ready
-	@status=0; failed=""; eco_failed=""; \
+signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths
+	@status=0; failed=""; eco_failed=""; grade_failed=""; \
 	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(BUILD)/paths/signoff_paths.txt; \
@@ -273,8 +277,13 @@ signoff: $(FINAL_GDS) views paths eco-ready
 	$(PYTHON) scripts/path_excerpt.py $(ECO_SIGNOFF_OUT) > $(ECO_BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(ECO_BUILD)/paths/signoff_paths.txt; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { status=1; eco_failed="$$eco_failed $$check"; }; done; \
+	signoff run $(GRADE_SIGNOFF) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(GRADE_BUILD)/signoff.log || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(GRADE_SIGNOFF_OUT) > $(GRADE_BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(GRADE_BUILD)/paths/signoff_paths.txt; \
+	for check in $(GRADE_OWN_CHECKS); do $(MAKE) --no-print-directory grade-$$check || { status=1; grade_failed="$$grade_failed $$check"; }; done; \
 	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log); own checks $${failed:+FAIL:}$${failed:-pass}"; \
 	echo "release 1.1 ECO: $$(tail -1 $(ECO_BUILD)/signoff.log); own checks $${eco_failed:+FAIL:}$${eco_failed:-pass}"; \
+	echo "release 1.2 (1 GHz grade): $$(tail -1 $(GRADE_BUILD)/signoff.log); own checks $${grade_failed:+FAIL:}$${grade_failed:-pass}"; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -292,7 +301,7 @@ ci-flow: place check-floorplan
 
 check-floorplan: $(PLACED)
 	@$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) \
-	    --settings flow/settings.tcl --lef $(CELL_LEFS)
+	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(if $(FLOW_REFERENCE),--reference $(FLOW_REFERENCE)/2_floorplan.def)
 
 # The bad case must fail with faults, not pass and not stop unread.
 check-floorplan-selftest:
@@ -303,7 +312,13 @@ check-floorplan-selftest:
 	if [ $$status -ne 1 ]; then echo "selftest: expected exit 1, got $$status"; exit 1; fi; \
 	for fault in $$(grep -v "^#" tests/cases/bad_floorplan/expected.txt); do \
 	    grep -q "FAULT.*$$fault" $(LOGS)/check_floorplan_selftest.log || { echo "selftest: no fault for $$fault"; exit 1; }; \
-	done; echo "check-floorplan-selftest: PASS, the bad case fails as expected"
+	done
+	@set +e; $(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan/placed.def \
+	    --netlist tests/cases/bad_floorplan/netlist.v --settings flow/settings.tcl --lef $(CELL_LEFS) \
+	    --reference tests/cases/bad_floorplan_reference/reference.def > $(LOGS)/check_floorplan_reference.log; \
+	status=$$?; set -e; cat $(LOGS)/check_floorplan_reference.log; \
+	$(call expect_failure,$(LOGS)/check_floorplan_reference.log,tests/cases/bad_floorplan_reference)
+	@echo "check-floorplan-selftest: PASS, the bad cases fail as expected"
 
 # The flow's own checks stop on spoilt inputs, and a misspelt port in
 # the constraints is found in the log.
@@ -509,6 +524,8 @@ TARGETS_DIR   := $(BUILD)/targets
 TARGET_DEF    ?= $(BUILD)/final.def
 TARGET_SPEF   ?= $(wildcard $(BUILD)/final.spef)
 SKEW_SCHEDULE := doc/skew_schedule.rst
+# The grade plans its offsets in a section of its own.
+SKEW_SCHEDULE_SECTION ?=
 
 # A timer that stops leaves its dump without an end line, which the
 # check reads as not run.
@@ -521,6 +538,7 @@ check-targets:
 	fi
 	@$(PYTHON) scripts/check_targets.py --floorplan $(BUILD)/2_floorplan.def --netlist $(NETLIST) \
 	    --final $(TARGET_DEF) --arrivals $(TARGETS_DIR)/arrivals.txt --schedule $(SKEW_SCHEDULE) \
+	    $(if $(SKEW_SCHEDULE_SECTION),--schedule-section "$(SKEW_SCHEDULE_SECTION)") \
 	    --hold-classes $(BUILD)/paths/hold_classes_fast.txt --lef $(CHECK_LEFS) | tee $(TARGETS_DIR)/verdict.txt
 
 # Each case holds only the inputs of the targets it spoils, so the
@@ -559,10 +577,20 @@ ci-function: ci-tools
 ci-eco: ci-tools eco-src
 	signoff run signoff/massasauga_tas_eco.toml -j 8 --only lock,design,bench --out $(CI_OUT)/eco
 
+# Release 1.2: lock, design and testbench of the grade's configuration,
+# and the grade's flow through placement with its early run and the
+# equivalence of its placed netlist.
+ci-grade: ci-tools grade-src
+	signoff run $(GRADE_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/grade
+
+CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest \
+            equivalence early xprop-sim ci-eco eco-bench eco-bench-selftest \
+            ci-grade grade-bench grade-tests grade-bench-selftest grade-ci-flow grade-equivalence grade-early \
+            lef-pins-selftest
+
 ci: ci-tools
 	@passed=0; failed=0; \
-	for step in ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest equivalence early xprop-sim \
-	        ci-eco eco-bench eco-bench-selftest; do \
+	for step in $(CI_STEPS); do \
 	    echo "=== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
@@ -826,7 +854,7 @@ GRADE_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz
 
 GRADE_VARS := BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
               FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" SIGNOFF_CONFIG=$(GRADE_SIGNOFF) \
-              SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) PICTURE=doc/layout.png
+              SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) PICTURE=doc/layout.png SKEW_SCHEDULE_SECTION="8.2 Schedule"
 
 .PHONY: grade-src
 
@@ -854,4 +882,24 @@ grade-%: $(GRADE_SRC)/done $(FLOORPLAN) FORCE
 endif
 
 # Release 1.2 tests of the reset latency and the cause logic
--include tests/tests_1_2.mk
+include tests/tests_1_2.mk
+
+# ------------------------------------------------------------------
+# Release 1.2: LEF pins against release 1.0
+# ------------------------------------------------------------------
+
+.PHONY: lef-pins lef-pins-selftest
+
+REFERENCE_LEF := $(FLOW_BUILD)/views/massasauga_tas.lef
+
+lef-pins:
+	@$(PYTHON) scripts/lef_pins.py --lef $(VIEWS)/massasauga_tas.lef --reference $(REFERENCE_LEF)
+
+# The case's view has one pin moved by one track from its reference,
+# and the comparison must fail on it.
+lef-pins-selftest: | $(LOGS)
+	@set +e; $(PYTHON) scripts/lef_pins.py --lef tests/cases/lef_pins_moved/view.lef \
+	    --reference tests/cases/lef_pins_moved/reference.lef > $(LOGS)/lef_pins_selftest.log; status=$$?; set -e; \
+	cat $(LOGS)/lef_pins_selftest.log; \
+	$(call expect_failure,$(LOGS)/lef_pins_selftest.log,tests/cases/lef_pins_moved)
+	@echo "lef-pins-selftest: PASS, a moved pin fails"

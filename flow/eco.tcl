@@ -52,6 +52,35 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# A port net that the router took far around the macros is routed again,
+# since the timing views lump it into the port's pin load. Its buffer
+# pin is joined again, which marks the net for the incremental router.
+if {$port_detour_limit ne ""} {
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {[$port getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getWire] eq "NULL"} continue
+        set box [$port getBBox]
+        set away 0
+        foreach term [$net getITerms] {
+            lassign [[$term getInst] getLocation] x y
+            set away [expr {max($away, abs($x - [$box xMin]) + abs($y - [$box yMin]))}]
+        }
+        set length [[$net getWire] getLength]
+        if {$length <= $port_detour_limit * $away + 10 * [$block getDefUnits]} continue
+        puts [format "eco: port net %s routed %.1f um for %.1f um, routed again" [$net getName] \
+            [expr {double($length) / [$block getDefUnits]}] [expr {double($away) / [$block getDefUnits]}]]
+        dict unset standing [$net getName]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach term [$net getITerms] {
+            $term disconnect
+            $term connect $net
+        }
+        $net setDoNotTouch $kept
+    }
+}
+
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp

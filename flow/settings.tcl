@@ -115,6 +115,8 @@ set skew_groups {
 }
 
 set hold_margin       10.0
+# Hold repair behind the tree in a session of its own.
+set hold_own_session  0
 
 # ------------------------------------------------------------------
 # Routing
@@ -135,6 +137,9 @@ set route_slack_limit  12.0
 # ------------------------------------------------------------------
 
 set eco_hold_margin    5.0
+# Port nets longer than this many times the distance to their loads,
+# plus 10 um, are routed again on the routed layout; empty for none.
+set port_detour_limit  ""
 
 # Fill of every threshold flavour, since the rows hold both implants.
 set fill_masters       {FILLER FILLERxp5}

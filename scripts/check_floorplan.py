@@ -5,6 +5,7 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
 usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --settings flow/settings.tcl --lef LEF...
+                          [--reference FLOORPLAN.def]
 
 Prints one line for each fault and exits 1 if there is any, 2 if an input
 cannot be read.
@@ -84,7 +85,7 @@ def sections(text, name):
     return match[1] if match else ""
 
 
-def read_def(path):
+def read_def(path, unplaced=False):
     text = open(path).read()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -101,7 +102,7 @@ def read_def(path):
             name = match[1].replace("\\", "")
             design["components"][name] = {"master": match[2], "x": int(match[4]) / scale, "y": int(match[5]) / scale,
                                           "orient": match[6]}
-        elif item.strip():
+        elif item.strip() and not (unplaced and re.fullmatch(r"-\s+\S+\s+\S+", item.strip())):
             raise Unreadable(f"{path}: unplaced or unparsed component: {item.strip()[:80]}")
     for item in sections(text, "PINS").split(";"):
         if not item.strip():
@@ -169,6 +170,31 @@ def check_utilization(design, masters, settings, synthesized, faults):
         faults.append(f"settings: core_utilization is {target}, the target is 0.54")
     if abs(start - 0.54) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization at start {100 * start:.1f}%, the target is 54%")
+
+
+def check_reference(design, reference, masters, faults):
+    """A grade that takes another layout's place keeps its outline, rows, macros and pins."""
+    if design["die"] != reference["die"]:
+        faults.append(f"reference: outline {design['die']} differs from {reference['die']}")
+    if sorted(design["rows"]) != sorted(reference["rows"]):
+        faults.append(f"reference: {len(design['rows'])} rows differ from the reference's {len(reference['rows'])}")
+    for name, one in reference["components"].items():
+        if masters.get(one["master"], {}).get("class") != "BLOCK":
+            continue
+        placed = design["components"].get(name)
+        if placed is None:
+            faults.append(f"reference: macro {name} is missing")
+        elif (placed["x"], placed["y"], placed["orient"]) != (one["x"], one["y"], one["orient"]):
+            faults.append(f"reference: macro {name} moved from ({one['x']}, {one['y']}) {one['orient']} "
+                          f"to ({placed['x']}, {placed['y']}) {placed['orient']}")
+    signals = {name: pin for name, pin in reference["pins"].items() if not pin["supply"]}
+    placed = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
+    for name in sorted(signals.keys() ^ placed.keys()):
+        faults.append(f"reference: pin {name} is in only one of the layouts")
+    for name in sorted(signals.keys() & placed.keys()):
+        if placed[name] != signals[name]:
+            faults.append(f"reference: pin {name} moved from {signals[name]} to {placed[name]}")
+    print(f"reference: {len(signals)} pins, {sum(masters.get(one['master'], {}).get('class') == 'BLOCK' for one in reference['components'].values())} macros compared")
 
 
 def check_macros(design, masters, settings, faults):
@@ -368,6 +394,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reference", help="floorplan DEF whose outline, rows, macros and pins the layout keeps")
     arguments = parser.parse_args()
 
     try:
@@ -378,12 +405,17 @@ def main():
         if missing:
             raise Unreadable(f"no LEF for {sorted(missing)[:5]}")
         synthesized = netlist_area(arguments.netlist, masters)
+        reference = read_def(arguments.reference, unplaced=True) if arguments.reference else None
     except (OSError, Unreadable) as problem:
         print(f"check_floorplan: cannot check: {problem}")
         return 2
 
     faults = []
-    check_utilization(design, masters, settings, synthesized, faults)
+    # A layout that keeps a reference's outline is not sized from its own netlist.
+    if reference:
+        check_reference(design, reference, masters, faults)
+    else:
+        check_utilization(design, masters, settings, synthesized, faults)
     check_macros(design, masters, settings, faults)
     check_pins(design, settings, faults)
     check_layers(settings, faults)

@@ -186,10 +186,21 @@ def read_arrivals(path, layout):
     return dump
 
 
-def read_schedule(path):
-    """Planned SS and FF offsets by group, from the skew schedule's table."""
+def read_schedule(path, section=None):
+    """Planned SS and FF offsets by group, from the skew schedule's table.
+
+    With a section heading, the first group table after that heading is read.
+    """
     text = pathlib.Path(path).read_text().splitlines()
+    first = 0
+    if section:
+        headings = [index for index, line in enumerate(text) if line.strip() == section]
+        if len(headings) != 1:
+            raise Unreadable(f"{path}: {len(headings)} headings read '{section}', expected one")
+        first = headings[0]
     for start, rule in enumerate(text):
+        if start < first:
+            continue
         if not re.fullmatch(r"=+( +=+)+\s*", rule):
             continue
         spans = [match.span() for match in re.finditer(r"=+", rule)]
@@ -297,8 +308,9 @@ def check_clocks(results, arguments):
         if means is None:
             raise NotRun("no flop mean to measure offsets from")
         if arguments.schedule and pathlib.Path(arguments.schedule).exists():
-            planned = read_schedule(arguments.schedule)
-            print(f"    planned offsets from {arguments.schedule}")
+            planned = read_schedule(arguments.schedule, arguments.schedule_section)
+            print(f"    planned offsets from {arguments.schedule}"
+                  + (f", section {arguments.schedule_section}" if arguments.schedule_section else ""))
         else:
             planned = dict(dump["groups"])
             print("    planned offsets from the flow settings, as the skew schedule document is not written yet")
@@ -442,6 +454,7 @@ def main():
     parser.add_argument("--final", help="DEF of the final layout")
     parser.add_argument("--arrivals", help="clock arrivals that the timer dumped from the final layout")
     parser.add_argument("--schedule", help="skew schedule document with the planned offsets")
+    parser.add_argument("--schedule-section", help="heading of the section whose group table holds the plan")
     parser.add_argument("--hold-classes", help="hold buffers by cause from the path report")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
