@@ -37,6 +37,28 @@ runs them a second time with the ECO's folder, the patched design file and
 its synthesized netlist, with the ECO database and the chain report of the
 ECO log (``make eco-own-checks``).
 
+The 1 GHz grade runs the four checks in its own folder (``make
+grade-check-targets`` and so on), with the target check reading the
+grade's offsets from the skew schedule document, section 8.2
+(``--schedule-section``). Two more checks hold the grade to the place of
+release 1.0 in the chip, as listed below.
+
+===================== ========================================== =================================
+Target                Checks                                     Input
+===================== ========================================== =================================
+``grade-lef-pins``    every pin of the grade's LEF view has the  the LEF views of the grade and of
+                      direction, use, layers and rectangles of   release 1.0
+                      the 1.0 view, and the size is the same
+``grade-check-        outline, rows, macro places and every pin  the grade's placed DEF and the
+floorplan``           equal those of the 1.0 floorplan, besides  1.0 floorplan DEF
+                      the chain and pin checks of the placement
+===================== ========================================== =================================
+
+Each fails on a bad case: ``make lef-pins-selftest`` moves one pin of a
+small view by one track, and ``make check-floorplan-selftest`` compares
+the bad floorplan case with a reference whose outline, rows, one macro and
+one pin differ. Both run in CI.
+
 Each check prints one line for each target, with the key first and the
 figure after it. That line is the row that ``signoff/pending`` takes while
 the target is missed (for example ``hold_buffer_area  9.1% of cell area``).

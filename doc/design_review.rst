@@ -126,3 +126,75 @@ E2    Rewiring ``event_data[3]`` leaves its 1.0 tie low      the tie cell stays,
       cell without a load, so either a start cell            start cell, and its net keeps only the        ``cells_removed`` 0;
       is removed or a dangling cell is left                  driver; section 12.3 counts that net          structure check
 ===== ============================================= ======== ============================================= ======================
+
+4 Release 1.2
+=============
+
+4.1 Findings on release 1.1
+---------------------------
+
+The review of release 1.1 raised four findings, each taken into release
+1.2 as listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Finding                                       Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+R1    The edge at which each domain's outputs take  serious  the interface document gives the assertion    ``resetedges`` run at
+      reset values after the reset input falls is            and release edges of every domain (section    25 phase pairs for
+      not specified, and a failing ``fitcause`` run          2.2); the cause of the failing run was a      each domain, both
+      was moved one edge later instead of being              testbench race, a reset driven right after a  simulators, both
+      explained                                              ring edge being seen at that edge by one      periods; ``fitcause``
+                                                             simulator only, and the ring model now counts at its original timing
+                                                             low edges from the time of the fall; no RTL   passes in both
+                                                             change                                        simulators
+R2    A clear of ``FIT_FAIL`` that wins over a set  medium   unit testbench of the cause logic, which      ``grade_mutant_clear_
+      in the same cycle and also suppresses the              drives a clear and a set in one core cycle    wins_silent`` and 13
+      event is not caught                                    (``tas_cause_tb``)                            other cases, make
+                                                                                                           grade-bench-selftest
+R3    The worst shift hold moved from +11.1 to      low      traced: the port budget's reference register  run record of release
+      +10.6 ps on ``scan_in[10]`` to                         changed, as the three new flops moved the     1.1, section 6
+      ``access_data[17]``, a path the ECO did not            mean arrival by 0.01 ps, and the new one sits
+      touch                                                  0.68 ps earlier at FF on its early clock path
+R4    The README has grown to about 20 KB with two  low      one picture of the newest layout, one table   README
+      pictures                                               with a column for each release, the status
+                                                             and the open list; release detail in the run
+                                                             records and ``doc/``
+===== ============================================= ======== ============================================= ======================
+
+4.2 The plan of the grade
+-------------------------
+
+The plan of the grade (specification, section 13) was read against the
+requirements by a reviewer who had no part in it, with the grade's first
+layout (run 036) at hand. Only faults shown by a failing case were
+reported. The reviewer confirmed the other rows of the carried path
+table, the Liberty ratios, the balance points of section 13.5, the limits
+file and the place of the grade in the chip (LEF pins, supply pins,
+outline and macros equal to release 1.0). The six faults are listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Failing case                                  Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+G1    The target check on the first layout prints   high     the cause was found in the flow: hold repair  check-targets on the
+      ``port: 855 buffers, 1.03% of cell area,               in the session that built the tree padded the grade, run 046:
+      FAIL over 1.0%``, and the plan derives no              completion-data inputs to twice the margin    port 760 buffers,
+      cause's cost                                           (1,759 buffers against 1,567 in a new         0.98%
+                                                             session on the same database); the grade
+                                                             repairs hold behind the tree in a session of
+                                                             its own (runs 039 to 046)
+G2    The register row takes +45.9 ps from the      medium   the row takes +39.8 ps from the path report   specification 13.2
+      sign-off, not the path report's +39.8 ps; at           and -136.2 ps timed at 1.000 ns
+      1.000 ns the path times at -136.2 ps
+G3    The scan row drops by 176 ps, but its         low      +319.1 ps, with the half-cycle check noted    specification 13.2
+      lockup latch is checked at the falling edge:
+      +319.1 ps at 1.000 ns
+G4    Section 13.5 cites a grade section of the     medium   section 8 of the skew schedule, with its own  check-targets of the
+      skew schedule that does not exist, and the             group table, which the grade's target check   grade reads that
+      target check reads only the 1.0 table                  reads (``--schedule-section``)                table
+G5    The grade's sign-off keeps only pins, pin     low      the reason names the floorplan check, which   check-floorplan with
+      order, outline and ports, and its reason               holds outline, rows, macros and pins to the   ``--reference``, in
+      says nothing else is held, so a moved macro            1.0 floorplan, with a bad case                the grade's own checks
+      would pass                                                                                           and CI
+G6    The plan says clock gates stay LVT, and all   low      the sentence says RVT                         specification 13.3
+      247 are ``ICGx1_ASAP7_75t_R``
+===== ============================================= ======== ============================================= ======================

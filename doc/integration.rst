@@ -316,6 +316,38 @@ The following were not compared.
 No worst port path of run 026 passes an SRAM. Only the earliest
 ``core_clk`` latency ends at an SRAM clock pin, and it is an estimate.
 
+5.2 The 1 GHz grade
+-------------------
+
+Release 1.2 hands over the same set of views of the grade's layout, under
+``build/grade`` (``make grade-gds``, ``grade-views``). Its outline, supply
+pins and every signal pin equal those of release 1.0, and its LEF pins
+are compared with 1.0's by ``make grade-lef-pins`` (669 pins equal in run
+046), so the grade takes the place of the 850 MHz part. Every port budget
+keeps its value in nanoseconds, so the neighbours need no change. Its
+Liberty views carry the grade's own arcs and a core period of 1.000 ns in
+their SDC. The worst difference of the grade's views against its flat
+block (run 046) is given below, in ps, as in section 5.1.
+
+=========================  ========  ========  ========
+Arc                        SS        TT        FF
+=========================  ========  ========  ========
+input setup                +0.88     +0.86     +0.89
+input hold                 -0.77     -0.95     -0.82
+clock to output, max       +0.64     +0.62     +0.55
+clock to output, min       -0.63     -0.75     -0.31
+clock latency, earliest    +0.21     +0.41     +0.41
+clock latency, latest      +0.39     +0.47     +0.52
+=========================  ========  ========  ========
+
+The core insertion delay of the grade is 289 ps at SS and 172 ps at FF
+(the target check), against 293 and 178 ps for release 1.0, so a top
+balanced to the 1.0 views sees the grade's registers a few ps early. Its
+power at the sustained workload at TT is 41.4 mW, of which 0.98 mW is
+leakage and 33.8 mW lies in the SRAM macros (an estimate), against
+37.5 mW and 0.94 mW for release 1.1. Its static drop is 1.14% on VDD and
+1.06% on VSS.
+
 6 Supplies and routing
 ======================
 

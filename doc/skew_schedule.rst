@@ -290,3 +290,93 @@ the mean arrival, which the block cannot change. The ring's buffers
 protect the ``rr_clk`` registers of the ring node (``slot_data`` and
 ``response_data`` first), whose paths include those
 from the ``rr_in`` ports.
+
+8 The 1 GHz grade
+=================
+
+8.1 Derivation
+--------------
+
+The grade is synthesized again, so both sides of every group change, and
+its schedule is derived from its own layout. The path report of the grade
+(run 046, ``make grade-paths``) gives the slack of each side at the
+offsets of section 2 and at zero offset, in the functional mode. Setup
+at SS is given below with the offset at which both sides would hold the
+same slack.
+
+====== ============== ============== ============== ============ ===============
+Group  Served (zero)  Losing (zero)  At plan        Balance      Both sides there
+====== ============== ============== ============== ============ ===============
+S1     +52.6          +229.2         +146.1/+128.4  -88 ps       +140.9
+S2     +171.1         +252.1         +246.3/+176.9  -41 ps       +211.6
+S3     +392.3         +660.1         +455.2/+597.2  hold only
+S4     +44.9          +186.1         +110.6/+124.8  -71 ps       +115.5
+====== ============== ============== ============== ============ ===============
+
+Hold at FF on the same paths is given below.
+
+====== ============== ============== ==============
+Group  Served (zero)  Losing (zero)  At plan
+====== ============== ============== ==============
+S1     -4.3           +179.0         +46.1/+129.0
+S2     +12.0          +175.3         +53.2/+134.1
+S3     -9.6           +203.7         +25.1/+168.2
+S4     +45.6          +73.4          +79.2/+36.0
+====== ============== ============== ==============
+
+The worst setup path of the grade (+30.6 ps, a shaper credit update) lies
+in no group, and at the offsets of release 1.0 every side of every group
+keeps at least +110 ps at SS. Moving a group to its balance would lift
+the worse side of S4 by 5 ps and of S1 by 12 ps and change no figure of
+the block. S1 and S3 still carry the hold of the cache and gate-list
+inputs, which would read -4.3 and -9.6 ps at zero offset, and an S4
+moved to -71 ps would take another 4 ps from the +36.0 ps of its losing
+side at FF. The grade therefore keeps the offsets of release 1.0, and
+the flow settings of the grade do not set them again.
+
+8.2 Schedule
+------------
+
+The groups and offsets of the grade are listed below.
+
+====== ================================================= ======== ======== ===========================================
+Group  Sinks                                             SS (ps)  FF (ps)  Paths served
+====== ================================================= ======== ======== ===========================================
+S1     ``u_fetch_path.u_desc_cache.u_bank_*.u_macro``    -100     -55      bank read to ``head_ready``, cache inputs
+                                                                           (hold)
+S2     ``u_fetch_path.u_prefetch.u_ctx_ram.u_macro``     -80      -44      context read to ``available_three``, context
+                                                                           inputs (hold)
+S3     ``u_schedule.u_gate_control.u_list_*.u_macro``    -60      -33      gate-list inputs (hold)
+S4     ``u_issue_path.u_arbiter`` eligibility registers  -60      -33      ``ring_after`` to ``pick_ring``
+====== ================================================= ======== ======== ===========================================
+
+8.3 Measured arrivals
+---------------------
+
+The arrivals below were measured on the final layout of the grade (run
+046) with extracted wires, one corner a session (``arrivals_*.txt`` of
+the path report). The plan gives SS and FF values only.
+
+====== ======= ============ ============== ============ ==============
+Group  Corner  Mean (ps)    Offset (ps)    Plan (ps)    Error (ps)
+====== ======= ============ ============== ============ ==============
+flops  SS      250.3        0              0            (skew 29.4)
+flops  TT      184.8        0              0            (skew 23.4)
+flops  FF      147.5        0              0            (skew 21.6)
+S1     SS      155.8        -94.5          -100         +5.5
+S1     TT      116.4        -68.4
+S1     FF      93.5         -54.0          -55          +1.0
+S2     SS      175.0        -75.3          -80          +4.7
+S2     TT      131.6        -53.2
+S2     FF      106.3        -41.2          -44          +2.8
+S3     SS      187.9        -62.4          -60          -2.4
+S3     TT      139.9        -44.9
+S3     FF      112.5        -35.0          -33          -2.0
+S4     SS      186.9        -63.4          -60          -3.4
+S4     TT      139.3        -45.5
+S4     FF      112.2        -35.3          -33          -2.3
+====== ======= ============ ============== ============ ==============
+
+The mean of every group lands within 6 ps of its plan at SS and FF, and
+its worst sink within 9.7 ps (the target check). The hold buffers
+of the grade are counted by cause in the specification, section 13.

@@ -530,3 +530,213 @@ nets rerouted                at most 100 about 45 new nets and 40 changed nets, 
 Filler cells are not counted, since the sign-off's comparison leaves them
 out. Every target of the specification holds for the ECO layout as for
 1.0, with the same limits.
+
+13 Release 1.2, the 1 GHz grade
+===============================
+
+13.1 Grade
+----------
+
+Release 1.2 is a speed grade of release 1.1. It has the release 1.1
+function (the frozen RTL with the ``FIT_FAIL`` cause of section 12) and
+runs the core clock at 1.000 ns (1 GHz). The register ring stays at
+100 MHz and the time base at 125 MHz, asynchronous as before, and scan
+shift stays at 100 MHz in 12 chains. The grade replaces the 850 MHz part
+in the same place in the chip. Outline, rows, unit regions, macro places,
+supply pins and every signal pin are those of the release 1.0 floorplan,
+so its LEF pins equal those of release 1.0, and every port budget keeps
+its value in nanoseconds. Every other target of this specification holds
+unchanged. The sustained workload must reach one descriptor every two
+cycles, 500 million per second. The limits stand in the grade's own
+locked limits file, which differs from that of release 1.0 only in the
+core period and the throughput goal.
+
+The grade is synthesized again from the release 1.1 RTL for 1.000 ns and
+laid out by the same flow. A path that threshold voltage, sizing,
+placement and skew cannot close may take an RTL change for timing. It
+keeps every latency and rate of this specification, the release 1.1
+testbench must pass on it at both periods, and it is proved equivalent to
+the release 1.1 RTL wherever its registers are kept.
+
+13.2 Paths carried to 1.000 ns
+------------------------------
+
+The worst setup path of each class of the release 1.1 layout at SS (run
+032, path report) is listed below with its slack at 1.176 ns and its
+slack with the same cells at 1.000 ns, timed on that layout with the
+grade's constraints. Every bound of these classes follows the core period,
+the port budgets included, because a budget fixed in nanoseconds takes the
+whole 176 ps from the logic between the port and its register. The scan
+path ends at a lockup latch, which is checked at the falling edge, so it
+loses half as much. The ring, time-base and shift paths keep their periods
+and are not listed.
+
+=================== ========================================================= ========== ==========
+Class               Worst path of release 1.1 (group)                         1.176 ns   1.000 ns
+=================== ========================================================= ========== ==========
+register            shaper credit update, ``idle[0]`` to ``credit[15]``       +39.8      -136.2
+S4 served side      eligibility to round robin, ``eligible[459]`` to          +89.2      -86.8
+                    ``last_ring[0]``
+S4 losing side      ring start to eligibility, ``ring_start_ring[4]`` to      +144.5     -31.5
+                    ``eligible[31]``
+S1 losing side      ``pick_ring[3]`` to the cache bank address                +153.5     -22.5
+S2 served side      ring context to the prefetch address adder                +163.2     -12.8
+port                ``txd_desc[79]`` to its pin                               +181.5     +5.5
+SRAM read           ring context to ``available_one``                         +322.1     +146.1
+scan                ``ctx_req_addr[6]`` to a lockup latch                     +407.1     +319.1
+crossing bound      ``held_addr[5]`` to ``access_address[5]``                 +664.2     +488.2
+eligibility loop    ``ctrl_issue_en`` to ``issue_ok``                         +709.2     +533.2
+=================== ========================================================= ========== ==========
+
+Five classes would miss by up to 136 ps, about 14% of the period. The
+sign-off of release 1.1 read the shaper path 6 ps better (+45.9 ps), since
+it picks its own reference register for the port budgets and times each
+corner in a session of its own. The
+means that close each of them are given in the next sections, in the order
+in which the flow applies them.
+
+13.3 Threshold voltages
+-----------------------
+
+The kit's SS tables give the delays below for a few common cells, at the
+middle of each table (20 ps input slew, 2.9 fF load, 5.8 fF for the
+inverter), relative to RVT.
+
+=========== ======= ======= =======
+Cell        RVT     LVT     SLVT
+=========== ======= ======= =======
+INVx2       100%    81%     68%
+NAND2x1     100%    81%     69%
+AO21x1      100%    76%     62%
+OR3x1       100%    78%     64%
+AO32x1      100%    77%     64%
+=========== ======= ======= =======
+
+A cone in RVT gains about 20% from LVT, and one in LVT gains 15 to 18%
+more from SLVT. Release 1.1 placed 68% of its logic in RVT, but its
+critical cones are already LVT (the 28 gates of the shaper credit path
+are all LVT), so the grade needs SLVT and new structure on those cones.
+
+Synthesis for the grade maps the logic at 1.000 ns from the LVT, RVT and
+SLVT libraries, and keeps flops, latches and clock buffers in LVT and the
+clock gates in RVT as before, so the trees and the hold of every flop start where release
+1.0 left them. Synthesis takes SLVT only where a path needs it, and the
+repair of the layout may swap a further cell only on a failing path. The
+SLVT share is planned at under 10% of the cells against the limit of 25%,
+and hold buffers stay RVT. At FF the faster cells shorten the short paths
+by 14 to 32% (the same cells at FF), so hold repair pads more of them. The
+budgets by cause of section 10.3 are kept.
+
+13.4 Structure, sizing and placement
+------------------------------------
+
+At 1.176 ns synthesis built the credit update of each shaper as a ripple
+of 16 majority gates and four other gates (about 720 ps of the 1,328 ps
+arrival). At 1.000 ns
+synthesis is given the tighter clock and rebuilds such adders and
+compares with shorter carry paths, which is the main gain on the register
+class. The charge of an issue is computed once for all classes in
+carry-save form, and the full-adder cells of that form sit on the path
+from ``txd_desc`` to ``charge_sum`` after placement, where repair must
+size them or rebuild them.
+
+The repair behind the clock tree sizes and rebuffers the failing paths
+with the set-up margin of release 1.0. The unit regions of release 1.0
+stay, so the sources of the critical cones stay near their loads: the
+shaper cone runs from the class registers in the west region to the
+shapers in the gate region, and the eligibility cone lies within the pick
+region. No cell of the grade is fenced beyond the first placement.
+
+13.5 Skew schedule
+------------------
+
+Each group's offset trades slack between its served and losing sides.
+From the release 1.1 path report, with the slack of each side at zero
+offset less 176 ps, the balance points at SS are those below. The FF
+offset is 0.55 times the SS offset (section 8.2).
+
+====== ================ ================ ============ ==================
+Group  Served at zero   Losing at zero   Balance      Both sides there
+====== ================ ================ ============ ==================
+S1     -51.0            +84.6            -68 ps       +16.8
+S2     -95.3            +262.6           -179 ps      +83.4
+S3     hold only                                      
+S4     -145.3           +25.9            -86 ps       -59.7
+====== ================ ================ ============ ==================
+
+S1 and S2 can therefore close by skew alone, and S4 cannot, since moving
+its offset only shares a 120 ps deficit between its two sides. S4 must
+gain its slack from structure and threshold voltage. The schedule of the
+grade is derived again from the grade's own placed paths, since
+resynthesis changes both sides of every group (the Massasauga-TAS skew
+schedule, section 8). Moving S4 early by 26 ps would cost about 14 ps of
+hold at FF on its served side, the paths from the eligibility registers
+to the pick and pointer registers, which the hold repair pads within the
+budget of the losing sides.
+
+13.6 Fallback and attempts
+--------------------------
+
+The grade is judged at placement and after the tree, and detailed routing
+starts only when the worst slack is near zero. A class that still misses
+after an attempt is fixed at its cause in the next. The attempts are
+planned in this order: the release 1.0 flow with SLVT in synthesis and
+repair (attempt 1), the skew schedule derived again for the grade
+(attempt 2), and LVT for all logic with setup repair before the tree
+(attempt 3). If 1.000 ns is missed after three such attempts, the miss
+stays open with its best figure and cause, and the shortest period that
+the best layout meets is given.
+
+13.7 Result
+-----------
+
+Attempt 1 met 1.000 ns, so attempts 2 and 3 were not needed for timing.
+Synthesis at 1.000 ns rebuilt the credit update and the prefetch select
+with shorter carry paths, and took 1,691 SLVT cells on the critical
+cones (4.3%), with its estimate of the layout meeting the clock. The
+release 1.0 flow, unchanged but for SLVT in its libraries, then closed
+the grade after the tree (+23.6 ps at SS) and after routing. The derived
+schedule (the Massasauga-TAS skew schedule, section 8) showed every side
+of every group at least 110 ps clear of the block's worst path, so the
+offsets of release 1.0 are kept.
+
+The first layout broke the budget of the port cause (1.03% of cell
+area). Hold repair in the session that had built the tree padded the
+completion-data inputs to about twice the margin, since a new session on
+the same database needed 1,567 buffers where that session placed 1,759.
+The grade repairs hold behind the tree in a session of its own. Two
+port nets of the completion data were routed 60 and 70 um around the
+cache macros, and the timing view of one of them differed from the flat
+block by up to 3.4 ps, so the grade's ECO stage routes such nets again.
+The runs are recorded in ``runs/`` (runs 035 to 049).
+
+The threshold voltages of the final layout of the grade (run 046) are
+given below, by count of cells without fill and taps, beside release 1.0.
+
+============ ================ ================
+Flavour      Release 1.0      Grade
+============ ================ ================
+RVT          32,650 (68.0%)   30,601 (65.0%)
+LVT          15,341 (32.0%)   13,782 (29.3%)
+SLVT         0                2,730 (5.8%)
+============ ================ ================
+
+The hold buffers of the grade by cause are given below, in percent of
+its cell area of 7,187.1 um2, against the budgets of section 10.3.
+
+============================================ ========== ========= ==========
+Cause                                        Buffers    Share (%) Budget (%)
+============================================ ========== ========= ==========
+scan inputs and lockup latches               1,140      1.24      2.0
+ports                                        760        0.98      1.0
+register ring                                447        0.52      1.0
+losing sides of the skew groups S1 to S4     0          0         0.5
+crossings between clocks                     0          0         0.2
+other register paths                         121        0.13      0.5
+total                                        2,468      2.87      8.0
+============================================ ========== ========= ==========
+
+The port cause uses 98% of its budget, the fullest of all. Nearly every
+port buffer pads a completion-data input, whose capture register sits
+behind its entry clock gate about 19 ps later at FF than the register at
+the mean arrival that the port budgets count from.

@@ -192,3 +192,41 @@ the same commit.
 The sign-off DRC drew its default windows (38 of 189) on the ECO layout,
 and no further seeds were run. The view check covers the functional mode
 alone, as for 1.0.
+
+8 The worst shift hold of run 032
+=================================
+
+The sign-off read the worst shift hold at FF as +11.1 ps on release 1.0
+and +10.6 ps on the ECO layout, on ``scan_in[10]`` to
+``u_regfile.access_data[17]$_DFF_P_/SI``, a path the ECO did not touch.
+The path was timed again on both layouts at FF in shift mode with the
+sign-off's own timing script, on its database and parasitics for 1.1 and
+on ones rebuilt in the same way from the 1.0 final DEF. The port budgets
+count from the register at the mean ``core_clk`` arrival. The three new
+flops and the load they add to their leaves moved that mean by 0.010 ps
+(147.830 to 147.840 ps), and the register nearest it changed from
+``u_schedule.u_lookahead.g_lane[1].u_lane.b_time[9]`` to
+``u_fetch_path.u_desc_cache.g_entry[1].data[56]``. The two are 0.014 ps
+apart at their midway arrivals, but the new one lies behind a clock gate
+and its early arrival, from which the input budget of the hold check
+starts, is 0.684 ps earlier. The data path did not change.
+
+The terms of the check are given below (ps, FF, shift mode).
+
+================================== ================ ================ ============
+Term                               1.0              1.1              Change
+================================== ================ ================ ============
+``core_clk`` sinks                 8,451            8,454            +3
+mean ``core_clk`` arrival          147.830          147.840          +0.010
+input budget start (reference)     136.850          136.166          -0.684
+data path, port to ``SI``          55.688           55.688           0
+capture clock at the flop          167.022          167.119          +0.097
+uncertainty and library hold       14.152           14.154           +0.002
+slack                              +11.364          +10.581          -0.783
+================================== ================ ================ ============
+
+The sessions of the path report choose their reference registers
+by another route through the same helper and read these slacks about
+1 ps higher, so the sign-off's own timing script was used. The rise of
+0.23 fF on the capture leaf's root net, which moves its clock by
+0.097 ps, was not traced further.

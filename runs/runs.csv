@@ -31,3 +31,16 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 032,2026-12-23,4ed21ef,release 1.1 ECO sign-off PASS (make eco-signoff --record; ECO hold margin 10 ps; own checks pass),45.9,0.0,10.6,0,0,7262.7
 033,2026-12-23,4ed21ef (clean clone),whole sign-off of 1.0 and the 1.1 ECO: both SIGNOFF PASS (make signoff --record; 1.0 final DEF equal to run 029; ECO DEF equal to run 032; own checks pass on both),45.9,0.0,10.6,0,0,7262.7
 034,2026-12-23,82f824a (clean clone; release 1.1),whole sign-off of 1.0 and the 1.1 ECO: both SIGNOFF PASS (make signoff --record; 1.0 final DEF equal to run 029; ECO DEF equal to run 032; own checks pass on both) and ECO signoff run --release PASS,45.9,0.0,10.6,0,0,7262.7
+035,2026-12-23,db4e2c6 and working tree,grade synthesis at 1.000 ns with LVT+RVT / LVT / LVT+RVT+SLVT logic (estimate missed by 32 / missed by 4 / met; SLVT chosen),,,,,,
+036,2026-12-23,db4e2c6 and working tree,grade attempt 1: 1.0 flow with SLVT (flow final report; port hold cause 1.03% over its 1.0% budget),16.5,0.0,11.5,0,0,7194.3
+037,2026-12-23,run 036 layout,grade signoff --only slack electrical clocks: pass,,,,,,
+038,2026-12-23,run 036 layout,grade whole sign-off: 29 passed; record failed (written only with --record),24.1,0.0,11.0,0,0,7194.3
+039,2026-12-23,working tree,grade trial: hold trim on the routed layout (port cause 1.06%; taken back),16.5,0.0,11.5,0,0,7174.3
+040,2026-12-23,working tree,grade trial: hold margin 6 ps and BUFx2 alone (port cause 1.15%; taken back),23.8,0.0,11.0,0,0,7204.1
+041,2026-12-23,working tree,grade trial: hold margin 6 ps (port 896 buffers 75.7 um2; taken back),,,,,0,
+042,2026-12-23,working tree,diagnosis: tree stage's pre-hold database repaired in a new session: 1567 hold buffers against 1759 in the stage,,,,,,
+043,2026-12-23,working tree,grade: hold repair behind the tree in its own session (port cause 0.98%; target check pass),30.6,0.0,11.5,0,0,7187.1
+044,2026-12-23,run 043 layout,grade whole sign-off: 29 passed; record failed (written only with --record),38.4,0.0,11.4,0,0,7187.1
+045,2026-12-23,run 043 layout,grade view check: FAIL dma_cpl_data[4] by up to 3.4 ps (port net routed 70 um),,,,,,
+046,2026-12-23,aa44e70,grade: detoured port nets routed again in the ECO stage; view check pass (0.95 ps); own checks pass; final DEF e404b3af,30.6,0.0,11.5,0,0,7187.1
+047,2026-12-23,run 046 layout,grade drc alone with seeds 10 to 15,,,,,,
