@@ -732,39 +732,6 @@ moves in the cycle after each read lands, so the repeated reads either
 reload the row that has just become current or leave a stale next entry,
 and the planned ends then drift for good.
 
-7 Not checked
-=============
-
-The limits of the testbench are listed below.
-
-================================================ =====================================================
-Case                                             Reason
-================================================ =====================================================
-``TIME_LO`` and ``TIME_HI`` across a wrap of the core time reaches 2**32 ns after 4.3 s at the
-low half (O12)                                   largest ``TICK_NS``, far beyond a run. The runs check
-                                                 that ``TIME_HI`` returns the half captured by
-                                                 ``TIME_LO``, which is 0 throughout.
-RING_CTRL write and a completion or a DMA error  the testbench cannot place a register write on a
-of the same ring in one cycle (section 9)        given core cycle. Completions of a ring wait while
-                                                 its RING_CTRL write is in flight.
-CAUSE write of 1 and the same cause set in one   as above. A cause set between the write and its
-cycle (section 9)                                answer is accepted either way and read back.
-priority, round robin and lost pick slots while  a failed fit is not seen at the ports. The gate,
-a list runs                                      fit and window checks cover those runs.
-scan shift                                       ``scan_en`` and ``test_mode`` are held at 0
-catch-up rate after a swap in the past, at the   register reads are far slower than the rate, so the
-block's ports                                    top-level testbench checks the state 400 ns after
-                                                 the swap, one class at a time. The rate is checked
-                                                 on the gate control alone (section 3.10)
-small drift of the planned ends in the long      ``GATE_STATUS`` is checked within the window of its
-list of the ``swap`` run                         read and ``BUDGET`` from above only, so a drift of a
-                                                 few ns is seen only by the catch-up phase, whose
-                                                 ticks are stopped
-list rows past ``LAST`` that were never written  they read as zero, so a class that ran through them
-                                                 would add no time. Only the catch-up phase puts a
-                                                 trap entry behind ``LAST``
-================================================ =====================================================
-
 7 Release 1.1
 =============
 
@@ -1050,3 +1017,36 @@ testbench. A fall of a reset at an edge is taken as after the edge by both
 simulators, because the synchronizer's output changes only after its own
 clear. How close to an edge the layout keeps that order is not checked by
 the RTL runs.
+
+9 Not checked
+=============
+
+The limits of the testbench are listed below.
+
+================================================ =====================================================
+Case                                             Reason
+================================================ =====================================================
+``TIME_LO`` and ``TIME_HI`` across a wrap of the core time reaches 2**32 ns after 4.3 s at the
+low half (O12)                                   largest ``TICK_NS``, far beyond a run. The runs check
+                                                 that ``TIME_HI`` returns the half captured by
+                                                 ``TIME_LO``, which is 0 throughout.
+RING_CTRL write and a completion or a DMA error  the testbench cannot place a register write on a
+of the same ring in one cycle (section 9)        given core cycle. Completions of a ring wait while
+                                                 its RING_CTRL write is in flight.
+CAUSE write of 1 and the same cause set in one   as above. A cause set between the write and its
+cycle (section 9)                                answer is accepted either way and read back.
+priority, round robin and lost pick slots while  a failed fit is not seen at the ports. The gate,
+a list runs                                      fit and window checks cover those runs.
+scan shift                                       ``scan_en`` and ``test_mode`` are held at 0
+catch-up rate after a swap in the past, at the   register reads are far slower than the rate, so the
+block's ports                                    top-level testbench checks the state 400 ns after
+                                                 the swap, one class at a time. The rate is checked
+                                                 on the gate control alone (section 3.10)
+small drift of the planned ends in the long      ``GATE_STATUS`` is checked within the window of its
+list of the ``swap`` run                         read and ``BUDGET`` from above only, so a drift of a
+                                                 few ns is seen only by the catch-up phase, whose
+                                                 ticks are stopped
+list rows past ``LAST`` that were never written  they read as zero, so a class that ran through them
+                                                 would add no time. Only the catch-up phase puts a
+                                                 trap entry behind ``LAST``
+================================================ =====================================================
