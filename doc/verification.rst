@@ -869,6 +869,8 @@ with the runs, and ``tas_cause_tb.sv``. The design lists twelve runs already,
 so the new runs stand beside its bench, in the project's simulator through
 ``make grade-unit`` and ``make grade-edges`` and in Verilator as further
 benches of the sign-off.
+The ``fitcause`` run also gains a phase on failed fits while other classes
+change entry (section 8.4).
 
 8.1 Ring reset in Verilator
 ---------------------------
@@ -958,7 +960,36 @@ the rules of the Massasauga-TAS interface, sections 6.4 and 7.1, edge by
 edge. After each trial ``CAUSE``, the number of events and the causes of the
 last event must equal the reference.
 
-8.4 Mutants of the new checks
+8.4 Stale blocks in the fitcause run
+------------------------------------
+
+The blocked flag of a ring whose head fails the fit is set two cycles after
+its pick. When a packet-done report or an entry change of the picked class
+clears the blocked flags between the pick and the set, the issue stage
+drops the set, and the ring is tried again against the new count or budget. An entry change
+of another class must not drop it, because it leaves the ring's budget as
+it was.
+
+The phase follows the clear-against-set sweep of the ``fitcause`` run. Classes
+1 to 6 run a list of an open and a closed entry of 16 ns each, so each of
+them moves every 16 ns and changes entry once more when its new budget is
+known. Class 0 and the top class keep their lists, so the 65,535-byte head of
+ring 21 still never fits. The phase then releases 48 packet-done reports one
+at a time, each after an extra wait of ``k mod 17`` core cycles at step
+``k``. After each report ``FIT_FAIL_COUNT`` must have risen by exactly one,
+and at the end ``RING_CTRL.BLOCKED`` of ring 21 must read 1. The earlier
+lists are then restored with a further swap.
+
+The wait is needed because a move falls two cycles after a step of core
+time, which at 1.0 ns comes every 8 core cycles at a phase that the run
+keeps against the pick cadence. The second change after a move comes in the
+budget slot of its class, and classes 1 to 6 cover all four slots, so each
+pick phase meets some change, but only at certain places in the 16 ns
+pattern. The blocked-ring phase of the ``fit`` run releases its reports 40
+cycles apart, one fixed place, and whether it meets a change depends on the
+state at power-up.
+
+8.5 Mutants of the new checks
 -----------------------------
 
 Each mutant is a change of the grade's RTL, kept as a case under
@@ -984,6 +1015,7 @@ credit_ungated      credits taken while ``txd_active`` is low   a credit on edge
 credit_late         credits taken one edge after ``txd_active`` a credit on edge 6 of the release is lost
 tick_late           extra tree register before the time base    core time moved by 8 ns, 16 expected
 tick_early          no tree register before the time base       core time moved by 8 ns, 16 expected
+clear_pick_any      every class's entry change drops the block  ``FIT_FAIL_COUNT`` up by 2 after one report
 =================== =========================================== =================================================
 
 The four tree mutants of the ring and the core are also run with
@@ -991,7 +1023,22 @@ The four tree mutants of the ring and the core are also run with
 of a ring release and at edge 5 or 4 of a core release. The shift allowed at a release on an edge hides a release one edge early
 or late in 5 of the 25 ring resets, and the other 20 catch it.
 
-8.5 Results
+The clear_pick_any case fails 14 to 18 of the 48 stale-block steps in four
+``fitcause`` runs over seeds 1 to 3 and periods of 1.0 and 1.176 ns. In the
+project's simulator it also fails the ``fit`` run, with ``txd_valid``
+unknown. The ``fit`` run's second swap makes operational the list half in
+which classes 1 to 6 were never written, so their entry changes are
+unknown, and the mutant takes them into the pick's clear. Verilator fills
+that memory with random values, so the case lists the ``fitcause`` run
+alone.
+
+The sign-off's mutant check draws the same change for class 3 alone. Its
+two entry changes then fall at fixed phases against the pick cadence, set by
+the phase of core time at the core reset. The project's simulator catches it
+in 7 of the 48 steps, and the Verilator runs of the sign-off miss it, so it
+is still a survivor there.
+
+8.6 Results
 -----------
 
 The release 1.2 runs give the results below, on the grade's sources with
@@ -1003,7 +1050,7 @@ Runs                                 Result Project's simulator           Verila
 12 runs of the design at 1.0 ns      pass   ``make bench``                sign-off bench item
 resetedges at 1.0 and 1.176 ns       pass   ``make grade-edges``          sign-off further bench
 ``tas_cause_tb`` at 1.0 and 1.176 ns pass   ``make grade-unit``           sign-off further bench
-14 mutant cases                      fail   ``make grade-bench-selftest``
+15 mutant cases                      fail   ``make grade-bench-selftest``
 release 1.1 testbench at 1.176 ns    pass   ``make eco-bench``            ECO sign-off bench item
 release 1.1 testbench at 1.0 ns      pass   ``make bench``                sign-off bench item
 ==================================== ====== ============================= =======================

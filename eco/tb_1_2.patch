@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# tb_1_2.patch   release 1.2: reset edges of every domain, cause unit bench
+# tb_1_2.patch   release 1.2: reset edges, cause unit bench, stale block
 # ------------------------------------------------------------------
 
 diff -ruN a/tb/tas_adapter_model.sv b/tb/tas_adapter_model.sv
@@ -767,7 +767,54 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
        default: fail($sformatf("no test named %s", test_name));
      endcase
    endtask
-@@ -2008,7 +2009,6 @@
+@@ -2001,6 +2002,46 @@
+     fit_expect(fits, 32'h8, "after the sweep");
+     if (u_sb.ring_count[FIT_RING] != issued0) fail("fitcause: the head that never fits was issued");
+ 
++    // Stale block: the classes below the top class change entry every
++    // 16 ns while the top ring keeps failing. A move of another class
++    // must not keep the failed ring unblocked, so each report gives
++    // exactly one more failed fit. The extra wait steps the report
++    // through every phase of the moves and of the pick cadence.
++    e = '{entry(1, 1, 1000000000)};
++    write_class_list(0, e);
++    e = '{entry(1, 0, 16), entry(0, 1, 16)};
++    for (int c = 1; c < top; c++) write_class_list(c, e);
++    e = '{entry(1, 0, 900000), entry(0, 1, 100000)};
++    write_class_list(top, e);
++    swap_after(800);
++    wait_core(400);
++    reg_wr(REG_CAUSE, 32'h1);
++    reg_rd(REG_FIT_FAIL_COUNT, d);
++    fits = d;
++    for (int k = 0; k < 48 && !finished; k++) begin
++      fit_refill(4);
++      wait_core(k % 17);
++      fit_report();
++      fits++;
++      reg_rd(REG_FIT_FAIL_COUNT, d);
++      if (d != fits) begin
++        fail($sformatf("stale block step %0d: FIT_FAIL_COUNT reads %0d after one report, %0d expected", k, d, fits));
++        fits = d;
++      end
++    end
++    reg_expect(ring_addr(FIT_RING, RING_CTRL_OFS), 32'h200, 32'h200, "stale block");
++
++    // Back to closed gates below the top class
++    e = '{entry(1, 1, 1000000000)};
++    write_class_list(0, e);
++    for (int c = 1; c < top; c++) close_class_list(c);
++    e = '{entry(1, 0, 900000), entry(0, 1, 100000)};
++    write_class_list(top, e);
++    swap_after(800);
++    wait_core(400);
++    reg_wr(REG_CAUSE, 32'h1);
++    reg_expect(REG_CAUSE, 32'h8, 32'hFFFF_FFFF, "stale block, lists restored");
++
+     // Ring reset in mid-traffic with FIT_FAIL set and reported: one new
+     // event, and the first access after it reads the cause
+     u_adapter.allow = -1;
+@@ -2008,7 +2049,6 @@
      wait_core(200);
      events0 = u_ring.event_frames;
      u_ring.acquire();
@@ -775,7 +822,7 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
      rr_reset_pulse(6);
      u_ring.send(0, REG_CAUSE, 0, 1, tag);
      u_ring.wait_response(tag, f, got);
-@@ -2035,7 +2035,6 @@
+@@ -2035,7 +2075,6 @@
      u_ring.acquire();
      u_adapter.allow = 1;
      wait_core(16);
@@ -783,7 +830,7 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
      rr_reset_pulse(8);
      handled0 = u_ring.event_frames;
      u_ring.release_lock();
-@@ -2113,3 +2112,5 @@
+@@ -2113,3 +2152,5 @@
      wait_adapter_idle(4000);
      check_counters("fitcause");
    endtask
