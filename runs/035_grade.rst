@@ -152,7 +152,17 @@ were not checked.
 
 ``make signoff SIGNOFF_ARGS=--record`` from a clean clone rebuilds 1.0,
 the 1.1 ECO and the grade, and runs the three sign-offs and the
-project's own checks on each.
+project's own checks on each. Run 048 started it in a clean clone of
+``aa44e70``. Release 1.0 ended as below, with every own check passing,
+and the 1.1 ECO and grade parts were still running when this record was
+written. Run 049, the same at the release commit, was not run.
+
+.. code-block:: text
+
+   SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+CI (``.ci/run``) passed 22 of 22 steps in 18 min 11 s in a clean clone of
+``fbd587f`` with an empty home folder, close to the 20 minutes allowed.
 
 8 Not run
 =========

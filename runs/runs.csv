@@ -44,3 +44,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 045,2026-12-23,run 043 layout,grade view check: FAIL dma_cpl_data[4] by up to 3.4 ps (port net routed 70 um),,,,,,
 046,2026-12-23,aa44e70,grade: detoured port nets routed again in the ECO stage; view check pass (0.95 ps); own checks pass; final DEF e404b3af,30.6,0.0,11.5,0,0,7187.1
 047,2026-12-23,run 046 layout,grade drc alone with seeds 10 to 15,,,,,,
+048,2026-12-23,aa44e70 (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade: release 1.0 SIGNOFF PASS with own checks passing; 1.1 and grade parts running when recorded,45.9,0.0,11.1,0,0,7258.9
