@@ -392,6 +392,35 @@ diff -ruN a/tb/tas_cause_tb.sv b/tb/tas_cause_tb.sv
 +  end
 +
 +endmodule
+diff -ruN a/tb/tas_clocks.sv b/tb/tas_clocks.sv
+--- a/tb/tas_clocks.sv
++++ b/tb/tas_clocks.sv
+@@ -33,10 +33,24 @@
+     forever #(5.0) rr_clk = ~rr_clk;
+   end
+ 
++  // The time-base clock runs free of the core clock, so in the chip
++  // their phase drifts. At a core period that divides 8 ns it would not
++  // here: a test may set tb_slip to hold the next high phase that much
++  // longer, which moves every later time-base edge against the core
++  // clock, as a drift would.
++  real tb_slip = 0.0;
++
+   initial begin
+     tb_clk = 0;
+     #(1.713);
+-    forever #(4.0) tb_clk = ~tb_clk;
++    forever begin
++      #(4.0);
++      if (tb_clk && tb_slip > 0.0) begin
++        #(tb_slip);
++        tb_slip = 0.0;
++      end
++      tb_clk = ~tb_clk;
++    end
+   end
+ 
+ endmodule
 diff -ruN a/tb/tas_ring_model.sv b/tb/tas_ring_model.sv
 --- a/tb/tas_ring_model.sv
 +++ b/tb/tas_ring_model.sv
@@ -767,15 +796,20 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
        default: fail($sformatf("no test named %s", test_name));
      endcase
    endtask
-@@ -2001,6 +2002,46 @@
+@@ -2001,6 +2002,59 @@
      fit_expect(fits, 32'h8, "after the sweep");
      if (u_sb.ring_count[FIT_RING] != issued0) fail("fitcause: the head that never fits was issued");
  
 +    // Stale block: the classes below the top class change entry every
 +    // 16 ns while the top ring keeps failing. A move of another class
 +    // must not keep the failed ring unblocked, so each report gives
-+    // exactly one more failed fit. The extra wait steps the report
-+    // through every phase of the moves and of the pick cadence.
++    // exactly one more failed fit. The wait after a time-base edge
++    // steps the report through the phases of the moves, which follow
++    // the ticks. Picks come every second core cycle from the core reset,
++    // so at a core period that divides 8 ns a class moves on one parity
++    // of the pick cadence only. Halfway, with the ticks stopped, the
++    // time-base clock slips by one core period, so that the second half
++    // meets the moves of every class on the other parity.
 +    e = '{entry(1, 1, 1000000000)};
 +    write_class_list(0, e);
 +    e = '{entry(1, 0, 16), entry(0, 1, 16)};
@@ -787,9 +821,17 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
 +    reg_wr(REG_CAUSE, 32'h1);
 +    reg_rd(REG_FIT_FAIL_COUNT, d);
 +    fits = d;
-+    for (int k = 0; k < 48 && !finished; k++) begin
++    for (int k = 0; k < 64 && !finished; k++) begin
++      if (k == 32) begin
++        u_time.stop();
++        u_clocks.tb_slip = core_period;
++        repeat (4) @(posedge tb_clk);
++        u_time.start();
++        wait_core(400);
++      end
 +      fit_refill(4);
-+      wait_core(k % 17);
++      @(posedge tb_clk);
++      wait_core(k % 16);
 +      fit_report();
 +      fits++;
 +      reg_rd(REG_FIT_FAIL_COUNT, d);
@@ -814,7 +856,7 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
      // Ring reset in mid-traffic with FIT_FAIL set and reported: one new
      // event, and the first access after it reads the cause
      u_adapter.allow = -1;
-@@ -2008,7 +2049,6 @@
+@@ -2008,7 +2062,6 @@
      wait_core(200);
      events0 = u_ring.event_frames;
      u_ring.acquire();
@@ -822,7 +864,7 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
      rr_reset_pulse(6);
      u_ring.send(0, REG_CAUSE, 0, 1, tag);
      u_ring.wait_response(tag, f, got);
-@@ -2035,7 +2075,6 @@
+@@ -2035,7 +2088,6 @@
      u_ring.acquire();
      u_adapter.allow = 1;
      wait_core(16);
@@ -830,7 +872,7 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
      rr_reset_pulse(8);
      handled0 = u_ring.event_frames;
      u_ring.release_lock();
-@@ -2113,3 +2152,5 @@
+@@ -2113,3 +2165,5 @@
      wait_adapter_idle(4000);
      check_counters("fitcause");
    endtask
