@@ -2,7 +2,7 @@
 # tests_1_2.mk   release 1.2 reset-edge and cause-logic runs
 # ------------------------------------------------------------------
 
-.PHONY: grade-unit grade-edges grade-tests grade-bench-selftest
+.PHONY: grade-unit grade-edges grade-tests grade-bench-selftest grade-probe
 
 GRADE_TESTS     ?= $(GRADE_BUILD)/tests
 GRADE_NAMED_SRC := build/grade/src
@@ -98,3 +98,40 @@ grade-bench-selftest: $(GRADE_SRC)/done
 	done; \
 	[ $$cases -gt 0 ] && [ -z "$$failed" ] && echo "grade-bench-selftest: PASS, all $$cases mutants of the release 1.2 checks fail" \
 	    || { echo "grade-bench-selftest: FAIL:$$failed"; exit 1; }
+
+# ------------------------------------------------------------------
+# Probe of the stale-block phase
+# ------------------------------------------------------------------
+
+# The fitcause run with a probe inside the block, in both simulators at
+# both core periods: picks of ring 21 that meet an entry change, by class,
+# before and after the time-base slip. A diagnosis, not a check of the
+# design; Verilator runs as the sign-off runs it, from random state.
+GRADE_PROBE       = $(GRADE_TESTS)/probe
+GRADE_PROBE_RUNS := 1.0 1.176
+VERILATOR        ?= verilator
+VERILATOR_FLAGS  := --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+                    --x-assign unique --cc --main --exe --top-module tas_tb -o bench
+
+grade-probe: $(GRADE_SRC)/done
+	@rm -rf $(GRADE_PROBE) && mkdir -p $(GRADE_PROBE)
+	@$(PYTHON) scripts/stale_block_probe.py insert $(GRADE_SRC)/tb $(GRADE_PROBE)/tb
+	@$(call grade_lists,$(GRADE_SRC)/rtl,$(GRADE_PROBE))
+	@sed -i 's#$(GRADE_SRC)/tb#$(GRADE_PROBE)/tb#' $(GRADE_PROBE)/bench.f
+	@status=0; logs=""; for period in $(GRADE_PROBE_RUNS); do \
+	    log=$(GRADE_PROBE)/project_$$period.log; logs="$$logs $$log"; \
+	    $(call simulate,$(GRADE_PROBE)/bench.f,tas_tb,$$log,+test=fitcause +period_ns=$$period); \
+	done; \
+	sed -e '/^--timescale/d' -e 's/^-I /-I/' $(GRADE_PROBE)/bench.f > $(GRADE_PROBE)/verilator.f; \
+	$(VERILATOR) $(VERILATOR_FLAGS) --timescale 1ns/1ps --Mdir $(GRADE_PROBE)/obj -f $(GRADE_PROBE)/verilator.f \
+	    > $(GRADE_PROBE)/verilator_build.log 2>&1 \
+	    && $(MAKE) -s -C $(GRADE_PROBE)/obj -f Vtas_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	    >> $(GRADE_PROBE)/verilator_build.log 2>&1 || { tail -5 $(GRADE_PROBE)/verilator_build.log; exit 1; }; \
+	for period in $(GRADE_PROBE_RUNS); do \
+	    log=$(GRADE_PROBE)/verilator_$$period.log; logs="$$logs $$log"; \
+	    $(GRADE_PROBE)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=fitcause +period_ns=$$period \
+	        > $$log 2>&1 || true; \
+	done; \
+	$(PYTHON) scripts/stale_block_probe.py count $$logs | tee $(GRADE_PROBE)/meetings.txt; \
+	[ $${PIPESTATUS[0]} = 0 ] && echo "grade-probe: counted, $(GRADE_PROBE)/meetings.txt" || { echo "grade-probe: FAIL"; exit 1; }
