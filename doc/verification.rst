@@ -974,20 +974,35 @@ The phase follows the clear-against-set sweep of the ``fitcause`` run. Classes
 1 to 6 run a list of an open and a closed entry of 16 ns each, so each of
 them moves every 16 ns and changes entry once more when its new budget is
 known. Class 0 and the top class keep their lists, so the 65,535-byte head of
-ring 21 still never fits. The phase then releases 48 packet-done reports one
-at a time, each after an extra wait of ``k mod 17`` core cycles at step
-``k``. After each report ``FIT_FAIL_COUNT`` must have risen by exactly one,
-and at the end ``RING_CTRL.BLOCKED`` of ring 21 must read 1. The earlier
-lists are then restored with a further swap.
+ring 21 still never fits. The phase then releases 64 packet-done reports one
+at a time. Step ``k`` waits for a rising edge of the time-base clock and
+then ``k mod 16`` core cycles before it releases its report. After each
+report ``FIT_FAIL_COUNT`` must have risen by exactly one, and at the end
+``RING_CTRL.BLOCKED`` of ring 21 must read 1. Before step 32 the ticks are
+stopped, the next high phase of the time-base clock is held one core period
+longer, and the ticks start again. The earlier lists are then restored with
+a further swap.
 
-The wait is needed because a move falls two cycles after a step of core
-time, which at 1.0 ns comes every 8 core cycles at a phase that the run
-keeps against the pick cadence. The second change after a move comes in the
-budget slot of its class, and classes 1 to 6 cover all four slots, so each
-pick phase meets some change, but only at certain places in the 16 ns
-pattern. The blocked-ring phase of the ``fit`` run releases its reports 40
-cycles apart, one fixed place, and whether it meets a change depends on the
-state at power-up.
+A move falls two cycles after a step of core time. At 1.0 ns a step comes
+every 8 core cycles, a whole number, so every move keeps one phase against
+the core clock for the whole run. Picks come every second core cycle,
+counted from the core reset. The second change after a move comes in the
+budget slot of its class, which is also counted from the core reset:
+classes 1, 4 and 5 make it on the pick's parity, and classes 2, 3 and 6 on
+the other. Those three meet a pick only with a move, and whether their
+moves fall on the pick's parity is set by the phase of the time-base clock
+against the core reset, which differs between the two simulators. The slip
+of one core period is the drift that two free-running clocks have in the
+chip: it puts every later move on the other parity, so that one half of the
+phase meets the moves of every class on the pick's parity. The wait after
+the time-base edge steps the report through the places of the 16 ns
+pattern. ``make grade-probe`` counts, from inside the block and in both
+simulators, the picks of ring 21 that meet an entry change of each class
+before and after the slip (run 049 of the grade's record).
+
+The blocked-ring phase of the ``fit`` run releases its reports 40 cycles
+apart, one fixed place, and whether it meets a change depends on the state
+at power-up.
 
 8.5 Mutants of the new checks
 -----------------------------
@@ -1016,6 +1031,7 @@ credit_late         credits taken one edge after ``txd_active`` a credit on edge
 tick_late           extra tree register before the time base    core time moved by 8 ns, 16 expected
 tick_early          no tree register before the time base       core time moved by 8 ns, 16 expected
 clear_pick_any      every class's entry change drops the block  ``FIT_FAIL_COUNT`` up by 2 after one report
+clear_pick_class3   class 3's entry change drops every block    ``FIT_FAIL_COUNT`` up by 2 after one report
 =================== =========================================== =================================================
 
 The four tree mutants of the ring and the core are also run with
@@ -1023,8 +1039,10 @@ The four tree mutants of the ring and the core are also run with
 of a ring release and at edge 5 or 4 of a core release. The shift allowed at a release on an edge hides a release one edge early
 or late in 5 of the 25 ring resets, and the other 20 catch it.
 
-The clear_pick_any case fails 14 to 18 of the 48 stale-block steps in four
-``fitcause`` runs over seeds 1 to 3 and periods of 1.0 and 1.176 ns. In the
+The stale-block figures below are from ``fitcause`` runs of the two
+cases in the project's simulator with ``+max_errors=5000``, seeds 1 to 3
+at 1.0 ns and seed 1 at 1.176 ns. The clear_pick_any case fails 25, 26 and
+29 of the 64 stale-block steps at 1.0 ns and 18 at 1.176 ns. In the
 project's simulator it also fails the ``fit`` run, with ``txd_valid``
 unknown. The ``fit`` run's second swap makes operational the list half in
 which classes 1 to 6 were never written, so their entry changes are
@@ -1032,11 +1050,17 @@ unknown, and the mutant takes them into the pick's clear. Verilator fills
 that memory with random values, so the case lists the ``fitcause`` run
 alone.
 
-The sign-off's mutant check draws the same change for class 3 alone. Its
-two entry changes then fall at fixed phases against the pick cadence, set by
-the phase of core time at the core reset. The project's simulator catches it
-in 7 of the 48 steps, and the Verilator runs of the sign-off miss it, so it
-is still a survivor there.
+The clear_pick_class3 case is the sign-off's mutant 10 of the grade's
+draw, class 3's entry change taken into the clear of every pick. It fails
+5 to 7 of the 64 steps at 1.0 ns and 5 at 1.176 ns, all at steps 0 to 26,
+before the slip. In the sign-off's mutant check (Verilator) the same change
+is caught by the design's own ``fitcause`` run at 1.0 ns, at step 32, the
+first after the slip. Before the slip was added, with 48 steps and no
+time-base edge to start from, that run missed it and the project's
+simulator caught it. The phase has no check that a change of each class
+actually meets a pick: a change to the pick cadence or to the budget slots
+could again leave one class unmet, and only the two mutant cases and the
+sign-off's draw would show it.
 
 8.6 Results
 -----------
@@ -1050,7 +1074,7 @@ Runs                                 Result Project's simulator           Verila
 12 runs of the design at 1.0 ns      pass   ``make bench``                sign-off bench item
 resetedges at 1.0 and 1.176 ns       pass   ``make grade-edges``          sign-off further bench
 ``tas_cause_tb`` at 1.0 and 1.176 ns pass   ``make grade-unit``           sign-off further bench
-15 mutant cases                      fail   ``make grade-bench-selftest``
+16 mutant cases                      fail   ``make grade-bench-selftest``
 release 1.1 testbench at 1.176 ns    pass   ``make eco-bench``            ECO sign-off bench item
 release 1.1 testbench at 1.0 ns      pass   ``make bench``                sign-off bench item
 ==================================== ====== ============================= =======================
