@@ -250,7 +250,35 @@ slows its gate-level and mutant checks. Survivors 22 (all) and 92 (control) rema
 9 Run 050: clean-checkout sign-off at the release commit
 ========================================================
 
-Not yet run when this record was written.
+Run 050 ran ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+``75edc66`` with an empty home folder and an empty build folder. It took
+55 min 6 s (CI ran beside it for its first 18 minutes) and ended:
+
+.. code-block:: text
+
+   release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks pass
+   release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+   release 1.2 (1 GHz grade): SIGNOFF PASS massasauga_tas_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+
+The final DEFs came out as below, each equal to its earlier runs, so
+releases 1.0 and 1.1 are unchanged by the grade's work:
+
+============ ====================================== =====================
+Release      Final DEF, MD5                         Equal to
+============ ====================================== =====================
+1.0          ``7631582e94dd61065c28494fc380b0ee``   runs 029 and 048
+1.1 ECO      ``3e5dea26e8499b65de814562ecc041cd``   runs 032 and 048
+1.2 grade    ``e404b3af9ef2ac2bc95797b7276533b0``   runs 046 and 048
+============ ====================================== =====================
+
+The grade's sign-off figures on its final layout are setup +38.4, +176.2
+and +217.2 ps and hold +29.3, +18.5 and +10.9 ps in the functional mode at
+SS, TT and FF (run 044, before the ECO stage routed the port nets again,
+read +217.6 and +11.4 ps at FF), the same hold in the shift mode, power 41.4 mW at TT (leakage 0.98 mW), IR drop 1.14%, 500
+million descriptors a second. Its mutant check caught 29 of 30 (mutant 10
+by the ``fitcause`` run at 1.0 ns) and 19 of 20 in control logic; the
+survivors are 22 and 92, as for 1.0. ``runs/signoff.csv`` holds the
+figures that ``--record`` wrote for the three configurations.
 
 10 Not run
 ==========

@@ -44,4 +44,6 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 045,2026-12-23,run 043 layout,grade view check: FAIL dma_cpl_data[4] by up to 3.4 ps (port net routed 70 um),,,,,,
 046,2026-12-23,aa44e70,grade: detoured port nets routed again in the ECO stage; view check pass (0.95 ps); own checks pass; final DEF e404b3af,30.6,0.0,11.5,0,0,7187.1
 047,2026-12-23,run 046 layout,grade drc alone with seeds 10 to 15,,,,,,
-048,2026-12-23,aa44e70 (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade: release 1.0 SIGNOFF PASS with own checks passing; 1.1 and grade parts running when recorded,45.9,0.0,11.1,0,0,7258.9
+048,2026-12-23,aa44e70 (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade (58 min 35 s): three SIGNOFF PASS; own checks pass for 1.0 and 1.1 and fail for the grade in check-targets (skew schedule section 8.2 committed later); DEFs 7631582e 3e5dea26 e404b3af,38.4,0.0,10.9,0,0,7187.1
+049,2026-12-23,e444b00,grade testbench: time-base slip in the stale-block phase; sign-off --only mutants 29 of 30 (mutant 10 caught by fitcause) and --only bench pass; 16 mutant cases fail,,,,,,
+050,2026-12-23,75edc66 (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade (55 min 6 s): three SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af unchanged,38.4,0.0,10.9,0,0,7187.1

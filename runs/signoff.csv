@@ -15,6 +15,22 @@ massasauga_tas,setup_slack_ns,0.045922
 massasauga_tas,synth_cells,39284
 massasauga_tas,timed_endpoints,36785
 massasauga_tas,wire_length_um,491193
+massasauga_tas_1ghz,bench_bank_rate_mps,500
+massasauga_tas_1ghz,bench_cycles,34998
+massasauga_tas_1ghz,bench_desc_rate_mps,500
+massasauga_tas_1ghz,cell_area_um2,7187.09
+massasauga_tas_1ghz,core_area_um2,15427
+massasauga_tas_1ghz,die_area_um2,16126.9
+massasauga_tas_1ghz,excepted_endpoints,356
+massasauga_tas_1ghz,exceptions,21
+massasauga_tas_1ghz,hold_slack_ns,0.010925
+massasauga_tas_1ghz,max_delays_ns,19
+massasauga_tas_1ghz,period_ns,1
+massasauga_tas_1ghz,power_mw,41.3985
+massasauga_tas_1ghz,setup_slack_ns,0.038381
+massasauga_tas_1ghz,synth_cells,39359
+massasauga_tas_1ghz,timed_endpoints,36799
+massasauga_tas_1ghz,wire_length_um,474228
 massasauga_tas_eco,bench_bank_rate_mps,425
 massasauga_tas_eco,bench_cycles,31163
 massasauga_tas_eco,bench_desc_rate_mps,425
