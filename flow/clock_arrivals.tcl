@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] skew.tcl]
 set def_file $::env(ARRIVALS_DEF)
 if {![info exists skew_groups]} { set skew_groups {} }
 set handle [open $::env(ARRIVALS_OUT) w]
@@ -93,9 +94,19 @@ if {!$direct} {
         puts $handle "group $group [join $offsets { }] [join $patterns { }]"
         set clock_pins {}
         set data_pins {}
+
+        # Registers behind a clock gate of the group belong to it.
+        set behind {}
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm GCLK] eq "NULL"} continue
+            foreach pattern $patterns {
+                if {![string match $pattern [$inst getName]]} continue
+                foreach register [gated_registers $inst] { dict set behind [$register getName] 1 }
+            }
+        }
         foreach sink $sinks {
             lassign $sink name master pin
-            set matched 0
+            set matched [dict exists $behind $name]
             foreach pattern $patterns {
                 if {[string match $pattern $name]} { set matched 1 }
             }

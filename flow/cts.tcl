@@ -22,10 +22,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The scheduled sinks leave the clock while the trees are built and
 # are hung back on them with their offsets. Left on, the macros would
 # get a tree of their own, clocked about 150 ps early, and the
-# registers would be balanced into the rest.
+# registers would be balanced into the rest. A scheduled clock gate
+# stays on, so that its registers get their tree, and moves later.
 foreach {group offsets patterns} $skew_groups {
     set members($group) [group_members $block $patterns]
     foreach inst $members($group) {
+        if {[$inst findITerm GCLK] ne "NULL"} continue
         [clock_pin $inst] disconnect
     }
 }

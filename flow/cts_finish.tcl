@@ -2,6 +2,13 @@
 # cts_finish.tcl   legalization, checks and reports behind the tree
 # ------------------------------------------------------------------
 
+# Spare flops are kept from repair once the trees stand.
+if {[llength $spare_kinds]} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 detailed_placement
 global_connect
 

@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
+if {$budgets_after_parasitics} {
+    read_budgets
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 
 source [file join [file dirname [info script]] cts_finish.tcl]

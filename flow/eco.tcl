@@ -20,6 +20,10 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/7_eco_before.spef
 read_spef $out/7_eco_before.spef
+if {$budgets_after_parasitics} {
+    read_budgets
+    read_spef $out/7_eco_before.spef
+}
 check_parasitics
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/7_eco_before.txt
 

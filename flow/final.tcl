@@ -60,6 +60,10 @@ write_abstract_lef -bloat_occupied_layers $out/views/massasauga_tas.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
+if {$budgets_after_parasitics} {
+    read_budgets
+    read_spef $out/final.spef
+}
 check_parasitics
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/final_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_limits.rpt

@@ -66,7 +66,7 @@ foreach clock {core_clk rr_clk tb_clk} {
         [get_full_name $reference_pin] [clock_arrival $reference_pin func_$corner]]
 }
 foreach {group offsets patterns} $skew_groups {
-    set pins [lmap inst [group_members $block $patterns] { sta_clock_pin $inst }]
+    set pins [concat {*}[lmap inst [group_members $block $patterns] { group_pins $inst }]]
     lassign [arrival_spread $pins func_$corner] count mean least most
     puts $handle [format "%-10s %-6s %6d %8.1f %8.1f %8.1f" core_clk $group $count $mean $least $most]
 }
@@ -87,6 +87,9 @@ set scheduled {}
 foreach {group offsets patterns} $skew_groups {
     foreach inst [group_members $block $patterns] {
         dict set scheduled [$inst getName] $group
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            foreach register [gated_registers $inst] { dict set scheduled [$register getName] $group }
+        }
     }
 }
 

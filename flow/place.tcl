@@ -48,6 +48,12 @@ global_placement -timing_driven -density $place_density -random_seed 1
 # The placer closes a region to every cell outside it, repair and
 # clock buffers included, so the unit regions fence this first pass
 # alone and are then released with the cells where they stand.
+set region_boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
@@ -60,6 +66,16 @@ foreach region [$block getRegions] {
 # ------------------------------------------------------------------
 
 stitch_scan_chains $block $scan_chains $lockup_cell $scan_home_clock
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+if {[llength $spare_kinds]} {
+    source [file join [file dirname [info script]] spares.tcl]
+    write_db $out/4_1_spares.odb
+}
+
 global_placement -timing_driven -incremental -density $place_density -random_seed 1
 
 # ------------------------------------------------------------------

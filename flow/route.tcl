@@ -26,6 +26,10 @@ set_global_routing_layer_adjustment [join $route_layers -] $routing_adjustment
 # cannot clear.
 global_route -congestion_report_file $out/6_1_congestion.rpt
 estimate_parasitics -global_routing
+if {$budgets_after_parasitics} {
+    read_budgets
+    estimate_parasitics -global_routing
+}
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/6_1_groute_before_repair.txt
 
 # ------------------------------------------------------------------

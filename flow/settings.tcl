@@ -92,6 +92,10 @@ set scan_held_out     {\.u_sync[^.]*\.stage1}
 set lockup_cell       DLLx1_ASAP7_75t_L
 set scan_home_clock   core_clk
 
+# Spare cell islands by kind, master and count; none unless a variant
+# plans them.
+set spare_kinds       {}
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
@@ -117,6 +121,8 @@ set skew_groups {
 set hold_margin       10.0
 # Hold repair behind the tree in a session of its own.
 set hold_own_session  0
+# Constraints read again once each later stage's parasitics stand.
+set budgets_after_parasitics 0
 
 # ------------------------------------------------------------------
 # Routing
@@ -145,11 +151,23 @@ set port_detour_limit  ""
 set fill_masters       {FILLER FILLERxp5}
 
 # ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Modes with a Liberty view of their own, and layers that the LEF
+# abstract obstructs over the block's shapes instead of the outline.
+set view_modes            {func}
+set abstract_shape_layers {}
+
+# ------------------------------------------------------------------
 # Speed grades
 # ------------------------------------------------------------------
 
 # A grade's settings file, named by FLOW_GRADE, follows the same stages
-# and holds only what differs from the settings above.
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    source $::env(FLOW_GRADE)
+# and holds only what differs from the settings above. A variant of that
+# grade, named by FLOW_VARIANT, holds only what differs from the grade.
+foreach name {FLOW_GRADE FLOW_VARIANT} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        source $::env($name)
+    }
 }

@@ -60,11 +60,39 @@ proc plain_register_pins {clock scheduled} {
 }
 
 # Clock pin names of every member of every group, for lookups.
+# A clock gate in a group stands for the registers behind it, through
+# the buffers of its own tree, and its offset is theirs.
+proc gated_registers {inst} {
+    set found {}
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set sink [$term getInst]
+            if {[string match BUF* [[$sink getMaster] getName]]} {
+                lappend queue [[$sink findITerm Y] getNet]
+            } else {
+                lappend found $sink
+            }
+        }
+    }
+    return $found
+}
+
+proc group_pins {inst} {
+    if {[$inst findITerm GCLK] eq "NULL"} { return [list [sta_clock_pin $inst]] }
+    lmap register [gated_registers $inst] { sta_clock_pin $register }
+}
+
 proc scheduled_names {block groups} {
     set names {}
     foreach {group offsets patterns} $groups {
         foreach inst [group_members $block $patterns] {
-            dict set names [get_full_name [sta_clock_pin $inst]] $group
+            foreach pin [group_pins $inst] {
+                dict set names [get_full_name $pin] $group
+            }
         }
     }
     return $names
@@ -129,7 +157,10 @@ proc start_branch {block name sinks buffer tree_args} {
     lassign [sinks_centre $sinks] x y
     $root setLocation $x $y
     $root setPlacementStatus PLACED
-    if {[llength $sinks] > 1} {
+
+    # Clock gates keep the trees behind them, and the tree builder would
+    # take their registers for sinks of the new net.
+    if {[llength $sinks] > 1 && [[lindex $sinks 0] findITerm GCLK] eq "NULL"} {
         clock_tree_synthesis -clk_nets ${name}_clock {*}$tree_args
     }
     return $root
@@ -144,7 +175,7 @@ proc join_tap {root net} {
 
 # Mean arrival of a branch at its sinks in a scene.
 proc branch_arrival {sinks scene} {
-    lindex [arrival_spread [lmap inst $sinks { sta_clock_pin $inst }] $scene] 1
+    lindex [arrival_spread [concat {*}[lmap inst $sinks { group_pins $inst }]] $scene] 1
 }
 
 proc tap_distance {tap inst} {
@@ -287,7 +318,7 @@ proc report_skew {block clocks groups scenes file} {
     puts $handle ""
     puts $handle [format "%-6s %-11s %6s %8s %9s %9s %8s %8s" group scene sinks mean_ps offset_ps planned_ps error_ps spread_ps]
     foreach {group offsets patterns} $groups {
-        set pins [lmap inst [group_members $block $patterns] { sta_clock_pin $inst }]
+        set pins [concat {*}[lmap inst [group_members $block $patterns] { group_pins $inst }]]
         foreach scene $scenes planned $offsets {
             lassign [arrival_spread $pins $scene] count mean least most
             set offset [expr {$mean - $means(core_clk,$scene)}]
