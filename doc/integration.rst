@@ -301,7 +301,7 @@ latest ``core_clk`` arrival at SS is 293.4 ps, 14 ps over the view's
 
 The following were not compared.
 
-* The shift mode, for which no view is written.
+* The shift mode, for which releases 1.0 to 1.2 write no view (section 5.3).
 * Paths other than the worst one of each port, and rise and fall apart.
 * Output slack. The block's output budgets share clock tree with their
   reference register and gain clock reconvergence credit (9 ps on
@@ -309,7 +309,8 @@ The following were not compared.
   compared by their arrival.
 * Pin capacitance other than as the load of the driving cells, the
   Liberty limits, and the pulse width and period arcs of the clocks.
-* The abstract's obstructions, and the netlist and SPEF views.
+* The abstract's obstructions, compared from release 1.3 on (section 5.3),
+  and the netlist and SPEF views.
 * ``scan_en``, ``scan_in`` and ``test_mode``, which the functional mode
   holds at 0 and which have no arcs.
 
@@ -348,6 +349,113 @@ leakage and 33.8 mW lies in the SRAM macros (an estimate), against
 37.5 mW and 0.94 mW for release 1.1. Its static drop is 1.14% on VDD and
 1.06% on VSS.
 
+5.3 Release 1.3
+---------------
+
+Release 1.3 hands over the views of the spare-cell layout under
+``build/spares`` (``make spares-gds``, ``spares-views``). Two of them
+differ in kind from those of release 1.2.
+
+The LEF abstract obstructs M8 only over the block's own M8 metal, which
+is the set of 11 supply straps (section 6), so the SoC router can use the
+M8 tracks between them. Every other layer keeps its obstruction over the
+whole outline, as in the earlier releases. This abstract is written by
+the view stage in place of the one of the final stage.
+
+A Liberty view of the shift mode is written at each corner, in a session
+of its own, beside the functional view. It is timed under the shift
+constraints (section 3.3), so ``scan_in`` and the hold of the resets
+have arcs in it, and it uses the parasitics that the functional session
+of the same corner extracted. The shift constraints bound no port without
+clock latency, so none of its tables is moved. The views that are new in
+release 1.3 are listed below.
+
+=============================== ============================================
+View                            File
+=============================== ============================================
+LEF abstract, M8 over the metal ``views/massasauga_tas.lef``
+Liberty, shift mode             ``views/massasauga_tas_shift_CORNER.lib``
+slack under the shift view's    ``views/slack_shift_CORNER.rpt``
+constraints
+=============================== ============================================
+
+The view check (section 5.1) compares the views of each mode with the
+flat block timed in that mode, with the same tolerance. It also compares
+the abstract with the GDS. The M8 obstructions must cover exactly the M8
+metal of the GDS, and the metal of every other layer must lie under an
+obstruction or a pin. Every pin of the abstract must equal the GDS pin
+shapes of its name in layer and position. The abstract of release 1.2
+fails this comparison, because its M8 obstruction covers 11,493 um2
+beyond the straps.
+
+The view check passed in both modes on the release 1.3 layout (final
+DEF md5 ``17d52c48f14fd079791e8d41242ce1ae``). Its worst differences are
+given below, in ps, as in section 5.1. The same ports bind in both modes,
+so the figures of the shift mode equal those of the functional mode. The
+arcs that only the shift mode times (``scan_in``, the minimum of
+``scan_out`` and the hold of the resets) agree within 0.5 ps. The 11 M8
+obstructions of the abstract equal the M8 metal of the GDS, and its 669
+pins, with 678 shapes, equal the pins of the GDS.
+
+=========================  ========  ========  ========
+Arc, either mode           SS        TT        FF
+=========================  ========  ========  ========
+input setup                +1.11     +1.29     +1.21
+input hold                 -1.28     -1.14     -1.34
+clock to output, max       +0.69     +0.73     +0.59
+clock to output, min       -0.43     -0.60     -0.28
+clock latency, earliest    +0.19     +0.40     +0.40
+clock latency, latest      +0.38     +0.46     +0.51
+=========================  ========  ========  ========
+
+The netlist and SPEF views are still not compared, and the obstructions
+below M8 are checked only for covering the metal.
+
+5.4 Forms of the routed design
+------------------------------
+
+The routed design is handed over in three forms, listed below. The DEF
+and the GDS can be read by any tool of their format. The database can be
+read only by the router of the version given in the Massasauga-TAS tool
+setup, section 1 (0.25.0). Its schema revision is 0.139, and OpenROAD
+26Q2, which reads revisions up to 0.129, stops on it.
+
+======================= ============================================ =======================================
+Form                    Files                                        Readers
+======================= ============================================ =======================================
+DEF with its LEFs       ``final.def``, the kit's technology LEF, the any DEF 5.8 reader
+                        cell LEFs of the L, R and SL flavours and
+                        the LEFs of ``fakeram7_128x64`` and
+                        ``fakeram7_256x32``
+GDS                     ``final.gds``                                any GDSII reader
+database                ``final.odb``                                the router, 0.25.0
+======================= ============================================ =======================================
+
+Each form of the release 1.2 layout (run 046, DEF md5
+``e404b3af9ef2ac2bc95797b7276533b0``) was read back as given below.
+
+=========== =============================================================================
+Form        Read-back
+=========== =============================================================================
+DEF         OpenROAD 26Q2 read it with the LEFs above (229,296 components, 49,193 nets,
+            2 special nets, 669 pins) and wrote it back equal to ``final.def`` byte for
+            byte.
+GDS         KLayout 0.30.8 and its Python module 0.30.12 read it (top cell
+            ``massasauga_tas``, 255 cells, 265.464 by 60.75 um). It equals, cell by
+            cell, a new merge of ``final.def`` with the kit's cell layouts
+            (``scripts/gds_merge.py``, compared with KLayout's layout comparison).
+database    The router read it (229,296 instances, all placed, 49,195 nets, 669 pins)
+            and wrote a DEF equal to ``final.def`` byte for byte. OpenROAD 26Q2 refused
+            it with ``incompatible database schema revision 0.139 > 0.129``.
+=========== =============================================================================
+
+The same read-backs were made on the release 1.3 layout (DEF md5
+``17d52c48f14fd079791e8d41242ce1ae``, 224,292 components, 53,201 nets and
+669 pins) with the same results. Both DEFs written back equal
+``final.def``, the GDS equals a new merge of the DEF, and OpenROAD 26Q2
+refused the database with the same message. OpenROAD 26Q2 also read the
+abstract of release 1.3 and found its 669 pins and 11 M8 obstructions.
+
 6 Supplies and routing
 ======================
 
@@ -371,9 +479,10 @@ and south edges and on M4 on the west and east edges. The SRAM macros lie inside
 the block with a 2 um halo of their own.
 
 The SoC may route on M9 over the block. The layout leaves M8 free between
-the supply straps, but the LEF abstract obstructs M1 to M8 over the whole
-outline, so a router that reads it will not use those tracks. The block
-asks for no keep-out beyond its outline.
+the supply straps. Up to release 1.2 the LEF abstract obstructs M1 to M8
+over the whole outline, so a router that reads it will not use those
+tracks. The abstract of release 1.3 obstructs M8 only over the straps
+(section 5.3). The block asks for no keep-out beyond its outline.
 
 7 Power
 =======

@@ -2,8 +2,8 @@
 # view_check.tcl   port timing of the block or its view
 # ------------------------------------------------------------------
 
-# One corner a session. The flat side times the routed block on its
-# own parasitics, and the top side one instance of the corner's view.
+# One corner and mode a session. The flat side times the routed block
+# on its own parasitics, and the top side one instance of the view.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $thread_count
@@ -12,8 +12,10 @@ set corner $::env(VIEW_CORNER)
 set side   $::env(VIEW_SIDE)
 set views  $::env(VIEW_DIR)
 set result $::env(VIEW_RESULT)
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set tag    [dict get {slow SS typical TT fast FF} $corner]
-set scene  func_$corner
+set scene  ${mode}_$corner
+if {$mode ni $view_modes} { error "view check: no $mode view in this release (view_modes $view_modes)" }
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 
 # ------------------------------------------------------------------
@@ -33,7 +35,7 @@ if {$side eq "flat"} {
         lappend libraries $platform/lib/NLDM/$macro.lib
     }
 } else {
-    lappend libraries $views/massasauga_tas_$corner.lib
+    lappend libraries $views/[expr {$mode eq "func" ? "massasauga_tas" : "massasauga_tas_$mode"}]_$corner.lib
 }
 foreach library $libraries {
     read_liberty -corner $corner $library
@@ -102,8 +104,8 @@ if {$side eq "flat"} {
     trace add execution set_input_delay enter [list apply {{command op} { note_delay input [lrange $command 1 end] }}]
     trace add execution set_output_delay enter [list apply {{command op} { note_delay output [lrange $command 1 end] }}]
     trace add execution set_case_analysis enter note_constant
-    read_sdc -mode func $constraints/func.sdc
-    define_scene $scene -mode func -liberty $libraries
+    read_sdc -mode $mode $constraints/$mode.sdc
+    define_scene $scene -mode $mode -liberty $libraries
     source $platform/setRC.tcl
     set_propagated_clock [all_clocks]
     # Parasitics read before the scene, or with -corner, are not timed.
@@ -184,13 +186,13 @@ if {$side eq "top"} {
     # No register stands behind the clocks here, so the reference
     # helper gives plain clock edges.
     set ::clock_tree_built 1
-    read_sdc -mode func $constraints/func.sdc
-    define_scene $scene -mode func -liberty $libraries
+    read_sdc -mode $mode $constraints/$mode.sdc
+    define_scene $scene -mode $mode -liberty $libraries
     set_propagated_clock [all_clocks]
 }
 
 set handle [open $result w]
-puts $handle "side $side $corner"
+puts $handle "side $side $corner $mode"
 if {$side eq "flat"} {
     dict for {clock reference} $references {
         puts $handle "reference $clock $reference [dict get $latency $clock]"
@@ -388,4 +390,4 @@ if {$side eq "flat"} {
 
 puts $handle "end"
 close $handle
-puts "view check: $side timing at $corner written to $result"
+puts "view check: $side timing at $corner in $mode mode written to $result"

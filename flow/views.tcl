@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# views.tcl   timing view and parasitics of one corner
+# views.tcl   timing view and parasitics of one corner and mode
 # ------------------------------------------------------------------
 
 # A session holds one corner alone. With several loaded, the fast view
@@ -9,7 +9,21 @@ source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $thread_count
 set out    $::env(FLOW_OUT)
 set corner $::env(VIEW_CORNER)
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set tag    [dict get {slow SS typical TT fast FF} $corner]
+set scene  ${mode}_$corner
+
+# The make loop and the settings must name the same modes and shape
+# layers, or a view would be left unwritten or unchecked.
+if {$mode ni $view_modes} {
+    error "views: no $mode view in this release (view_modes $view_modes)"
+}
+foreach {variable setting} {VIEW_MODES view_modes VIEW_ABSTRACT_LAYERS abstract_shape_layers} {
+    if {[info exists ::env($variable)] && [lsort $::env($variable)] ne [lsort [set $setting]]} {
+        error "views: $variable is '$::env($variable)' but $setting is '[set $setting]'"
+    }
+}
+set prefix [expr {$mode eq "func" ? "massasauga_tas" : "massasauga_tas_$mode"}]
 
 # ------------------------------------------------------------------
 # Libraries
@@ -43,9 +57,9 @@ read_db $out/final.odb
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 file mkdir $out/views
 set ::clock_tree_built 1
-foreach mode {func shift} {
-    set source [open $constraints/$mode.sdc]
-    set view [open $out/views/${mode}_view.sdc w]
+foreach constraint_mode {func shift} {
+    set source [open $constraints/$constraint_mode.sdc]
+    set view [open $out/views/${constraint_mode}_view.sdc w]
     foreach line [split [read $source] "\n"] {
         if {[string match set_driving_cell* $line]} continue
         if {[string match {set core_period $::env(CORE_PERIOD_PS)} $line]} {
@@ -55,10 +69,10 @@ foreach mode {func shift} {
     }
     close $source
     close $view
-    read_sdc -mode $mode $out/views/${mode}_view.sdc
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    read_sdc -mode $constraint_mode $out/views/${constraint_mode}_view.sdc
+    define_scene ${constraint_mode}_$corner -mode $constraint_mode -liberty $libraries
 }
-set_mode func
+set_mode $mode
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -69,16 +83,23 @@ set_propagated_clock [all_clocks]
 # ASAP7 has one set of extraction rules, so the parasitics are the same
 # at every corner and are written once for each. The timer takes them
 # only from the file: without read_spef the model was written with no
-# wires, and its clock reached the registers 40 ps early at FF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/views/massasauga_tas_$corner.spef
-read_spef $out/views/massasauga_tas_$corner.spef
+# wires, and its clock reached the registers 40 ps early at FF. The
+# functional session writes them, and the other modes read them back.
+set parasitics $out/views/massasauga_tas_$corner.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $parasitics
+} elseif {![file exists $parasitics]} {
+    error "views: no $corner parasitics, the functional session writes them first"
+}
+read_spef $parasitics
 check_parasitics
-set view $out/views/massasauga_tas_$corner.lib
-write_timing_model -scene func_$corner -library_name massasauga_tas_$corner $view
+set view $out/views/${prefix}_$corner.lib
+write_timing_model -scene $scene -library_name ${prefix}_$corner $view
 # Slack under the view's constraints, whose inputs have no driving cell,
 # so that hold reads a few ps below sign-off's.
-report_checks -scene func_$corner -path_delay min_max -format end > $out/views/slack_$corner.rpt
+set slack_report [expr {$mode eq "func" ? "slack_$corner.rpt" : "slack_${mode}_$corner.rpt"}]
+report_checks -scene $scene -path_delay min_max -format end > $out/views/$slack_report
 
 # ------------------------------------------------------------------
 # Bounds without clock latency
@@ -96,7 +117,7 @@ report_checks -scene func_$corner -path_delay min_max -format end > $out/views/s
 # early one in their early group.
 proc worst_bound {direction port} {
     set worst ""
-    foreach path [find_timing_paths -$direction $port -path_delay max -scene func_$::corner \
+    foreach path [find_timing_paths -$direction $port -path_delay max -scene $::scene \
             -group_path_count 1 -endpoint_path_count 1] {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
     }
@@ -203,8 +224,8 @@ proc walk_tables {lines callback} {
 
 # Rising clock arrival, early and late, at each register for every
 # slew that a table names, one timing update a slew. The arrivals are
-# read from the functional scene alone: property values would take the
-# extreme over both modes.
+# read from the session's own scene alone: property values would take
+# the extreme over both modes.
 proc arrivals {lines} {
     set ::slews {}
     walk_tables $lines {apply {{pin type early table slews} { lappend ::slews {*}$slews; return {} }}}
@@ -219,7 +240,7 @@ proc arrivals {lines} {
     foreach slew [lsort -real -unique $::slews] {
         set_input_transition $slew $clock_ports
         foreach {clock_port pin} $pins {
-            with_output_to_variable text [list report_arrival -scene func_$::corner -digits 3 $pin]
+            with_output_to_variable text [list report_arrival -scene $::scene -digits 3 $pin]
             if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
                 error "views: no rising clock arrival at [get_full_name $pin]"
             }
@@ -242,12 +263,14 @@ proc offsets {pin type early table slews} {
 }
 
 # Setup offsets are read under the derates, clock-to-output ones
-# without them.
-set derated [arrivals $lines]
-unset_timing_derate
-set nominal [arrivals $lines]
+# without them. The shift mode bounds no port this way.
 set moved {}
-set lines [walk_tables $lines offsets]
+if {[dict size $moves]} {
+    set derated [arrivals $lines]
+    unset_timing_derate
+    set nominal [arrivals $lines]
+    set lines [walk_tables $lines offsets]
+}
 dict for {pin types} $moves {
     dict for {type tables} $types {
         foreach table [dict keys $tables] {
@@ -279,3 +302,60 @@ puts -nonewline $handle [join $lines "\n"]
 close $handle
 puts "views: [dict size $bound_inputs] inputs and [dict size $bound_outputs] outputs bounded without clock latency,\
 [llength [dict keys $moves]] pins moved"
+
+# ------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------
+
+# The layers of abstract_shape_layers are obstructed over the block's
+# own shapes alone, so that a top can route between the supply straps.
+# Every other layer stays obstructed over the whole outline. The shapes
+# come from an abstract written without growth (bloat factor 0), since
+# the default growth closes the 1 um gap between neighbouring straps.
+if {$mode eq "func" && [llength $abstract_shape_layers]} {
+    set abstract $out/views/massasauga_tas.lef
+    set shapes_file $out/views/shapes_$corner.lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+    write_abstract_lef -bloat_factor 0 $shapes_file
+
+    proc obstructions {file} {
+        set handle [open $file]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        set start [lsearch -exact $lines "  OBS"]
+        if {$start < 0} { error "views: $file has no obstructions" }
+        set end [lsearch -exact -start $start $lines "  END"]
+        if {$end < 0} { error "views: the obstructions of $file have no end" }
+        set layers {}
+        foreach line [lrange $lines $start+1 $end-1] {
+            if {[regexp {^    LAYER (\S+) ;$} $line -> layer]} {
+                dict set layers $layer {}
+            } elseif {[regexp {^     RECT  [-0-9. ]+ ;$} $line] && [info exists layer]} {
+                dict lappend layers $layer $line
+            } else {
+                error "views: unexpected obstruction line in $file: $line"
+            }
+        }
+        list $lines $start $end $layers
+    }
+
+    lassign [obstructions $abstract] lines start end outline
+    lassign [obstructions $shapes_file] - - - shapes
+    file delete $shapes_file
+    set narrowed {}
+    dict for {layer rects} $outline {
+        if {$layer in $abstract_shape_layers} {
+            if {![dict exists $shapes $layer]} { error "views: no $layer shapes to obstruct" }
+            set rects [dict get $shapes $layer]
+        }
+        lappend narrowed "    LAYER $layer ;" {*}$rects
+    }
+    foreach layer $abstract_shape_layers {
+        if {![dict exists $outline $layer]} { error "views: the abstract has no $layer obstruction to narrow" }
+    }
+    set handle [open $abstract w]
+    puts -nonewline $handle [join [concat [lrange $lines 0 $start] $narrowed [lrange $lines $end end]] "\n"]
+    close $handle
+    puts "views: abstract obstructs [join $abstract_shape_layers] over\
+[llength [concat {*}[lmap layer $abstract_shape_layers { dict get $shapes $layer }]]] shapes"
+}

@@ -2,7 +2,8 @@
 # ------------------------------------------------------------------
 # view_check.py   hand-off views against the flat block
 # ------------------------------------------------------------------
-"""Write the view's top netlist, or judge the view's port timing and pins against the flat block."""
+"""Write the view's top netlist, judge the view's port timing and pins against the flat block, or judge the
+LEF abstract's obstructions and pins against the GDS."""
 
 import argparse
 import bisect
@@ -11,6 +12,7 @@ import re
 import sys
 
 CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CELL = "massasauga_tas"
 TOP = "massasauga_tas_top"
@@ -205,8 +207,13 @@ def write_top(arguments):
 # Session results
 # ------------------------------------------------------------------
 
+def view_path(views, mode, corner):
+    stem = CELL if mode == "func" else f"{CELL}_{mode}"
+    return pathlib.Path(views) / f"{stem}_{corner}.lib"
+
+
 class Side:
-    def __init__(self, path, side, corner):
+    def __init__(self, path, side, corner, mode):
         self.path = path
         self.references = {}
         self.arcs = {}
@@ -219,8 +226,8 @@ class Side:
             lines = pathlib.Path(path).read_text().splitlines()
         except OSError:
             raise NotRun(f"no {side} timing {path}")
-        if not lines or lines[0].split() != ["side", side, corner]:
-            raise NotRun(f"{path} is not the {side} timing at {corner}")
+        if not lines or lines[0].split() != ["side", side, corner, mode]:
+            raise NotRun(f"{path} is not the {side} timing at {corner} in {mode} mode")
         if lines[-1] != "end":
             raise NotRun(f"{path} ends early, the session stopped")
         for number, line in enumerate(lines[1:-1], 2):
@@ -405,13 +412,14 @@ def judge(arguments):
     worst = {}
     results = pathlib.Path(arguments.results)
     views = pathlib.Path(arguments.views)
+    mode = arguments.mode
     for corner in arguments.corners:
-        print(f"corner {corner} ({CORNER_NAMES[corner]})")
+        print(f"corner {corner} ({CORNER_NAMES[corner]})" + ("" if mode == "func" else f", {mode} mode"))
         summary = {}
         try:
-            view = View(views / f"{CELL}_{corner}.lib")
-            flat = Side(results / f"flat_{corner}.txt", "flat", corner)
-            top = Side(results / f"top_{corner}.txt", "top", corner)
+            view = View(view_path(views, mode, corner))
+            flat = Side(results / f"flat_{corner}.txt", "flat", corner, mode)
+            top = Side(results / f"top_{corner}.txt", "top", corner, mode)
             compare_arcs(corner, flat, top, view, verdict, summary)
             compare_latency(corner, flat, top, view, verdict, summary)
             compare_pins(corner, flat, top, verdict)
@@ -433,7 +441,270 @@ def judge(arguments):
     if verdict.failures:
         print(f"view-check: FAIL, {len(verdict.failures)} findings")
         return 1
-    print(f"view-check: PASS, corners {' '.join(arguments.corners)}")
+    print(f"view-check: PASS, {'' if mode == 'func' else mode + ' mode, '}corners {' '.join(arguments.corners)}")
+    return 0
+
+
+# ------------------------------------------------------------------
+# Abstract against the GDS
+# ------------------------------------------------------------------
+
+def lef_words(path):
+    try:
+        text = pathlib.Path(path).read_text()
+    except OSError as problem:
+        raise NotRun(f"no abstract {path}: {problem.strerror}")
+    words = []
+    for line in text.splitlines():
+        words.extend(line.split("#", 1)[0].replace(";", " ; ").split())
+    return words
+
+
+class Abstract:
+    """Size, pin shapes and obstructions of the block's macro, in um."""
+
+    def __init__(self, path):
+        self.path = path
+        self.words = lef_words(path)
+        self.at = 0
+        self.size = None
+        self.pins = {}
+        self.obstructions = {}
+        found = False
+        while self.at < len(self.words):
+            word = self.take()
+            if word == "MACRO":
+                name = self.take()
+                if name == CELL:
+                    self.macro()
+                    found = True
+                else:
+                    self.skip_to("END", name)
+            elif word == "UNITS":
+                self.skip_to("END", "UNITS")
+            elif word == "END":
+                if self.take() != "LIBRARY":
+                    self.unparsed(self.words[self.at - 1])
+                break
+            elif word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+                self.statement()
+            else:
+                self.unparsed(word)
+        if not found:
+            raise NotRun(f"{path} holds no macro {CELL}")
+        if self.size is None:
+            raise NotRun(f"{path}: {CELL} has no SIZE")
+
+    def take(self):
+        if self.at >= len(self.words):
+            raise NotRun(f"{self.path} ends early")
+        self.at += 1
+        return self.words[self.at - 1]
+
+    def statement(self):
+        while self.take() != ";":
+            pass
+
+    def skip_to(self, *ending):
+        while tuple(self.words[self.at:self.at + len(ending)]) != ending:
+            self.take()
+        self.at += len(ending)
+
+    def unparsed(self, word):
+        raise NotRun(f"unparsed abstract word '{word}' near word {self.at} of {self.path}")
+
+    def macro(self):
+        while True:
+            word = self.take()
+            if word == "END":
+                if self.take() != CELL:
+                    self.unparsed(self.words[self.at - 1])
+                return
+            if word == "SIZE":
+                width, by, height, end = (self.take() for _ in range(4))
+                if by != "BY" or end != ";":
+                    self.unparsed(by)
+                self.size = (float(width), float(height))
+            elif word == "ORIGIN":
+                x, y, end = (self.take() for _ in range(3))
+                if float(x) != 0.0 or float(y) != 0.0 or end != ";":
+                    raise NotRun(f"{self.path}: origin {x} {y} is not handled")
+            elif word == "PIN":
+                self.pin(self.take())
+            elif word == "OBS":
+                for layer, box in self.geometry():
+                    self.obstructions.setdefault(layer, []).append(box)
+            elif word in ("CLASS", "FOREIGN", "SYMMETRY", "SITE", "PROPERTY"):
+                self.statement()
+            else:
+                self.unparsed(word)
+
+    def pin(self, name):
+        while True:
+            word = self.take()
+            if word == "END":
+                if self.take() != name:
+                    self.unparsed(self.words[self.at - 1])
+                return
+            if word == "PORT":
+                self.pins.setdefault(name, []).extend(self.geometry())
+            elif word in ("DIRECTION", "USE", "SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "PROPERTY"):
+                self.statement()
+            else:
+                self.unparsed(word)
+
+    def geometry(self):
+        shapes = []
+        layer = None
+        while True:
+            word = self.take()
+            if word == "END":
+                return shapes
+            if word == "LAYER":
+                layer = self.take()
+                self.statement()
+            elif word == "RECT" and layer is not None:
+                values = [self.take() for _ in range(5)]
+                if values[4] != ";":
+                    self.unparsed(values[0])
+                x0, y0, x1, y1 = map(float, values[:4])
+                shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+            else:
+                self.unparsed(word)
+
+
+def layer_map(tech):
+    """Layer names of the platform's KLayout technology, as (layer, datatype)."""
+    try:
+        text = pathlib.Path(tech).read_text()
+    except OSError as problem:
+        raise NotRun(f"no layer map {tech}: {problem.strerror}")
+    names = {name: (int(layer), int(datatype))
+             for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text)}
+    if "DIEAREA" not in names or not any(re.fullmatch(r"M\d+", name) for name in names):
+        raise NotRun(f"{tech} maps no die area or metal layers")
+    return names
+
+
+def judge_abstract(arguments):
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise NotRun(f"no klayout module in {sys.executable}")
+
+    verdict = Verdict()
+    abstract = Abstract(arguments.lef)
+    names = layer_map(arguments.tech)
+    layout = db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as problem:
+        raise NotRun(f"the GDS {arguments.gds} was not read: {problem}")
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != CELL:
+        raise NotRun(f"{arguments.gds} has no single top cell {CELL}")
+    top = tops[0]
+    dbu = layout.dbu
+
+    def index(name):
+        layer, datatype = names[name]
+        return layout.find_layer(layer, datatype)
+
+    def region(name, recursive=True):
+        found = index(name)
+        if found is None:
+            return db.Region()
+        shapes = top.begin_shapes_rec(found) if recursive else top.shapes(found)
+        return db.Region(shapes).moved(-origin.x, -origin.y).merged()
+
+    def units(value):
+        return int(round(value / dbu))
+
+    def box_region(boxes):
+        result = db.Region()
+        for x0, y0, x1, y1 in boxes:
+            result.insert(db.Box(units(x0), units(y0), units(x1), units(y1)))
+        return result.merged()
+
+    def um(value):
+        return value * dbu
+
+    def boxes_text(part):
+        return "; ".join(f"({um(box.left):.3f} {um(box.bottom):.3f}) ({um(box.right):.3f} {um(box.top):.3f})"
+                         for box in (polygon.bbox() for polygon in list(part.each())[:3]))
+
+    die_index = index("DIEAREA")
+    if die_index is None or top.bbox_per_layer(die_index).empty():
+        raise NotRun(f"{arguments.gds} has no die area")
+    die = top.bbox_per_layer(die_index)
+    origin = die.p1
+    outline = (um(die.width()), um(die.height()))
+    print(f"abstract {arguments.lef} against GDS {arguments.gds}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(abstract.size, outline)):
+        verdict.fail("abstract", f"outline: abstract {abstract.size} against GDS {outline} um")
+
+    # Obstructions of the shape layers equal the GDS metal; every other
+    # layer's metal lies under an obstruction or a pin.
+    metals = sorted((name for name in names if re.fullmatch(r"M\d+", name)), key=lambda name: int(name[1:]))
+    for layer in arguments.layers:
+        if layer not in metals:
+            raise NotRun(f"{layer} is no metal layer of {arguments.tech}")
+    print(f"  {'layer':6s} {'rule':10s} {'abstract':>9s} {'GDS':>9s} {'extra um2':>10s} {'bare um2':>10s}")
+    for layer in metals:
+        metal = region(layer)
+        obstruction = box_region(box for box in abstract.obstructions.get(layer, []))
+        pins = box_region(box for shapes in abstract.pins.values() for name, box in shapes if name == layer)
+        if layer in arguments.layers:
+            rule = "shapes"
+            extra = obstruction - metal
+            bare = metal - obstruction
+        else:
+            rule = "covered"
+            extra = db.Region()
+            bare = metal - (obstruction + pins)
+        print(f"  {layer:6s} {rule:10s} {obstruction.count():9d} {metal.count():9d} "
+              f"{extra.area() * dbu * dbu:10.3f} {bare.area() * dbu * dbu:10.3f}")
+        if not extra.is_empty():
+            verdict.fail("abstract", f"{layer} obstruction outside the GDS metal, {extra.area() * dbu * dbu:.3f} um2: "
+                         f"{boxes_text(extra)}")
+        if not bare.is_empty():
+            what = "obstruction" if layer in arguments.layers else "obstruction or pin"
+            verdict.fail("abstract", f"{layer} metal of the GDS under no {what}, {bare.area() * dbu * dbu:.3f} um2: "
+                         f"{boxes_text(bare)}")
+
+    # Pin shapes of the GDS carry their port's name as property 1.
+    layout_pins = {}
+    for layer in metals:
+        found = index(f"{layer}.PIN") if f"{layer}.PIN" in names else None
+        if found is None:
+            continue
+        for shape in top.shapes(found).each():
+            name = shape.property(1)
+            if name is None or not shape.is_box():
+                raise NotRun(f"a {layer} pin shape of the GDS without a name or not a box: {shape}")
+            box = shape.box.moved(-origin.x, -origin.y)
+            layout_pins.setdefault(str(name), []).append((layer, (box.left, box.bottom, box.right, box.top)))
+    if not layout_pins or not abstract.pins:
+        raise NotRun("no pin shapes in the GDS or the abstract")
+    differences = 0
+    for name in sorted(set(layout_pins) | set(abstract.pins)):
+        if name not in layout_pins or name not in abstract.pins:
+            differences += 1
+            verdict.fail("abstract", f"pin {name}: in the {'GDS' if name in layout_pins else 'abstract'} only")
+            continue
+        lef = sorted((layer, tuple(units(value) for value in box)) for layer, box in abstract.pins[name])
+        gds = sorted(layout_pins[name])
+        if lef != gds:
+            differences += 1
+            text = [" ".join([layer, *(f"{um(value):.3f}" for value in box)]) for layer, box in lef[:3]]
+            other = [" ".join([layer, *(f"{um(value):.3f}" for value in box)]) for layer, box in gds[:3]]
+            verdict.fail("abstract", f"pin {name}: abstract {'; '.join(text)} against GDS {'; '.join(other)}")
+    shapes = sum(len(shapes) for shapes in layout_pins.values())
+    print(f"  pins: {len(layout_pins)} pins, {shapes} shapes, {differences} differ in layer or position")
+    if verdict.failures:
+        print(f"view-check abstract: FAIL, {len(verdict.failures)} findings")
+        return 1
+    print(f"view-check abstract: PASS, {' '.join(arguments.layers)} obstructed over the GDS metal alone")
     return 0
 
 
@@ -447,11 +718,19 @@ def main():
     check.add_argument("--views", required=True, help="folder of the views")
     check.add_argument("--results", required=True, help="folder of the session results")
     check.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    check.add_argument("--mode", choices=MODES, default="func")
+    abstract = commands.add_parser("abstract", help="LEF abstract against the GDS")
+    abstract.add_argument("--lef", required=True)
+    abstract.add_argument("--gds", required=True)
+    abstract.add_argument("--tech", required=True, help="the platform's KLayout technology, for its layer map")
+    abstract.add_argument("--layers", nargs="+", required=True, help="layers obstructed over their shapes alone")
     arguments = parser.parse_args()
+    run = {"top": write_top, "judge": judge, "abstract": judge_abstract}[arguments.command]
     try:
-        return write_top(arguments) if arguments.command == "top" else judge(arguments)
+        return run(arguments)
     except NotRun as problem:
-        print(f"view-check: FAIL, not run: {problem}")
+        name = "view-check abstract" if arguments.command == "abstract" else "view-check"
+        print(f"{name}: FAIL, not run: {problem}")
         return 1
 
 
