@@ -1089,8 +1089,234 @@ simulators, because the synchronizer's output changes only after its own
 clear. How close to an edge the layout keeps that order is not checked by
 the RTL runs.
 
-9 Not checked
+9 Release 1.3
 =============
+
+Release 1.3 is the 1 GHz grade laid out again with spare cells, with the
+RTL of release 1.2. Its testbench takes a patch of its own after the three
+earlier ones. The patch answers three findings of the review of release
+1.2 on the testbench: the release checks of the ``resetedges`` run, the
+stale-block phase of the ``fitcause`` run, and the watchdog and status
+checks of ``tas_cause_tb``. The runs of release 1.3 are started by the
+targets below, on the sources under ``build/spares/src``.
+
+================================ ====================================================================
+Target                           Runs
+================================ ====================================================================
+``make spares-unit``             ``tas_cause_tb`` at 1.0 and 1.176 ns
+``make spares-edges``            ``resetedges`` at 1.0 and 1.176 ns
+``make spares-runs``             the twelve runs of the design
+``make spares-tests``            the three targets above
+``make spares-bench-selftest``   the 16 mutant cases of release 1.2, the 9 of release 1.1 and 7 cases
+                                 of release 1.3, each of whose runs must fail
+``make spares-verilator``        ``resetedges``, ``fitcause`` and ``tas_cause_tb`` at both periods in
+                                 Verilator, from a random start state
+``make spares-probe``            ``fitcause`` with the probe of the block, in both simulators at both
+                                 periods, against the meetings that the testbench counts
+``make spares-probe-selftest``   two spoilt copies of a log of ``spares-probe``
+================================ ====================================================================
+
+9.1 Releases on an edge
+-----------------------
+
+In release 1.2 a release in the time step of an edge (phases 3 and 4 of
+section 8.2) was judged by the block's own output: when the exit showed
+the release one edge early, every release figure of that reset moved one
+edge earlier. In the project's simulator the edge takes the blocking
+release and not the nonblocking one. A release one edge early therefore
+passed at the five nonblocking ring releases, and one edge late at the
+five blocking ones. Verilator takes both, so there a release one edge late
+passed at all ten.
+
+The testbench now holds a copy of the first synchronizer stage of each
+domain, written as the block's stage and driven by the same clock and
+reset, and records the time of the first edge at which the copy sees its
+reset high. The figures move one edge earlier only when that edge is the
+edge of the release. The time-base reset places its release tick from the
+same copy, on the first edge that takes ticks in even resets and on the
+last edge that ignores them in odd ones, so that a release one edge early
+is caught by the odd resets and one edge late by the even resets. The
+number of releases that the copies saw taken at their own edge is given
+below, for each domain.
+
+============================ ==== ==== =========
+Simulator                    ring core time base
+============================ ==== ==== =========
+project's, 1.0 and 1.176 ns  5    5    5
+Verilator, 1.0 and 1.176 ns  10   10   10
+============================ ==== ==== =========
+
+The edge checks of a reset would fail if the copy and the block's stage
+took a release at different edges, so the runs passing in both simulators
+show that the two are ordered alike. Two mutants change the ring's
+synchronizer alone, so that only the release moves. Their ring resets
+that fail in ``resetedges`` at 1.0 ns with ``+max_errors=5000``, in the
+project's simulator, are listed below.
+
+===================== ========================== ============= =============
+Case                  Release of the ring node   1.2 testbench 1.3 testbench
+===================== ========================== ============= =============
+ring_release_early    one edge early             20 of 25      25 of 25
+ring_release_late     one edge late              20 of 25      25 of 25
+===================== ========================== ============= =============
+
+The five that the 1.2 testbench passed are the nonblocking releases for
+the early mutant and the blocking releases for the late one. The cases
+require a failed check at both kinds of release.
+
+9.2 Meetings in the stale-block phase
+-------------------------------------
+
+The phase of section 8.4 checked that no entry change of another class
+kept the failed ring unblocked, but not that such a change ever met a
+pick. The probe of section 8.4, run on the 1.2 sources in the project's
+simulator at 1.0 ns, found the picks of ring 21 meeting a change of
+classes 1 to 6 in 10, 6, 6, 14, 6 and 6 steps before the slip and in 3, 0,
+0, 5, 5 and 0 after it. Classes 2, 3 and 6 met a pick in one half only, and
+a change of cadence could have left any class unmet with no failure.
+
+Three changes are made. The time-base clock slips by one core period
+before steps 16, 32 and 48, so that at 1.0 ns each half of the phase has 16
+steps with the moves on each parity of the pick cadence. Each step starts
+at the time-base edge of a tick that moves the classes, taking one whose
+move falls on the pick's parity when one of the next four moves does, and
+then waits ``k mod 16`` core cycles. Finally, the testbench predicts the
+cycle of every move and of the pick that follows each report, counts by
+class and half the picks that fall on a move, and fails the run when a
+class from 1 to 6 has none in a half. The predictions follow the rules
+below, which are taken from the RTL.
+
+=========================== ===========================================================
+Event                       Core cycle given by the testbench
+=========================== ===========================================================
+move of a class             five core edges after the time-base edge that follows a tick
+                            whose step takes core time to the end of the class's entry
+pick of ring 21             the first cycle of the pick cadence at least three cycles after
+                            ``pkt_done_valid``
+pick cadence                the parity of the cycles of ``txd_valid`` since the core reset
+=========================== ===========================================================
+
+A move is placed at the edge of its tick, from the core edges that come
+before the next time-base edge, and the testbench fails when it then
+falls elsewhere. ``make spares-probe`` checks every prediction against the
+probe of the block: each of the 64 step picks must be a pick of ring 21,
+and each class counted must change entry in that cycle. Both simulators
+agree at both periods. The counts of classes 1 to 6 are given below, with
+the moves that the testbench counts and all the entry changes that the
+probe finds at the same picks.
+
+=================== ========= ==================== ====================
+Run                 Half      Moves (testbench)    All changes (probe)
+=================== ========= ==================== ====================
+project's, 1.0 ns   0 to 31   2 2 2 2 2 2          6 2 2 6 4 2
+project's, 1.0 ns   32 to 63  2 2 2 2 2 2          6 2 2 6 6 2
+project's, 1.176 ns 0 to 31   4 4 4 4 4 4          9 4 4 5 4 4
+project's, 1.176 ns 32 to 63  4 4 4 4 4 4          9 4 4 5 4 4
+Verilator, 1.0 ns   0 to 31   2 2 2 2 2 2          6 2 2 6 6 2
+Verilator, 1.0 ns   32 to 63  2 2 2 2 2 2          6 2 2 6 4 2
+Verilator, 1.176 ns 0 to 31   4 4 4 4 4 4          7 4 4 5 4 4
+Verilator, 1.176 ns 32 to 63  4 4 4 4 4 4          7 4 4 7 4 4
+=================== ========= ==================== ====================
+
+The second change of a class after a move comes in the budget slot of the
+class once its next entry is loaded. The testbench does not predict it,
+so it counts moves alone, and the probe's figures include both.
+
+The two stale-block mutants of section 8.5 still fail. The steps at which
+they fail with ``+max_errors=5000`` are listed below.
+
+==================== ================ ========================== ================================
+Case                 Run              1.2 testbench              1.3 testbench
+==================== ================ ========================== ================================
+clear_pick_class3    project's, 1.0   1, 9, 10, 17, 25, 26       9, 10, 41, 42
+clear_pick_class3    project's, 1.176 15 to 18, 25               8, 9, 24, 25, 40, 41, 56, 57
+clear_pick_class3    Verilator, 1.0   32 first (section 8.5)     25, 26, 57, 58
+clear_pick_class3    Verilator, 1.176 not run                    8, 9, 24, 25, 40, 41, 56, 57
+clear_pick_any       project's, 1.0   26 steps                   20 steps, 10 in each half
+clear_pick_any       project's, 1.176 18 steps                   20 steps, 10 in each half
+==================== ================ ========================== ================================
+
+The class 3 mutant now fails in both halves in both simulators. The
+fitcause run lasts 121.3 us of simulated time at 1.0 ns, against 118.8 us
+in release 1.2.
+
+9.3 Cause unit testbench
+------------------------
+
+In release 1.2 the watchdog counted one failure like any other check, so
+under ``+max_errors`` a hung trial would have kept the run going. It now
+ends the run whatever ``+max_errors`` allows. The search for the commit
+edge did not check the status of its ``CTRL`` writes, and now does. The
+trials end after 11.5 us at 1.0 ns and 13.5 us at 1.176 ns, against a
+watchdog of 200 us.
+
+At a core period of 20 ns the trials need about 230 us. The watchdog then
+fails the run at 200 us, also with ``+max_errors=5000``, where the 1.2
+testbench ran on to the end of the trials. With every write answered
+busy, the first failure is the status of the first ``CTRL`` write, and
+with ``+max_errors=5000`` the 255 failures are the three ``CTRL`` writes
+and 84 each of the ``CAUSE_EN`` write, the ``CAUSE`` write of a trial's
+preparation and the ``CAUSE`` write of the trial itself.
+
+9.4 Cases
+---------
+
+The cases of release 1.3 are listed below with their first failed check.
+Each bench case is a patch of the 1.3 sources, or bad plusargs alone.
+
+================================== ============================================ ============================================
+Case                               Bad input                                    First failed check
+================================== ============================================ ============================================
+spares_bench_ring_release_early    the ring synchronizer without its second     exit not empty at edge 5 of a release
+                                   stage
+spares_bench_ring_release_late     the ring synchronizer with a third stage     exit empty at edge 6 of a release
+spares_bench_stale_class_unmet     class 6 keeps its closed list                no pick in steps 0 to 31 meets a move of
+                                                                                class 6
+spares_bench_stale_cadence_1_2     the stale-block cadence of release 1.2       no pick in steps 32 to 63 meets a move
+spares_bench_stale_move_misplaced  moves placed from a time-base period of      a move placed at one cycle comes at another
+                                   9 ns
+spares_bench_cause_status_busy     every write answered busy                    ``CTRL`` write answered status 1
+spares_bench_cause_watchdog        a core period of 20 ns                       watchdog, at 200 us
+spares_probe_pick_moved            a digit added to the pick cycle of step 5    no pick of ring 21 at that cycle
+spares_probe_class_unchanged       the first meeting also names class 7         no entry change of class 7 at that cycle
+================================== ============================================ ============================================
+
+9.5 Results
+-----------
+
+The release 1.3 runs give the results below. Times are wall-clock seconds
+of one run in the project's simulator with four threads, compile included,
+and of one run of the built Verilator bench, each with the time of the same
+run on the 1.2 sources in parentheses.
+
+==================================== ====== ================================== ============ ================
+Runs                                 Result Target                             Project's    Verilator 5.046
+==================================== ====== ================================== ============ ================
+resetedges at 1.0 and 1.176 ns       pass   ``spares-edges``                   0.7 (0.7)    2 (2)
+fitcause at 1.0 ns                   pass   ``spares-runs``, ``spares-probe``  1.3 (0.9)    8.2 (8.0)
+fitcause at 1.176 ns                 pass   ``spares-probe``                   1.3 (0.9)    7.9 (7.3)
+``tas_cause_tb`` at 1.0 and 1.176 ns pass   ``spares-unit``                    0.1 (0.1)    1 or less
+12 runs of the design at 1.0 ns      pass   ``spares-runs``                    12.5 (11.2)
+32 bench cases                       fail   ``spares-bench-selftest``          34 in all
+stale-block predictions              agree  ``spares-probe``                   both periods both periods
+2 spoilt probe logs                  fail   ``spares-probe-selftest``
+==================================== ====== ================================== ============ ================
+
+``make spares-tests`` takes 17 s. Each Verilator build takes about three
+minutes, so ``spares-verilator`` and ``spares-probe`` take 3.5 and 3.3
+minutes.
+
+9.6 Not run
+-----------
+
+The sign-off of release 1.3 was not run, and neither were the twelve runs
+on a synthesized or routed netlist. Of the twelve runs, only ``fitcause``
+ran in Verilator. The cases ran in the project's simulator only, except
+the class 3 mutant, which also ran in Verilator. The rules of section 9.2
+are checked against the probe on the RTL only.
+
+10 Not checked
+==============
 
 The limits of the testbench are listed below.
 
