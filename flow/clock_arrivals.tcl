@@ -95,13 +95,14 @@ if {!$direct} {
         set clock_pins {}
         set data_pins {}
 
-        # Registers behind a clock gate of the group belong to it.
+        # Registers behind a clock gate of the group belong to it. The
+        # database escapes the brackets that the timer's names keep bare.
         set behind {}
         foreach inst [$block getInsts] {
             if {[$inst findITerm GCLK] eq "NULL"} continue
             foreach pattern $patterns {
                 if {![string match $pattern [$inst getName]]} continue
-                foreach register [gated_registers $inst] { dict set behind [$register getName] 1 }
+                foreach register [gated_registers $inst] { dict set behind [string map {\\ {}} [$register getName]] 1 }
             }
         }
         foreach sink $sinks {

@@ -12,6 +12,7 @@ cannot be read.
 """
 
 import argparse
+import fnmatch
 import collections
 import math
 import re
@@ -278,7 +279,7 @@ def check_layers(settings, faults):
         faults.append(f"settings: signal layers {' to '.join(layers)}, the target is M1 to M7")
 
 
-def check_chains(design, masters, settings, faults):
+def check_chains(design, masters, settings, faults, unchained=None):
     count = int(settings["scan_chains"])
     pins_of = collections.defaultdict(dict)
     for net, ends in design["nets"].items():
@@ -367,7 +368,12 @@ def check_chains(design, masters, settings, faults):
     print(f"scan chains: {len(lengths)} of lengths {sorted(set(lengths))}")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chains unbalanced, {min(lengths)} to {max(lengths)} flops")
-    if missing := scan_flops - seen:
+    spares = {name for name in scan_flops if unchained and fnmatch.fnmatchcase(name, unchained)}
+    if spared := spares & seen:
+        faults.append(f"{len(spared)} flops that the plan keeps off the chains lie on one, such as {sorted(spared)[0]}")
+    if spares:
+        print(f"scan: {len(spares)} spare flops kept off the chains")
+    if missing := scan_flops - seen - spares:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 
     # Plain flops without scan are the synchronizer first stages that
@@ -395,6 +401,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reference", help="floorplan DEF whose outline, rows, macros and pins the layout keeps")
+    parser.add_argument("--unchained", help="pattern of the flops that the plan keeps off the chains (spares)")
     arguments = parser.parse_args()
 
     try:
@@ -419,7 +426,7 @@ def main():
     check_macros(design, masters, settings, faults)
     check_pins(design, settings, faults)
     check_layers(settings, faults)
-    check_chains(design, masters, settings, faults)
+    check_chains(design, masters, settings, faults, arguments.unchained)
 
     for fault in faults:
         print(f"FAULT {fault}")

@@ -46,6 +46,11 @@ RING_PATTERN = "u_ring_node.*"
 RING         = "ring node"
 OTHER        = "no unit"
 
+# Spare cells and their ties, drawn over the units where a layout has
+# them.
+SPARE_PREFIX = "spare_"
+SPARE        = "spare"
+
 # Label lines of each macro, and the height of the label as a share of
 # the macro's. The gate lists are narrower than their labels, so the
 # two labels sit at different heights to keep them apart.
@@ -79,6 +84,7 @@ PIN_GROUPS = [
 REGION_COLORS = [0x4C78A8, 0xF58518, 0xB279A2, 0x72B7B2, 0x54A24B, 0x9D755D, 0xEECA3B]
 RING_COLOR    = 0xE45756
 OTHER_COLOR   = 0xBAB0AC
+SPARE_COLOR   = 0x000000
 MACRO_FILL    = 0xF4F4F4
 MACRO_EDGE    = 0x404040
 PIN_COLOR     = 0x202020
@@ -257,7 +263,7 @@ def box_of(component, masters, scale):
 def sort_cells(design, masters, regions):
     """Cell boxes and unit counts by category, and macro boxes by name."""
     categories = [(name, color) for (name, _), color in zip(regions, REGION_COLORS)]
-    categories += [(RING, RING_COLOR), (OTHER, OTHER_COLOR)]
+    categories += [(RING, RING_COLOR), (OTHER, OTHER_COLOR), (SPARE, SPARE_COLOR)]
     boxes = {name: [] for name, _ in categories}
     units = {name: {} for name, _ in categories}
     placed_by = {(region, pattern): 0 for region, patterns in regions for pattern in patterns}
@@ -272,6 +278,10 @@ def sort_cells(design, masters, regions):
             macros[name] = box_of(component, masters, design["scale"])
             continue
         if kind in ("CORE WELLTAP", "CORE SPACER") or kind.startswith("ENDCAP"):
+            continue
+
+        if name.startswith(SPARE_PREFIX):
+            boxes[SPARE].append(box_of(component, masters, design["scale"]))
             continue
 
         # The longest matching pattern decides, as in the floorplan.
@@ -306,6 +316,8 @@ def sort_cells(design, masters, regions):
     for name in macros:
         if name not in MACROS:
             raise Unreadable(f"macro {name} has no role")
+    if not boxes[SPARE]:
+        categories = [(name, color) for name, color in categories if name != SPARE]
     return categories, boxes, units, macros
 
 
@@ -501,6 +513,8 @@ def draw(design, categories, boxes, units, macros, pins, path):
         names = sorted(units[category], key=lambda name: -units[category][name])
         if category == OTHER:
             names = ["buffers and logic outside the units"]
+        if category == SPARE:
+            names = [f"spare cells and their ties, {len(boxes[SPARE])} cells"]
         entries.append((category, ", ".join(names), color, color))
     entries.append(("SRAM", "macro, labelled by role", MACRO_FILL, MACRO_EDGE))
     top = south_edge - (reach["south"] + LINE_HEIGHT + 2 * PAD) * unit

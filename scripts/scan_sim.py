@@ -5,6 +5,7 @@
 """Trace the scan chains of a netlist and judge their shift simulation."""
 
 import argparse
+import fnmatch
 import json
 import pathlib
 import re
@@ -247,7 +248,10 @@ def prepare(arguments):
     on_chains = [cell for chain in chains for cell in chain["cells"]]
     if len(on_chains) != len(set(on_chains)):
         overall.append("a scan flop lies on two chains")
-    if missing := scan_cells - set(on_chains):
+    spares = {cell for cell in scan_cells if arguments.unchained and fnmatch.fnmatchcase(cell, arguments.unchained)}
+    if spared := spares & set(on_chains):
+        overall.append(f"{len(spared)} flops that the plan keeps off the chains lie on one, such as {sorted(spared)[0]}")
+    if missing := scan_cells - set(on_chains) - spares:
         overall.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 
     out = pathlib.Path(arguments.out)
@@ -260,7 +264,7 @@ def prepare(arguments):
     (out / "files.f").write_text("\n".join([*arguments.sources, arguments.netlist]) + "\n")
     (out / "plusargs").write_text(f"+cycles={cycles}\n")
     print(f"scan-sim: {traced} flops and {latches} lockup latches traced on {len(chains)} chains, "
-          f"{cycles} shift cycles")
+          f"{cycles} shift cycles, {len(spares)} spare flops off the chains")
     return 0
 
 
@@ -374,6 +378,7 @@ def main():
     first.add_argument("--lef", nargs="+", required=True)
     first.add_argument("--sources", nargs="+", required=True, help="bench and cell models")
     first.add_argument("--chains", type=int, default=12)
+    first.add_argument("--unchained", help="pattern of the flops that the plan keeps off the chains (spares)")
     first.add_argument("--out", required=True)
 
     second = steps.add_parser("judge", help="compare each scan_out with its scan_in")
