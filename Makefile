@@ -24,7 +24,8 @@ RTL_FILES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 # Releases 1.0 and 1.1 run at 1176 ps with no grade settings.
 export CORE_PERIOD_PS ?= 1176
 export FLOW_GRADE     ?=
-GRADE_STAMP := -period=$(CORE_PERIOD_PS) $(FLOW_GRADE)
+export FLOW_VARIANT   ?=
+GRADE_STAMP := -period=$(CORE_PERIOD_PS) $(FLOW_GRADE) $(FLOW_VARIANT)
 SIGNOFF_CONFIG ?= signoff/massasauga_tas.toml
 # A grade's floorplan takes outline, regions, macros and pins from the
 # layout folder that FLOW_REFERENCE names.
@@ -51,7 +52,7 @@ FINAL_DEF   := $(BUILD)/final.def
 FINAL_GDS   := $(BUILD)/final.gds
 VIEWS       := $(BUILD)/views
 VIEW_CORNERS:= slow typical fast
-PICTURE     := doc/layout.png
+PICTURE     ?= $(BUILD)/layout.png
 SIGNOFF_OUT ?= build/signoff/massasauga_tas
 # --record renews runs/signoff.csv after a whole run.
 SIGNOFF_ARGS ?=
@@ -79,7 +80,8 @@ $(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_
 $(BUILD)/stamps/route.stamp:     STAMP_INPUTS = $(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/route.tcl -threads=$(THREADS)
 $(BUILD)/stamps/eco.stamp:       STAMP_INPUTS = $(ROUTED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/eco.tcl -threads=$(THREADS)
 $(BUILD)/stamps/final.stamp:     STAMP_INPUTS = $(ECO_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/final.tcl -threads=$(THREADS)
-$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/checks.tcl flow/views.tcl $(GRADE_STAMP) $(addprefix -corner=,$(VIEW_CORNERS))
+$(BUILD)/stamps/views.stamp:     STAMP_INPUTS = $(FINAL) $(CONSTRAINTS) flow/settings.tcl flow/checks.tcl flow/views.tcl $(GRADE_STAMP) $(addprefix -corner=,$(VIEW_CORNERS)) \
+                                 $(addprefix -mode=,$(VIEW_MODES)) $(addprefix -abstract=,$(VIEW_ABSTRACT_LAYERS))
 $(BUILD)/stamps/gds.stamp:       STAMP_INPUTS = $(FINAL_DEF) scripts/gds_merge.py
 
 # Each stage's stamp hashes the result of the stage before.
@@ -162,13 +164,27 @@ $(FINAL): $(BUILD)/stamps/final.stamp
 
 $(FINAL_DEF): $(FINAL)
 
-# Each corner's timing view comes from a session of its own.
+# Each corner's timing view comes from a session of its own, and so
+# does each mode's. The functional session of a corner writes its
+# parasitics, and with abstract layers set, the LEF abstract too.
+VIEW_MODES           ?= func
+VIEW_ABSTRACT_LAYERS ?=
+VIEW_THREADS         ?= $(THREADS)
+
+# $(call view_name,MODE): file name stem of the mode's Liberty views
+view_name = massasauga_tas$(if $(filter-out func,$(1)),_$(1))
+
 views: $(BUILD)/stamps/views.done
 
 $(BUILD)/stamps/views.done: $(BUILD)/stamps/views.stamp
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "layout: views at the $$corner corner, log $(LOGS)/9_views_$$corner.log"; \
-	    VIEW_CORNER=$$corner $(LAYOUT_ENV) $(call lay_out,flow/views.tcl,$(LOGS)/9_views_$$corner.log); \
+	    for mode in $(VIEW_MODES); do \
+	        if [ $$mode = func ]; then label=views; log=$(LOGS)/9_views_$$corner.log; \
+	        else label="$$mode views"; log=$(LOGS)/9_views_$${mode}_$$corner.log; fi; \
+	        echo "layout: $$label at the $$corner corner, log $$log"; \
+	        VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_MODES="$(VIEW_MODES)" VIEW_ABSTRACT_LAYERS="$(VIEW_ABSTRACT_LAYERS)" \
+	            $(LAYOUT_ENV) FLOW_THREADS=$(VIEW_THREADS) $(call lay_out,flow/views.tcl,$$log); \
+	    done; \
 	done
 	@touch $@
 
@@ -185,47 +201,85 @@ $(BUILD)/paths/hold_classes_fast.txt: $(FINAL) flow/path_report.tcl flow/skew.tc
 
 # Each view against the flat block it stands for. The block, and a top
 # that holds one instance of the view, are timed in sessions of their
-# own at each corner, then every port arc, the clock latency and the
-# pins are compared. The check judges the views as they stand and never
-# rebuilds them.
+# own at each corner and in each mode, then every port arc, the clock
+# latency and the pins are compared. The functional results lie in
+# VIEW_CHECK and those of another mode in a folder of its name below.
+# With abstract layers set, the abstract's obstructions on them and its
+# pins are also compared with the GDS. The check judges the views as
+# they stand and never rebuilds them.
 .PHONY: view-check view-check-selftest
 
 VIEW_CHECK := $(BUILD)/view_check
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# $(call view_sessions,VIEWS,FOLDER,CORNERS): a session that stops
+# $(call view_sessions,VIEWS,FOLDER,CORNERS,MODE): a session that stops
 # leaves its result without the end line, which the verdict reads as
 # not run.
 define view_sessions
 for corner in $(3); do \
-    echo "view-check: flat block and view at the $$corner corner, logs in $(2)"; \
-    $(PYTHON) scripts/view_check.py top --lib $(1)/massasauga_tas_$$corner.lib --out $(2)/top_$$corner.v || continue; \
+    echo "view-check: flat block and $(4) view at the $$corner corner, logs in $(2)"; \
+    $(PYTHON) scripts/view_check.py top --lib $(1)/massasauga_tas$$( [ $(4) = func ] || echo _$(4) )_$$corner.lib \
+        --out $(2)/top_$$corner.v || continue; \
     for side in flat top; do \
-        ( FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEW_CORNER=$$corner VIEW_SIDE=$$side VIEW_DIR=$(1) \
+        ( FLOW_OUT=$(BUILD) FLOW_THREADS=$(CHECK_THREADS) VIEW_CORNER=$$corner VIEW_MODE=$(4) VIEW_SIDE=$$side VIEW_DIR=$(1) \
           VIEW_RESULT=$(2)/$${side}_$$corner.txt VIEW_TOP=$(2)/top_$$corner.v VIEW_FLAT=$(2)/flat_$$corner.txt \
           $(call lay_out,flow/view_check.tcl,$(2)/$${side}_$$corner.log) ) || true; \
     done; \
 done
 endef
 
+# $(call view_abstract,LEF,LOG): the abstract against the GDS
+define view_abstract
+$(PYTHON_KLAYOUT) scripts/view_check.py abstract --lef $(1) --gds $(FINAL_GDS) --tech $(LAYOUT_TECH) \
+    --layers $(VIEW_ABSTRACT_LAYERS) > $(2)
+endef
+
 view-check:
 	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
-	@$(call view_sessions,$(VIEWS),$(VIEW_CHECK),$(VIEW_CORNERS))
-	@$(PYTHON) scripts/view_check.py judge --views $(VIEWS) --results $(VIEW_CHECK) --corners $(VIEW_CORNERS) \
-	    | tee $(VIEW_CHECK)/verdict.txt
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	    folder=$(VIEW_CHECK)$$( [ $$mode = func ] || echo /$$mode ); \
+	    mkdir -p $$folder; \
+	    $(call view_sessions,$(VIEWS),$$folder,$(VIEW_CORNERS),$$mode); \
+	    $(PYTHON) scripts/view_check.py judge --mode $$mode --views $(VIEWS) --results $$folder \
+	        --corners $(VIEW_CORNERS) | tee $$folder/verdict.txt || status=1; \
+	done; \
+	if [ -n "$(VIEW_ABSTRACT_LAYERS)" ]; then \
+	    $(call view_abstract,$(VIEWS)/massasauga_tas.lef,$(VIEW_CHECK)/abstract.txt) || status=1; \
+	    cat $(VIEW_CHECK)/abstract.txt; \
+	fi; \
+	exit $$status
 
-# Each case spoils a copy of the typical view, and the check must fail
-# on it with the complaint that the case names.
+# Each case spoils a copy of the typical views, and the check must fail
+# on it with the complaint that the case names. A views_shift case is
+# judged in the shift mode, and a views_abstract case against the GDS,
+# where the release has such views.
+VIEW_CASES     := $(filter-out tests/cases/views_shift_% tests/cases/views_abstract_%,$(wildcard tests/cases/views_*)) \
+                  $(if $(filter shift,$(VIEW_MODES)),$(wildcard tests/cases/views_shift_*))
+ABSTRACT_CASES := $(if $(VIEW_ABSTRACT_LAYERS),$(wildcard tests/cases/views_abstract_*))
+
 view-check-selftest:
 	@rm -rf $(VIEW_CHECK)_selftest
-	@for case in tests/cases/views_*; do \
+	@for case in $(VIEW_CASES); do \
+	    folder=$(VIEW_CHECK)_selftest/$$(basename $$case); \
+	    mode=$$(case $$case in *views_shift_*) echo shift ;; *) echo func ;; esac); \
+	    echo "view-check-selftest: $$case"; \
+	    mkdir -p $$folder/views; \
+	    cp $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(call view_name,$(mode))_typical.lib) $(VIEWS)/massasauga_tas.lef $$folder/views/; \
+	    $(PYTHON) $$case/spoil.py $$folder/views; \
+	    $(call view_sessions,$$folder/views,$$folder,typical,$$mode); \
+	    set +e; $(PYTHON) scripts/view_check.py judge --mode $$mode --views $$folder/views --results $$folder \
+	        --corners typical > $$folder/verdict.txt; status=$$?; set -e; \
+	    grep -v '^#' $$case/expected.txt | grep -Ef - $$folder/verdict.txt || true; \
+	    $(call expect_failure,$$folder/verdict.txt,$$case); \
+	done
+	@for case in $(ABSTRACT_CASES); do \
 	    folder=$(VIEW_CHECK)_selftest/$$(basename $$case); \
 	    echo "view-check-selftest: $$case"; \
 	    mkdir -p $$folder/views; \
-	    cp $(VIEWS)/massasauga_tas_typical.lib $(VIEWS)/massasauga_tas.lef $$folder/views/; \
+	    cp $(VIEWS)/massasauga_tas.lef $$folder/views/; \
 	    $(PYTHON) $$case/spoil.py $$folder/views; \
-	    $(call view_sessions,$$folder/views,$$folder,typical); \
-	    set +e; $(PYTHON) scripts/view_check.py judge --views $$folder/views --results $$folder --corners typical \
-	        > $$folder/verdict.txt; status=$$?; set -e; \
+	    set +e; $(call view_abstract,$$folder/views/massasauga_tas.lef,$$folder/verdict.txt); status=$$?; set -e; \
 	    grep -v '^#' $$case/expected.txt | grep -Ef - $$folder/verdict.txt || true; \
 	    $(call expect_failure,$$folder/verdict.txt,$$case); \
 	done; echo "view-check-selftest: PASS, every spoilt view fails"
@@ -264,11 +318,12 @@ $(PICTURE): $(FINAL_DEF) scripts/picture.py flow/settings.tcl
 # fails the target, and both verdicts are printed at the end.
 OWN_CHECKS := check-targets scan-sim xprop-sim view-check
 # The grade's LEF pins, outline, rows and macro places must also equal
-# those of release 1.0.
+# those of release 1.0. Release 1.3 adds its spare check.
 GRADE_OWN_CHECKS := $(OWN_CHECKS) lef-pins check-floorplan
+SPARES_OWN_CHECKS := $(GRADE_OWN_CHECKS) spare-check
 
-signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths
-	@status=0; failed=""; eco_failed=""; grade_failed=""; \
+signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths spares-gds spares-views spares-paths
+	@start=$$(date +%s); status=0; failed=""; eco_failed=""; grade_failed=""; spares_failed=""; \
 	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(BUILD)/paths/signoff_paths.txt; \
@@ -281,9 +336,16 @@ signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths
 	$(PYTHON) scripts/path_excerpt.py $(GRADE_SIGNOFF_OUT) > $(GRADE_BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(GRADE_BUILD)/paths/signoff_paths.txt; \
 	for check in $(GRADE_OWN_CHECKS); do $(MAKE) --no-print-directory grade-$$check || { status=1; grade_failed="$$grade_failed $$check"; }; done; \
+	signoff run $(SPARES_SIGNOFF) --out $(SPARES_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(SPARES_BUILD)/signoff.log || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(SPARES_SIGNOFF_OUT) > $(SPARES_BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(SPARES_BUILD)/paths/signoff_paths.txt; \
+	for check in $(SPARES_OWN_CHECKS); do $(MAKE) --no-print-directory spares-$$check || { status=1; spares_failed="$$spares_failed $$check"; }; done; \
 	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log); own checks $${failed:+FAIL:}$${failed:-pass}"; \
 	echo "release 1.1 ECO: $$(tail -1 $(ECO_BUILD)/signoff.log); own checks $${eco_failed:+FAIL:}$${eco_failed:-pass}"; \
 	echo "release 1.2 (1 GHz grade): $$(tail -1 $(GRADE_BUILD)/signoff.log); own checks $${grade_failed:+FAIL:}$${grade_failed:-pass}"; \
+	echo "release 1.3 (spare cells): $$(tail -1 $(SPARES_BUILD)/signoff.log); own checks $${spares_failed:+FAIL:}$${spares_failed:-pass}"; \
+	for def in $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_BUILD)/final.def $(SPARES_BUILD)/final.def; do md5sum $$def; done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min $$(( ($$(date +%s) - start) % 60 )) s"; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -301,7 +363,8 @@ ci-flow: place check-floorplan
 
 check-floorplan: $(PLACED)
 	@$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) \
-	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(if $(FLOW_REFERENCE),--reference $(FLOW_REFERENCE)/2_floorplan.def)
+	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(if $(FLOW_REFERENCE),--reference $(FLOW_REFERENCE)/2_floorplan.def) \
+	    $(if $(SCAN_UNCHAINED),--unchained '$(SCAN_UNCHAINED)')
 
 # The bad case must fail with faults, not pass and not stop unread.
 check-floorplan-selftest:
@@ -397,7 +460,7 @@ rm -rf $(2) && mkdir -p $(2) && \
 $(call write_netlist,$(1),$(2)/netlist.v,$(3)) && \
 $(call cell_models,$(2)/cells.v) && \
 $(PYTHON) scripts/scan_sim.py prepare --netlist $(2)/netlist.v --report $(SCAN_REPORT) --lef $(CHECK_LEFS) \
-    --sources $(SCAN_SOURCES) $(2)/cells.v --out $(2) && \
+    --sources $(SCAN_SOURCES) $(2)/cells.v $(if $(SCAN_UNCHAINED),--unchained '$(SCAN_UNCHAINED)') --out $(2) && \
 $(call simulate,$(2)/files.f,scan_shift_tb,$(2)/sim.log,$$(cat $(2)/plusargs))
 endef
 
@@ -583,10 +646,16 @@ ci-eco: ci-tools eco-src
 ci-grade: ci-tools grade-src
 	signoff run $(GRADE_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/grade
 
+# Release 1.3: lock, design and testbench of its configuration on its own
+# sources. Its flow through placement differs from the grade's only by
+# the spare stage, which make signoff runs.
+ci-spares: ci-tools spares-src
+	signoff run $(SPARES_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/spares
+
 CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest \
             equivalence early xprop-sim ci-eco eco-bench eco-bench-selftest \
             ci-grade grade-bench grade-tests grade-bench-selftest grade-ci-flow grade-equivalence grade-early \
-            lef-pins-selftest
+            lef-pins-selftest ci-spares spares-tests spares-bench-selftest
 
 ci: ci-tools
 	@passed=0; failed=0; \
@@ -854,7 +923,7 @@ GRADE_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz
 
 GRADE_VARS := BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
               FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" SIGNOFF_CONFIG=$(GRADE_SIGNOFF) \
-              SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) PICTURE=doc/layout.png SKEW_SCHEDULE_SECTION="8.2 Schedule"
+              SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) PICTURE=$(GRADE_BUILD)/layout.png SKEW_SCHEDULE_SECTION="8.2 Schedule"
 
 .PHONY: grade-src
 
@@ -883,6 +952,53 @@ endif
 
 # Release 1.2 tests of the reset latency and the cause logic
 include tests/tests_1_2.mk
+
+# ------------------------------------------------------------------
+# Release 1.3: the 1 GHz grade with spare cells
+# ------------------------------------------------------------------
+
+# The grade's function and flow, with spare cells placed after global
+# placement and the settings of flow/settings_spares.tcl on top of the
+# grade's. Its sources take the grade's patches and then its own test
+# patch, under build/spares/src.
+SPARES_BUILD   := build/spares
+SPARES_SRC     := $(SPARES_BUILD)/src
+SPARES_DESIGN  := eco/design_1ghz_spares.json
+SPARES_PATCHES := $(GRADE_PATCHES) $(wildcard eco/tb_1_3.patch)
+SPARES_SIGNOFF := signoff/massasauga_tas_1ghz_spares.toml
+SPARES_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz_spares
+
+SPARES_VARS := BUILD=$(SPARES_BUILD) DESIGN=$(SPARES_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
+               FLOW_VARIANT=flow/settings_spares.tcl FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" \
+               SIGNOFF_CONFIG=$(SPARES_SIGNOFF) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) PICTURE=doc/layout.png \
+               SKEW_SCHEDULE_SECTION="9.1 Schedule" SCAN_UNCHAINED='spare_*' VIEW_MODES="func shift" VIEW_ABSTRACT_LAYERS=M8
+
+.PHONY: spares-src
+
+$(SPARES_BUILD)/stamps/src.stamp: FORCE
+	@mkdir -p $(SPARES_BUILD)/stamps
+	@$(PYTHON) scripts/stamp.py $@ $(FROZEN_SRC) $(SPARES_PATCHES)
+
+$(SPARES_SRC)/done: $(SPARES_BUILD)/stamps/src.stamp
+	@rm -rf $(SPARES_SRC) && mkdir -p $(SPARES_SRC)
+	@cp -r rtl tb $(SPARES_SRC)/
+	@for patch in $(SPARES_PATCHES); do \
+	    echo "spares-src: $$patch"; \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(SPARES_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+spares-src: $(SPARES_SRC)/done
+
+# spares-TARGET runs TARGET of release 1.0 for release 1.3.
+ifeq ($(BUILD),$(FLOW_BUILD))
+spares-%: $(SPARES_SRC)/done $(FLOORPLAN) FORCE
+	@$(MAKE) --no-print-directory $* $(SPARES_VARS)
+endif
+
+# Release 1.3 tests, spare check and metal-only ECO rehearsal
+include tests/tests_1_3.mk
+include tests/spares.mk
 
 # ------------------------------------------------------------------
 # Release 1.2: LEF pins against release 1.0
