@@ -59,6 +59,14 @@ small view by one track, and ``make check-floorplan-selftest`` compares
 the bad floorplan case with a reference whose outline, rows, one macro and
 one pin differ. Both run in CI.
 
+Release 1.3 runs the grade's six checks in ``build/spares`` (``make
+spares-check-targets`` and so on), with the offsets of the skew schedule
+document, section 9.1, views and a view check in both modes and an
+abstract compared with the GDS (section 5), and the spare check of
+section 7. Its spare flops are off the scan chains by plan, so the scan
+shift and the floorplan check take their name pattern (``spare_*``) and
+fail if such a flop lies on a chain or if any other scan flop is on none.
+
 Each check prints one line for each target, with the key first and the
 figure after it. That line is the row that ``signoff/pending`` takes while
 the target is missed (for example ``hold_buffer_area  9.1% of cell area``).
@@ -382,12 +390,28 @@ Case                     Change                                        Expected 
 5.4 Not checked
 ---------------
 
-Only the functional mode has views. Each port is judged by its worst
+Releases 1.0 to 1.2 have functional views only. Each port is judged by its worst
 path, with rise and fall together. Outputs are compared by arrival, not
 slack, because the block's output budgets gain clock reconvergence credit
 that a top cannot have. Liberty limits, clock pulse width and period
-arcs, the abstract's obstructions, and the netlist and SPEF views are not
-compared.
+arcs and the netlist and SPEF views are not compared. In release 1.3 the
+abstract's M8 obstructions must equal the GDS metal on M8, and the metal
+of every other layer must lie under an obstruction or a pin, which the
+whole-outline obstructions below M8 always meet, so they are not
+compared in shape.
+
+5.5 Release 1.3
+---------------
+
+Release 1.3 writes a shift-mode Liberty view at each corner beside the
+functional one, each in a session of its own corner and mode, and the
+check times the flat block and the top in each mode. ``scripts/view_check.py
+abstract`` reads the GDS with KLayout and compares the abstract's
+outline, M8 obstructions and pin shapes with it. The cases
+``views_shift_arc_shift`` (20 ps on ``txd_valid`` in the shift view),
+``views_abstract_m8_moved`` (one M8 obstruction moved 1.08 um) and
+``views_abstract_pin_moved`` (``tb_tick`` moved 0.288 um) fail as
+expected.
 
 6 Checks inside the flow
 ========================
@@ -411,3 +435,49 @@ Check                    Stops when                                    Spoilt in
                          open                                          disconnected
 =======================  ============================================  ==============================
 
+
+7 Spare check
+=============
+
+7.1 Run
+-------
+
+``make spares-spare-check`` writes, in a router session on the final
+database (``flow/spare_report.tcl``), every spare and tie cell with its
+master, place, placement status, do-not-touch flag and the net and other
+pins of each pin, and every register with its place and clock port.
+``scripts/check_spares.py`` judges that report against the plan in
+``flow/settings_spares.tcl`` and the island list of the placement stage.
+
+7.2 Pass rule
+-------------
+
+Each island must hold the plan's count of each kind, in the planned
+master, placed firm, with every spare, tie cell and tie net marked
+do-not-touch. Every spare input must be on a tie net of its own island,
+driven by a tie cell alone, each tie driving at most the planned count,
+except the clock pin of a spare flop, which must be on its island's
+clock. No spare output may drive anything, and no net may be named like a
+cell. Every register must lie within ``spare_reach`` (36 um, Manhattan,
+cell origin to cell origin) of a spare of each kind of the unit islands,
+and every register of a slow domain within that distance of each kind of
+its domain's islands. The check prints the count, area and worst
+distance of each kind by domain. A report that ends without its end
+line, a plan that does not parse or a missing file fails as not run.
+
+7.3 Bad cases
+-------------
+
+``make spares-spare-check-selftest`` spoils copies of the report, plan
+and island list of the layout in nine ways (a missing kind, a far
+register, a loaded output, a missing flag, a tie shared by two islands, a
+flop on another clock, a net named like a cell, a plan that does not
+parse and a report cut short). Each must fail with its complaint, and no
+complaint of a case may appear on the unspoilt copy.
+
+7.4 Not checked
+---------------
+
+The check measures distance in a straight Manhattan line, not along
+free routing tracks. Whether a spare is fast enough for a given fix is
+left to the timing of that fix.

@@ -198,3 +198,98 @@ G5    The grade's sign-off keeps only pins, pin     low      the reason names th
 G6    The plan says clock gates stay LVT, and all   low      the sentence says RVT                         specification 13.3
       247 are ``ICGx1_ASAP7_75t_R``
 ===== ============================================= ======== ============================================= ======================
+
+5 Release 1.3
+=============
+
+5.1 Findings on release 1.2
+---------------------------
+
+The review of release 1.2 raised eight findings, each taken into release
+1.3 as listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Finding                                       Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+F1    The port hold cause of the grade uses 98% of  serious  the completion-data capture registers arrive  path report hold
+      its budget: the completion-data capture                at the mean, but a hold check takes their     classes of 1.3;
+      registers sit behind their entry clock gates           late arrival against the reference register's check-targets
+      about 19 ps later at FF than the register              early one; the two entry gates form the       ``hold_buffer_classes``
+      the port budgets count from                            scheduled group S5, whose registers arrive    and ``skew_offset_S5``
+                                                             about 30 ps (SS) and 15 ps (FF) early
+                                                             (specification 14.8)
+F2    The tree stage's hold repair pads about       serious  cause: the port budgets' reference register   specification 14.8;
+      twice the margin, for a cause not found                is chosen when the constraints are read; the  the 1.3 flow repairs
+                                                             tree session read them after its estimated    hold in the tree
+                                                             parasitics, every later session before any,   session
+                                                             and the registers chosen differ by 3.3 ps at
+                                                             FF, which moves every port input; 1.3 reads
+                                                             the constraints again in each stage once its
+                                                             parasitics stand, as the sign-off does
+F3    The LEF abstract obstructs M1 to M8 over the  serious  M8 is obstructed only over the block's M8     view check of 1.3:
+      whole outline                                          straps; the view check compares the           abstract against the
+                                                             abstract's M8 obstructions and pins with the  GDS, with two
+                                                             GDS                                           spoilt cases
+F4    No shift-mode view                            medium   shift-mode Liberty at each corner, each in a  view check in both
+                                                             session of its own corner and mode, compared  modes, with a spoilt
+                                                             with the flat block                           shift view
+F5    The reset-edge check allows a release one     medium   the allowance applies only where the bench's  ``spares_bench_ring_
+      edge early where the release does not                  copy of the first synchronizer stage took     release_early`` and
+      coincide with an edge                                  the release at that edge                      ``_late``, 25 of 25
+                                                                                                           ring resets fail
+F6    The stale-block phase of ``fitcause`` does    medium   meetings are counted by class and half of the ``spares_bench_stale_
+      not check that each class is met                       phase, and the run fails when one is          class_unmet`` and
+                                                             missing; the time base slips before steps     ``_cadence_1_2``
+                                                             16, 32 and 48, so every class is met in both
+                                                             halves
+F7    The watchdog and status checks of the cause   low      the watchdog ends the run whatever            ``spares_bench_cause_
+      unit testbench were never seen to fail                 ``+max_errors`` allows, and the commit-edge   watchdog`` and
+                                                             search checks the status of its writes        ``_status_busy``
+F8    The routed database of the grade cannot be    low      the integration notes list the hand-off       integration notes,
+      read by the open tools                                 forms (DEF with its LEFs, GDS, the database   section 5.4
+                                                             with the router version that reads it) and
+                                                             how each was read back
+===== ============================================= ======== ============================================= ======================
+
+5.2 The plan of the spares
+--------------------------
+
+The plan of the spares (specification, section 14) was read against the
+requirements by a reviewer who had no part in it, with the first layout
+that held all of its parts (run 054) at hand. Only faults shown by a
+failing case were reported. The reviewer confirmed the kinds, masters and
+counts against the LEFs, the ties of every input to its own island with
+at most eight pins a tie, the open outputs, the do-not-touch flags, the
+spare flops on their domains' clock leaves and off the chains, the
+absence of decap cells and the filler's metal. The seven faults are
+listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Failing case                                  Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+P1    20 registers lie over 36 um from a spare of   medium   tiles of at most 24 um (three in the core's   spare check on run
+      some kind (worst 38.5 um), since rounding              height) and islands at the tile centre where  055: worst 26.0 um
+      gave tiles of 22.2 x 29.3 um and islands sat           it is free (specification 14.4)               (core), 28.2 um
+      up to 15 um from their tile centres                                                                  (ring)
+P2    29 ``rr_clk`` registers lie over 36 um from   medium   domain islands chosen by clock root, one for  spare check on run
+      the ring island, which was placed by name              each band of at most 24 um of the domain's    055, domain kinds
+      pattern among ``core_clk`` registers                   registers: 3 at the ring input, 2 at the      over the domain's
+                                                             output, 1 at the time base                    registers
+P3    The hand-off netlist declares each tie net    high     tie nets named ``spare_*_tie_net_N``          sign-off ``structure``
+      with the name of its tie cell, which two                                                             and ``frozen`` on
+      simulators reject                                                                                    run 055; case
+                                                                                                           ``spares_check_net_
+                                                                                                           named_like_cell``
+P4    The plan gives no cost in insertion, skew or  medium   the same flow without spares (run 057)        specification 14.6
+      hold for its spare flop and clock gate                 against run 055: +2.4 and +1.9 ps insertion,
+      decisions                                              +6.8 and +8.5 ps skew, +13 hold buffers
+P5    S5 plans -12 ps at FF against 19 ps of        low      S5 at -32 ps (SS) and -18 ps (FF), within     run 055: port cause
+      lateness, and the port hold buffers rose               the sign-off's 50 ps for port registers       0.79%, 671 buffers;
+      from 760 to 787                                                                                      ``skew_offset_S5``
+P6    The area (84.9, not 88 um2), the SLVT share   low      figures taken from the layout, drive          specification 14.3,
+      and the drive rule of the plan disagree with           strengths stated as placed                    14.4
+      the layout and the netlist
+P7    The west and pick regions hold two islands    low      with P1's tiles each region holds six or      specification 14.4
+      each, so a fix of a few dozen gates finds              more islands
+      its kinds only about 1.4 times over
+===== ============================================= ======== ============================================= ======================

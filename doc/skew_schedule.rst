@@ -380,3 +380,28 @@ S4     FF      112.2        -35.3          -33          -2.3
 The mean of every group lands within 6 ps of its plan at SS and FF, and
 its worst sink within 9.7 ps (the target check). The hold buffers
 of the grade are counted by cause in the specification, section 13.
+
+9 Release 1.3
+=============
+
+9.1 Schedule
+------------
+
+Release 1.3 keeps the grade's groups and adds S5, the two entry clock
+gates of the descriptor cache (the specification, section 14.8). The
+offset of a clock gate in a group is that of the registers behind it,
+and the flow hangs the gate so that they arrive at it. The groups and
+offsets of release 1.3 are listed below.
+
+====== ======================================================== ======== ======== ==========================================
+Group  Sinks                                                    SS (ps)  FF (ps)  Paths served
+====== ======================================================== ======== ======== ==========================================
+S1     ``u_fetch_path.u_desc_cache.u_bank_*.u_macro``           -100     -55      bank read to ``head_ready``, cache inputs
+                                                                                  (hold)
+S2     ``u_fetch_path.u_prefetch.u_ctx_ram.u_macro``            -80      -44      context read to ``available_three``,
+                                                                                  context inputs (hold)
+S3     ``u_schedule.u_gate_control.u_list_*.u_macro``           -60      -33      gate-list inputs (hold)
+S4     ``u_issue_path.u_arbiter`` eligibility registers         -60      -33      ``ring_after`` to ``pick_ring``
+S5     registers behind                                         -32      -18      completion-data inputs (hold)
+       ``u_fetch_path.u_desc_cache.g_entry*.u_entry_gate``
+====== ======================================================== ======== ======== ==========================================

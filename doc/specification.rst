@@ -740,3 +740,209 @@ The port cause uses 98% of its budget, the fullest of all. Nearly every
 port buffer pads a completion-data input, whose capture register sits
 behind its entry clock gate about 19 ps later at FF than the register at
 the mean arrival that the port budgets count from.
+
+14 Release 1.3, spare cells
+===========================
+
+14.1 Release
+------------
+
+Release 1.3 is the 1 GHz grade of section 13 laid out again with spare
+cells, so that a fix found after the base layers are made can be made in
+metal alone. Its function, synthesis, limits, outline, pins, supply pins
+and macro places are those of the grade. The flow is the grade's, with a
+stage after global placement that places the spares, with the two clock
+tree changes of section 14.8 and with the hand-off views of the
+Massasauga-TAS integration notes. A metal-only change uses only the
+spares placed here and the routing above the cells.
+
+14.2 Fixes the spares serve
+---------------------------
+
+The kinds follow the fixes that each unit is likely to need, listed
+below.
+
+=========================== ================================================ ==============================
+Unit                        Likely fix                                       Kinds
+=========================== ================================================ ==============================
+register file               a cause or enable term gated by another          AND2, OR2, AOI21, OAI21,
+(cause and enable logic)    register bit, a bit that must be held one        NAND3, NOR3, flop, clock gate
+                            cycle longer
+shaper and fit compares     a compare widened by one bit, a carry or         XOR2, XNOR2, AOI22, OAI22,
+                            equality term corrected                          NAND2, NOR2
+pick                        a qualifier on a critical cone at 1 GHz          SLVT NAND2, NOR2, AOI21,
+                                                                             OAI21, INV, BUF
+prefetch select             a select term or a swapped mux input             MUX2, INV
+any unit                    a polarity, a long net, a delayed hold path      INV, BUF x2, BUF x4
+ring node, time base        a qualifier or a synchronizer stage in the       flop pair, NAND2, NOR2, XOR2,
+                            slow domains                                     MUX2, INV, BUF
+=========================== ================================================ ==============================
+
+ASAP7 has no two-input mux cell, so the mux kind is an AO22 whose select
+complement comes from an inverter of the same island.
+
+14.3 Kinds, drive strengths and threshold voltages
+--------------------------------------------------
+
+Every island of a unit region holds the cells below. Logic gates have
+x1 drive, the AND2, OR2, inverters and buffers x2, and one x4 buffer
+drives a long net. The spare flop is the core's scan flop, and the spare
+clock gate the design's own clock gate. A fix on a critical cone at 1 GHz needs the faster flavours, so
+LVT is the base and each island adds six SLVT cells. The threshold
+voltage of a spare cannot change in metal, so both are placed.
+
+========= ====================== ======= =======================
+Kind      Cell                   Count   Area (um2, per island)
+========= ====================== ======= =======================
+nand2     NAND2x1, LVT           2       0.175
+nor2      NOR2x1, LVT            2       0.175
+and2      AND2x2, LVT            1       0.087
+or2       OR2x2, LVT             1       0.087
+nand3     NAND3x1, LVT           1       0.160
+nor3      NOR3x1, LVT            1       0.160
+aoi21     AOI21x1, LVT           1       0.117
+oai21     OAI21x1, LVT           1       0.117
+aoi22     AOI22x1, LVT           1       0.146
+oai22     OAI22x1, LVT           1       0.146
+xor2      XOR2x1, LVT            1       0.175
+xnor2     XNOR2x1, LVT           1       0.175
+mux2      AO22x1, LVT            1       0.131
+inv       INVx2, LVT             2       0.117
+buf       BUFx2, LVT             1       0.073
+buf4      BUFx4, LVT             1       0.102
+nand2s    NAND2x1, SLVT          1       0.087
+nor2s     NOR2x1, SLVT           1       0.087
+aoi21s    AOI21x1, SLVT          1       0.117
+oai21s    OAI21x1, SLVT          1       0.117
+invs      INVx2, SLVT            1       0.058
+bufs      BUFx2, SLVT            1       0.073
+flop      SDFHx1, LVT            2       0.729
+gate      ICGx1, RVT             1       0.262
+total                            28      3.674
+========= ====================== ======= =======================
+
+The islands of the ring node's input and output stages and of the time
+base hold one NAND2, NOR2, XOR2, MUX2, INV and BUF and a pair of flops on
+their own clock, for a qualifier or a synchronizer stage there.
+
+The six SLVT cells of each island add about 0.5% to the SLVT share of
+the cells, which stays far inside the limit of 25%.
+
+14.4 Count, places and distance
+-------------------------------
+
+Each unit region of section 7.2 is cut into tiles of at most 24 um on a
+side, three in the height of the core, and every tile that holds a
+register gets one island at its centre. Where a macro, its halo or the
+routing band of the gate lists covers the centre, the island goes to the
+register nearest it. The registers of each slow domain on each side of
+the core are cut into bands of at most 24 um in height, and each band
+gets a domain island at the middle of its registers. An island is a
+stack of four rows about 5 um long, with its tie cells.
+
+Every register must lie within 36 um (Manhattan, cell origin to cell
+origin) of a spare of each kind of the unit islands, and every register
+of a slow domain within 36 um of a spare of each kind of its domain's
+islands. A tile of at most 23 by
+19.5 um puts every point within 21.3 um of its centre, the island adds
+its own length of about 5 um, and legalization may move it by up to
+10 um. A spare joined over such a distance adds about one gate delay of
+wire, which a fix on a path with the grade's margins can take. The
+project's spare check measures it on the layout.
+
+The outline of section 7 gives 38 unit islands and 6 domain islands (3
+at the ring input stage, 2 at the output stage and 1 at the time base).
+The count and area are given below.
+
+=================== ======== ========== ===============================
+Part                Islands  Cells      Area (um2)
+=================== ======== ========== ===============================
+unit islands        38       1,064      139.6
+domain islands      6        48         8.0
+tie cells           44       360        15.7
+total                        1,472      163.4 (2.2% of the cell area)
+=================== ======== ========== ===============================
+
+The distance, not the count, sets the number of islands. A metal-only fix
+of the kinds of section 14.2 takes from one to a few dozen gates in one
+unit, and each unit region holds six or more islands, so such a fix finds
+its kinds several times over within reach of its registers.
+
+14.5 Ties, outputs and protection
+---------------------------------
+
+Every spare input is tied low through a tie cell of its own island, each
+tie cell driving at most eight pins, and every output is left open. The
+spares, the tie cells and the tie nets are marked do-not-touch, so that
+no repair sizes, buffers or removes them, and the islands are placed as
+firm, so that legalization leaves them where they stand. Spare flops are
+marked only once the clock trees are built, because the tree builder
+stops on a marked flop.
+
+14.6 Spare flops and the clock gate
+-----------------------------------
+
+The spare flops hang on the clock tree of their domain (``core_clk`` in
+the unit regions, ``rr_clk`` and ``tb_clk`` in the domain islands), with
+data, scan input and scan enable tied low. A flop joined later then needs
+no clock route and keeps a balanced clock. The cost is 88 sinks beside
+about 7,900. The same flow and settings without spares (run 057) against
+the release layout (run 055) give the cost of the spares as a whole,
+their flops and their place in the rows together, in the table below.
+
+==================================== ============ ============ ========
+Figure                               No spares    Spares       Change
+==================================== ============ ============ ========
+mean insertion, SS and FF            245.1, 142.2 247.5, 144.1 +2.4, +1.9 ps
+skew of plain flops, SS and FF       21.2, 14.6   28.0, 23.1   +6.8, +8.5 ps
+hold buffers                         2,322        2,335        +13
+worst hold, func, FF                 +11.0        +11.4        +0.4 ps
+==================================== ============ ============ ========
+
+The flops have no reset, as no ASAP7 scan flop has one,
+and a fix that needs a synchronous reset takes a spare AND2 with the
+unit's reset register. They are not in the scan chains, which are
+stitched before the islands are placed, so a joined spare flop is not
+tested by scan.
+
+The spare clock gate has its clock, enable and test enable tied. A gate
+on the tree would form a branch that the tree builder balances against
+nothing, so it is joined in metal to the leaf net nearest it when used,
+and the branch behind it is then balanced by the metal change.
+
+14.7 Fill and decap
+-------------------
+
+The flow inserts filler cells only, and no decap cells. The ASAP7 filler
+has no metal but the supply rails on M1, so every routing track above
+the cells stays free for a later change. A metal-only change keeps every
+cell, fill included, where it stands, so it uses the spares and those
+tracks, and never a filler site.
+
+14.8 Clock tree changes
+-----------------------
+
+Two findings of the review of release 1.2 are fixed at their cause in
+this release's flow.
+
+The port budgets count from the register that the constraints find
+nearest the mean clock arrival when they are read. The sign-off reads
+them after the extracted parasitics. The session that built the tree
+read them after its estimated parasitics, and every later session of
+the grade read them before any parasitics, which picked a register whose
+arrival with wires is 3.3 ps later at FF. Port inputs were then timed
+3.3 ps later in the later sessions, and the tree session's hold repair,
+the only one that matched the sign-off, placed 1,759 hold buffers where a
+new session on the same database placed 1,567. Release 1.3 repairs hold
+in the tree session again and reads the constraints in every later stage
+once its parasitics stand.
+
+The completion-data capture registers sit behind the two entry clock
+gates of the descriptor cache. They arrive at about the mean, but a hold
+check takes their late arrival against the early arrival of the
+reference register, so the early and late derates put them about 19 ps
+behind at FF. Their gates form a fifth scheduled group, S5, hung early
+enough that the registers arrive 32 ps (SS) and 18 ps (FF) ahead of the
+mean, within the sign-off's bound of 50 ps for registers on port paths.
+Their input paths have over 300 ps of setup margin, and the registers
+they feed are reached through the entry select.

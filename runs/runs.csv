@@ -47,3 +47,13 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 048,2026-12-23,aa44e70 (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade (58 min 35 s): three SIGNOFF PASS; own checks pass for 1.0 and 1.1 and fail for the grade in check-targets (skew schedule section 8.2 committed later); DEFs 7631582e 3e5dea26 e404b3af,38.4,0.0,10.9,0,0,7187.1
 049,2026-12-23,e444b00,grade testbench: time-base slip in the stale-block phase; sign-off --only mutants 29 of 30 (mutant 10 caught by fitcause) and --only bench pass; 16 mutant cases fail,,,,,,
 050,2026-12-23,75edc66 (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade (55 min 6 s): three SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af unchanged,38.4,0.0,10.9,0,0,7187.1
+051,2026-12-23,0ec7669 working tree,place,,,,,,
+052,2026-12-23,0ec7669 working tree,final,16.1,0.0,5.2,0,0,7340.8
+053,2026-12-23,0ec7669 working tree,cts,,,,,,
+054,2026-12-23,0ec7669 working tree,final,23.4,0.0,10.2,0,0,7479.4
+055,2026-12-23,working tree after 4f29d0e,final,33.0,0.0,11.4,0,0,7352.2
+056,2026-12-23,run 046 tree database,cts,,,,,,
+057,2026-12-23,run 055 flow without spares,final,24.6,0.0,11.0,0,0,7187.5
+058,2026-12-23,run 055 layout,signoff: 28 passed; frozen not run (1.0 layout rebuilding) then passed alone; record without rows,39.7,0.0,10.9,0,0,7352.2
+059,2026-12-23,run 055 layout,signoff drc alone with seeds 10 to 15: pass,,,,,,
+060,2026-12-23,run 055 layout copy,metal-only ECO rehearsal: 3 nets rerouted; sign-off timing drc lvs routing pass; frozen pass without M1 held,33.0,0.0,11.4,0,0,7352.2
