@@ -186,4 +186,29 @@ change here needs, was no longer held. The record is
 9 Clean-checkout sign-off
 =========================
 
-Run 061 is the clean-checkout ``make signoff`` of the four releases.
+Run 061 ran ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit ``7ae374a`` beside the lock, with an empty ``build/``. It rebuilt
+1.0 to GDS and its views, the 1.1 ECO, the grade and release 1.3 from
+synthesis, and ran the four sign-off configurations and the project's own
+checks on each, in 73 min 12 s, of which the sign-off runs and own checks
+took 49 min 36 s. CI ran beside it for its first 17 min. The verdict
+lines and the final DEFs are below.
+
+::
+
+    release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks pass
+    release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+    release 1.2 (1 GHz grade): SIGNOFF PASS massasauga_tas_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+    release 1.3 (spare cells): SIGNOFF PASS massasauga_tas_1ghz_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+    7631582e94dd61065c28494fc380b0ee  build/flow/final.def
+    3e5dea26e8499b65de814562ecc041cd  build/eco/final.def
+    e404b3af9ef2ac2bc95797b7276533b0  build/grade/final.def
+    549ec57f354810aa2d9b7f15e7c8fb67  build/spares/final.def
+
+The DEFs of 1.0, the 1.1 ECO and the grade are those of their releases,
+and that of 1.3 is run 055's. The 1.0 views equalled, file by file, those
+that commit ``bee2868`` builds in a clone of its own, and the grade's
+views were compared the same way when the view changes were made. The
+sign-off's worst paths of 1.3 are unchanged from run 058 (func setup
++39.7 ps at SS, hold +10.9 ps at FF). The ``--record`` run renewed
+``runs/signoff.csv`` with the rows of the new configuration.

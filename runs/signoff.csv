@@ -31,6 +31,22 @@ massasauga_tas_1ghz,setup_slack_ns,0.038381
 massasauga_tas_1ghz,synth_cells,39359
 massasauga_tas_1ghz,timed_endpoints,36799
 massasauga_tas_1ghz,wire_length_um,474228
+massasauga_tas_1ghz_spares,bench_bank_rate_mps,500
+massasauga_tas_1ghz_spares,bench_cycles,34998
+massasauga_tas_1ghz_spares,bench_desc_rate_mps,500
+massasauga_tas_1ghz_spares,cell_area_um2,7352.2
+massasauga_tas_1ghz_spares,core_area_um2,15427
+massasauga_tas_1ghz_spares,die_area_um2,16126.9
+massasauga_tas_1ghz_spares,excepted_endpoints,356
+massasauga_tas_1ghz_spares,exceptions,21
+massasauga_tas_1ghz_spares,hold_slack_ns,0.010913
+massasauga_tas_1ghz_spares,max_delays_ns,19
+massasauga_tas_1ghz_spares,period_ns,1
+massasauga_tas_1ghz_spares,power_mw,41.5923
+massasauga_tas_1ghz_spares,setup_slack_ns,0.039742
+massasauga_tas_1ghz_spares,synth_cells,39359
+massasauga_tas_1ghz_spares,timed_endpoints,36799
+massasauga_tas_1ghz_spares,wire_length_um,482837
 massasauga_tas_eco,bench_bank_rate_mps,425
 massasauga_tas_eco,bench_cycles,31163
 massasauga_tas_eco,bench_desc_rate_mps,425
