@@ -655,7 +655,7 @@ ci-spares: ci-tools spares-src
 CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest \
             equivalence early xprop-sim ci-eco eco-bench eco-bench-selftest \
             ci-grade grade-bench grade-tests grade-bench-selftest grade-ci-flow grade-equivalence grade-early \
-            lef-pins-selftest ci-spares spares-tests spares-bench-selftest
+            lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest
 
 ci: ci-tools
 	@passed=0; failed=0; \
@@ -999,6 +999,7 @@ endif
 # Release 1.3 tests, spare check and metal-only ECO rehearsal
 include tests/tests_1_3.mk
 include tests/spares.mk
+include tests/docs.mk
 
 # ------------------------------------------------------------------
 # Release 1.2: LEF pins against release 1.0

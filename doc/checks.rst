@@ -43,16 +43,16 @@ grade's offsets from the skew schedule document, section 8.2
 (``--schedule-section``). Two more checks hold the grade to the place of
 release 1.0 in the chip, as listed below.
 
-===================== ========================================== =================================
-Target                Checks                                     Input
-===================== ========================================== =================================
-``grade-lef-pins``    every pin of the grade's LEF view has the  the LEF views of the grade and of
-                      direction, use, layers and rectangles of   release 1.0
-                      the 1.0 view, and the size is the same
-``grade-check-        outline, rows, macro places and every pin  the grade's placed DEF and the
-floorplan``           equal those of the 1.0 floorplan, besides  1.0 floorplan DEF
-                      the chain and pin checks of the placement
-===================== ========================================== =================================
+========================= ========================================== =================================
+Target                    Checks                                     Input
+========================= ========================================== =================================
+``grade-lef-pins``        every pin of the grade's LEF view has the  the LEF views of the grade and of
+                          direction, use, layers and rectangles of   release 1.0
+                          the 1.0 view, and the size is the same
+``grade-check-floorplan`` outline, rows, macro places and every pin  the grade's placed DEF and the
+                          equal those of the 1.0 floorplan, besides  1.0 floorplan DEF
+                          the chain and pin checks of the placement
+========================= ========================================== =================================
 
 Each fails on a bad case: ``make lef-pins-selftest`` moves one pin of a
 small view by one track, and ``make check-floorplan-selftest`` compares

@@ -184,29 +184,29 @@ rest on the typical-only SRAM model and are estimates.
 
 Setup at SS is given in the table below.
 
-====== ======= =================================================== ======== ======== ======================================================= ======== ========
-Group  Offset  Worst served path                                   Slack    At zero  Worst losing path                                       Slack    At zero
-====== ======= =================================================== ======== ======== ======================================================= ======== ========
-S1     -99.7   cache odd high ``rd_out[0]`` to ``g_ring[22]``       +224.8   +125.1   arbiter ``pick_ring[3]`` to cache even low ``addr_in[0]``  +153.5   +260.6
+====== ======= ===================================================== ======== ======== ========================================================= ======== ========
+Group  Offset  Worst served path                                     Slack    At zero  Worst losing path                                         Slack    At zero
+====== ======= ===================================================== ======== ======== ========================================================= ======== ========
+S1     -99.7   cache odd high ``rd_out[0]`` to ``g_ring[22]``        +224.8   +125.1   arbiter ``pick_ring[3]`` to cache even low ``addr_in[0]`` +153.5   +260.6
                ``.head_ready``
-S2     -82.5   ring context ``rd_out[4]`` to prefetch               +163.2   +80.7    register file ``ctx_req_valid`` to ring context ``ce_in``  +356.2   +438.7
+S2     -82.5   ring context ``rd_out[4]`` to prefetch                +163.2   +80.7    register file ``ctx_req_valid`` to ring context ``ce_in`` +356.2   +438.7
                ``address_low[19]``
-S3     -57.8   gate list A ``rd_out[29]`` to class 5 ``shadow0[29]`` +597.5   +539.7   ``write_data[11]`` to gate list A ``wd_in[11]``            +657.9   +715.8
-S4     -58.5   ``eligible[459]`` to ``last_ring[0]``                +89.2    +30.7    ``ring_start_ring[4]`` to ``eligible[31]``                 +144.5   +201.8
-====== ======= =================================================== ======== ======== ======================================================= ======== ========
+S3     -57.8   gate list A ``rd_out[29]`` to class 5 ``shadow0[29]`` +597.5   +539.7   ``write_data[11]`` to gate list A ``wd_in[11]``           +657.9   +715.8
+S4     -58.5   ``eligible[459]`` to ``last_ring[0]``                 +89.2    +30.7    ``ring_start_ring[4]`` to ``eligible[31]``                +144.5   +201.8
+====== ======= ===================================================== ======== ======== ========================================================= ======== ========
 
 Hold at FF is given in the table below.
 
-====== ======= =================================================== ======== ======== ======================================================= ======== ========
-Group  Offset  Worst served path                                   Slack    At zero  Worst losing path                                       Slack    At zero
-====== ======= =================================================== ======== ======== ======================================================= ======== ========
-S1     -56.7   completion ``g_entry[1].data[116]`` to cache even    +51.8    -4.9     cache even low ``rd_out[30]`` to ``txd_desc[30]``          +113.9   +182.5
+====== ======= ===================================================== ======== ======== ========================================================= ======== ========
+Group  Offset  Worst served path                                     Slack    At zero  Worst losing path                                         Slack    At zero
+====== ======= ===================================================== ======== ======== ========================================================= ======== ========
+S1     -56.7   completion ``g_entry[1].data[116]`` to cache even     +51.8    -4.9     cache even low ``rd_out[30]`` to ``txd_desc[30]``         +113.9   +182.5
                high ``wd_in[52]``
-S2     -44.8   prefetch ``select_word0`` to ring context            +52.4    +7.6     ring context ``rd_out[3]`` to prefetch ``address_low[3]``  +123.2   +168.1
+S2     -44.8   prefetch ``select_word0`` to ring context             +52.4    +7.6     ring context ``rd_out[3]`` to prefetch ``address_low[3]`` +123.2   +168.1
                ``addr_in[0]``
-S3     -33.9   ``list_b_row[0]`` to gate list B ``addr_in[0]``      +25.0    -8.9     gate list B ``rd_out[3]`` to ``list_rsp_rdata[3]``         +168.7   +202.7
-S4     -33.2   ``ring_class[66]`` to ``eligible[406]``              +81.3    +48.1    ``eligible[387]`` to ``last_ring[38]``                     +43.3    +77.8
-====== ======= =================================================== ======== ======== ======================================================= ======== ========
+S3     -33.9   ``list_b_row[0]`` to gate list B ``addr_in[0]``       +25.0    -8.9     gate list B ``rd_out[3]`` to ``list_rsp_rdata[3]``        +168.7   +202.7
+S4     -33.2   ``ring_class[66]`` to ``eligible[406]``               +81.3    +48.1    ``eligible[387]`` to ``last_ring[38]``                    +43.3    +77.8
+====== ======= ===================================================== ======== ======== ========================================================= ======== ========
 
 The offsets are kept for the reasons below. The block's worst setup path
 at sign-off lies outside every group (README, section 1.1).

@@ -81,8 +81,9 @@ set island_search [expr {round($spare_search * $dbu)}]
 # ------------------------------------------------------------------
 
 # Each island is a short stack of rows holding its cells west to east.
-# The flops and the clock gate have their clock and every input tied
-# low and stay off the clock tree and out of the scan chains.
+# The flops hang on their domain clock with D, SI and SE tied low, and
+# the clock gate has every input tied low, its clock included. Neither
+# joins a scan chain, since the chains are stitched before the islands.
 proc island_cells {kinds} {
     set cells {}
     foreach {kind master count} $kinds {
