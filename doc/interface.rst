@@ -335,7 +335,11 @@ entries 0 and 1 of every class from the pending list from the arming on, and
 a pending-list write accepted before the window is taken into that copy. An
 armed swap whose time has already passed takes place as soon as the block has
 read the new entries, within 24 core cycles of the arming. ``SWAP_TIME`` may
-lie at most 2**30 ns in the past.
+lie at most 2**30 ns in the past. From release 1.4 on, writing
+``SWAP_CTRL.ARM`` = 0 cancels an armed swap. The lists then stay as they
+are, the window closes, ``LIST_SWAPPED`` is not set, and a later arming
+reads the new entries again. Releases 1.0 to 1.3 answer that write busy
+while a swap is armed (section 7.1).
 
 Entry ``k`` of a class ends at its planned end, which is the planned end of
 entry ``k - 1`` plus its ``INTERVAL``. The class moves to its next entry in
@@ -518,7 +522,8 @@ Address Name             Type Reset        Fields
 0x0011  TIME_HI          RO   0            core time [63:32]
 0x0012  SWAP_TIME_LO     RW   0            swap time [31:0]
 0x0013  SWAP_TIME_HI     RW   0            swap time [63:32]
-0x0014  SWAP_CTRL        RW   0            [0] ARM (write 1 to arm, reads 1 while armed)
+0x0014  SWAP_CTRL        RW   0            [0] ARM (write 1 to arm, reads 1 while
+                                           armed, write 0 to cancel (1.4))
 0x0020  ISSUED_LO        RO   0            descriptors issued [31:0]
 0x0021  ISSUED_HI        RO   0            descriptors issued [63:32]
 0x0022  ISSUED_BYTES_LO  RO   0            bytes issued [31:0]
@@ -535,7 +540,12 @@ captured value, so a low-then-high pair of reads never tears. Counters wrap.
 Writing 1 to a ``CAUSE`` bit clears it, but a cause set in the same cycle
 stays set and counts as newly set for the events of section 6.4. Writes
 to ``SWAP_TIME_LO``, ``SWAP_TIME_HI`` and ``SWAP_CTRL`` while a swap is
-armed are answered busy.
+armed are answered busy. From release 1.4 on, a write of ``SWAP_CTRL``
+with ``ARM`` = 0 is accepted instead and cancels the swap. It is answered
+busy only when the swap takes place in the cycle in which the write is
+performed, and the swap then goes ahead. Software should clear
+``LIST_SWAPPED`` before it arms a swap, so that after a cancel the bit
+tells whether the swap took place.
 
 7.2 Class registers
 -------------------
@@ -654,6 +664,9 @@ register access and fetch, ring-context memory  the register access first, the f
 issue read and completion write, one cache bank the read first, the write waits
 list refill and the swap, operational list      the refill is discarded
 pending-list write and the swap window          the write is answered busy
+SWAP_CTRL cancel and the swap falling due       from 1.4, the cancel first, and no swap
+SWAP_CTRL cancel and the swap taking place      from 1.4, the swap first, the cancel is answered busy
+SWAP_CTRL cancel and a budget refresh           from 1.4, that refresh keeps the cap at SWAP_TIME
 tick and charge of one class                    one update, tick first
 pick, packet done and credit, adapter credits   all are counted
 issue and packet done, bytes in flight          both are applied

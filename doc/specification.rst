@@ -946,3 +946,172 @@ enough that the registers arrive 32 ps (SS) and 18 ps (FF) ahead of the
 mean, within the sign-off's bound of 50 ps for registers on port paths.
 Their input paths have over 300 ps of setup margin, and the registers
 they feed are reached through the entry select.
+
+15 Release 1.4, cancel of an armed swap
+=======================================
+
+15.1 Function
+-------------
+
+Release 1.4 lets software cancel an armed swap. It is release 1.3 with
+this one change of function, made in metal alone on the release 1.3
+layout with the spare cells of section 14. Every other function and
+target of release 1.3 holds.
+
+A swap is armed as before. From release 1.4 on, a write of ``SWAP_CTRL``
+with ``ARM`` = 0 while a swap is armed is accepted and cancels the swap.
+The write is performed in the execute cycle of the register file (cycle
+C below), and at the end of that cycle the gate control clears
+``SWAP_ARMED`` and ``SWAP_WINDOW`` and restarts its shadow reads at the
+first entry. No list changes. The operational list runs on,
+``LIST_SWAPPED`` is not set, and the pending list takes writes again
+because the window is closed. A later arming reads entries 0 and 1 of
+every class afresh, so a pending list rewritten after a cancel is taken
+in full.
+
+A write of ``ARM`` = 0 with nothing armed is answered OK and changes
+nothing, as in every release. Writes of ``SWAP_TIME_LO``,
+``SWAP_TIME_HI`` and of ``ARM`` = 1 while a swap is armed stay busy.
+
+While a list runs and a swap is armed, every budget is capped at
+``SWAP_TIME``. The lookahead samples ``SWAP_ARMED`` as it selects a
+class, and its first sample after the cancel is taken in cycle C + 1.
+That budget stands in the budget register of its class, which the fit
+check and ``BUDGET`` read, from cycle C + 7. Each class is refreshed
+every 4 cycles, so every class holds an uncapped budget from cycle
+C + 10. A budget sampled in cycle C or earlier keeps the cap, which can
+only make it smaller. A ring blocked by a capped budget stays blocked
+until its class moves, a swap takes place or a packet-done report
+arrives (the Massasauga-TAS interface, section 4.7).
+
+Software should clear ``LIST_SWAPPED`` before it arms a swap, so that
+the bit tells after a cancel whether the swap took place.
+
+15.2 Meetings
+-------------
+
+The outcome of a cancel that meets the swap or another event is listed
+below, with the status that the cancel is answered. A swap falls due in
+the cycle before it takes place, once its time has come and its window
+and shadow reads are ready.
+
+=============================== ============================================== ===========
+Event met                       Outcome                                        Answer
+=============================== ============================================== ===========
+swap falling due in cycle C     the cancel wins and no swap takes place        OK
+swap taking place in cycle C    the swap goes ahead, the write has no effect,  busy
+                                ``LIST_SWAPPED`` is set from C + 2
+swap taken place before C       nothing is armed and nothing changes           OK
+swap window open                the swap is cancelled and the window closes    OK
+overdue swap reading entries    the swap is cancelled and shadow reads stop    OK
+arming in flight                cannot occur
+pending-list write in window    the list write is answered busy before the     OK
+                                cancel and is performed after it
+core reset                      every swap register clears, nothing is armed   reset or OK
+ring reset before the take      the write is not performed                     none
+ring reset after the take       the write is performed as in the rows above    none
+=============================== ============================================== ===========
+
+A cancel answered busy therefore always means that the swap took place.
+A cancel answered OK either cancelled the swap or found nothing armed,
+and ``LIST_SWAPPED`` tells the two apart. The bit is set two cycles after
+the swap, before any later read can reach the core.
+
+Shadow reads issued up to cycle C still land in the shadows by cycle
+C + 2. They only refresh shadows that the next arming reads again, and
+that arming starts its reads in cycle C + 5 at the earliest.
+
+The register file performs one access at a time. It takes an access only
+while none is active, and the active flag clears at the answer. An
+arming performed in cycle E is answered in E + 1, the next access is
+taken in E + 2 at the earliest and performed in E + 4. ``SWAP_ARMED`` is
+set from E + 2, so a cancel never meets the arming pulse of cycle E + 1.
+Through the ring node the next request is passed only after the response
+has left the node, at least 40 ns after the answer. A cancel sent at once
+after an arming therefore cancels the swap unless the swap has taken
+place by then. A swap whose ``SWAP_TIME`` has passed takes place within
+24 core cycles of the arming, before the cancel can reach the core, so
+that cancel finds nothing armed and ``LIST_SWAPPED`` is set.
+
+A core reset clears ``SWAP_ARMED``, ``SWAP_WINDOW``, ``SWAP_TIME``, the
+shadow count and the access in flight. A cancel in flight is lost and
+nothing is armed afterwards, whatever the answer (the Massasauga-TAS
+interface, section 8.1).
+
+The register file takes no access while it sees the register ring down,
+which is from the synchronized ring reset until 14 core cycles after it.
+A ``SWAP_CTRL`` write that the core has not taken by then is not
+performed, and an armed swap stays armed. If the node had already passed
+it, the core loads its request toggle without the access and answers it
+with status reset. A write taken before the ring was seen down is
+performed under the rows above. The node drops the answer in both cases,
+so a write cut by a ring reset gets no response. Software then reads
+``SWAP_CTRL`` and ``CAUSE`` to learn whether a swap is still armed or has
+taken place.
+
+15.3 Registers
+--------------
+
+``SWAP_CTRL`` keeps its address (0x0014), its reset value and its single
+field ``ARM``. Only a write of ``ARM`` = 0 while a swap is armed changes.
+The table below gives the outcome of each write to the swap registers.
+
+================== ============== ================= ================================
+Write              Nothing armed  Armed, 1.0 to 1.3 Armed, 1.4
+================== ============== ================= ================================
+SWAP_TIME_LO, _HI  written, OK    busy              busy
+SWAP_CTRL, ARM = 1 arms, OK       busy              busy
+SWAP_CTRL, ARM = 0 no change, OK  busy              cancels, OK (busy in the cycle
+                                                    in which the swap takes place)
+================== ============== ================= ================================
+
+A write to a swap register is therefore answered busy while a swap is
+armed, except a write of ``ARM`` = 0, which is busy only in the cycle in
+which the swap takes place. ``ARM`` reads ``SWAP_ARMED``, so it reads 0
+from cycle C + 1 after a cancel.
+
+15.4 Logic
+----------
+
+The changed functions are given below with the register values of
+release 1.3. ``swap_cancel`` runs from the register file to the gate
+control, and ``swap_fire`` from the gate control back to the register
+file, both in the core domain.
+
+=========================== ====================================================================
+Signal                      Function
+=========================== ====================================================================
+``swap_write``              ``(write_swap_low | write_swap_high | write_swap_ctrl) &
+                            ~(write_swap_ctrl & ~access_data[0])``
+``swap_busy``               ``swap_armed & swap_write``
+``commit``                  ``stage_execute & ~swap_busy``
+``status_busy`` (new net)   ``swap_armed & (write_swap_low | write_swap_high | (write_swap_ctrl
+                            & (access_data[0] | swap_fire)))``
+``read_status``             busy when ``status_busy`` and no decode error
+``swap_cancel`` (new net)   ``stage_execute & write_swap_ctrl & ~access_data[0]``
+``swap_arm``                next ``~reset & commit & write_swap_ctrl & access_data[0]``,
+                            unchanged, since ``commit`` is that of 1.3 when ``access_data[0]``
+                            is 1
+``swap_armed``              next ``~reset & ~swap_fire & ~swap_cancel & (swap_armed | swap_arm)``
+``swap_window``             next ``~reset & ~swap_fire & ~swap_cancel & (swap_window |
+                            ((swap_armed | swap_arm) & window_reached))``
+``fire_ready``              ``swap_armed & swap_window & swap_left[31] & shadows_ready &
+                            ~step_next & ~swap_fire & ~swap_cancel``
+``swap_fire``               next ``~reset & fire_ready``
+``shadow_count``            next 0 when ``reset | swap_fire | swap_cancel``, otherwise
+                            ``shadow_count + seq_issue``
+=========================== ====================================================================
+
+A write of ``ARM`` = 0 is never held back by ``commit``, and only its
+answer is busy when it meets the swap. ``swap_cancel`` reaches the gate
+control with nothing armed too, and in the cycle of the swap, where the
+swap's own clear of ``swap_armed``, ``swap_window`` and ``shadow_count``
+already stands, so neither changes a register.
+
+No new register is needed. ``swap_cancel`` is a pulse formed in the
+execute cycle from registers that already hold the access
+(``stage_execute``, ``write_swap_ctrl``, ``access_data[0]``), and it acts
+only on the next state of registers that release 1.3 has. The change is therefore made of gates
+and wires, which the logic spares of section 14 provide. With nothing
+armed, ``swap_window`` and ``shadow_count`` are already 0, so a write of
+``ARM`` = 0 then changes no register, as in release 1.3.
