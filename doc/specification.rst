@@ -1017,8 +1017,8 @@ A cancel answered OK either cancelled the swap or found nothing armed,
 and ``LIST_SWAPPED`` tells the two apart. The bit is set two cycles after
 the swap, before any later read can reach the core.
 
-Shadow reads issued up to cycle C still land in the shadows by cycle
-C + 2. They only refresh shadows that the next arming reads again, and
+No shadow read is issued in cycle C. Reads issued before it still land
+in the shadows by cycle C + 1. They only refresh shadows that the next arming reads again, and
 that arming starts its reads in cycle C + 5 at the earliest.
 
 The register file performs one access at a time. It takes an access only
@@ -1098,6 +1098,8 @@ Signal                      Function
 ``fire_ready``              ``swap_armed & swap_window & swap_left[31] & shadows_ready &
                             ~step_next & ~swap_fire & ~swap_cancel``
 ``swap_fire``               next ``~reset & fire_ready``
+``seq_issue``               ``(swap_armed | swap_arm) & ~swap_fire & ~swap_cancel &
+                            (shadow_count != 16) & ~reg_issue``
 ``shadow_count``            next 0 when ``reset | swap_fire | swap_cancel``, otherwise
                             ``shadow_count + seq_issue``
 =========================== ====================================================================
