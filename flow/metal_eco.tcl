@@ -9,38 +9,33 @@
 #   join    INST PIN OTHER_INST OTHER  PIN onto the net of OTHER_INST/OTHER
 #   cut     INST PIN NET               PIN off its net onto the new net NET
 #   disconnect INST PIN                output PIN left open
+#   group   LABEL                      names the edits that follow
 #
 # Edits run in order, and each moves the pin off the net it was on, so
 # a spare input leaves its tie net as it is joined to a live one. No
 # cell is added, removed, moved or resized and no fill is touched, so
 # every layer below the routing stays as it was.
+#
+# With ECO_PHASE unset the touched nets are routed in this session. A
+# held route runs in three: "edit" stops once the touched nets are open
+# and writes them out, flow/metal_route.tcl routes them with every other
+# net held, and "finish" reads the spliced design back and judges it.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set start $::env(ECO_START)
 set out   $::env(FLOW_OUT)
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "all"}]
+if {$phase ni {all parse edit finish}} { error "metal-eco: no phase $phase" }
 file mkdir $out
-
-read_db $start/final.odb
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] modes.tcl]
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-read_spef $start/final.spef
-if {$budgets_after_parasitics} {
-    read_budgets
-    read_spef $start/final.spef
-}
-check_parasitics
-report_scenes {func_slow func_fast shift_slow shift_fast} $out/eco_before.txt
 
 # ------------------------------------------------------------------
 # Edit list
 # ------------------------------------------------------------------
 
 set edits {}
+set group -
+set groups [dict create]
 set handle [open $::env(ECO_EDITS)]
 set line_number 0
 foreach line [split [read $handle] "\n"] {
@@ -48,13 +43,68 @@ foreach line [split [read $handle] "\n"] {
     set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
     if {![llength $words]} continue
     set where "$::env(ECO_EDITS):$line_number"
+    if {"[lindex $words 0]:[llength $words]" eq "group:2"} {
+        set group [lindex $words 1]
+        if {[dict exists $groups $group]} { error "metal-eco: $where: group $group named twice" }
+        dict set groups $group 0
+        continue
+    }
     if {"[lindex $words 0]:[llength $words]" ni {connect:4 join:5 cut:4 disconnect:3}} {
         error "metal-eco: $where: cannot read the edit '[string trim $line]'"
     }
     lappend edits [concat [list $where] $words]
+    if {$group ne "-"} { dict incr groups $group }
 }
 close $handle
 if {![llength $edits]} { error "metal-eco: no edit in $::env(ECO_EDITS)" }
+dict for {group count} $groups {
+    if {!$count} { error "metal-eco: group $group holds no edit" }
+    puts "metal-eco: group $group, $count edits"
+}
+
+# The parse phase reads the edit list alone, without a layout.
+if {$phase eq "parse"} {
+    puts "metal-eco: $::env(ECO_EDITS) read, [llength $edits] edits"
+    exit
+}
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+if {$phase eq "finish"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavor $vt_flavors {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def $out/eco_spliced.def
+} else {
+    read_db $start/final.odb
+}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ECO_LAYERS, where set, bounds the touched nets' global routes, so that
+# the masks above it stay as they are.
+set eco_layers $route_layers
+if {[info exists ::env(ECO_LAYERS)] && $::env(ECO_LAYERS) ne ""} {
+    set eco_layers $::env(ECO_LAYERS)
+}
+set_routing_layers -signal [join $eco_layers -] -clock [join $clock_layers -]
+if {$phase ne "finish"} {
+    read_spef $start/final.spef
+    if {$budgets_after_parasitics} {
+        read_budgets
+        read_spef $start/final.spef
+    }
+    check_parasitics
+    report_scenes {func_slow func_fast shift_slow shift_fast} $out/eco_before.txt
+}
 
 # Worst slack of every moved pin in each scene, into a register input
 # or through any other pin, or a dash where no path is timed.
@@ -84,17 +134,21 @@ proc probe_slacks {probe} {
     return $slacks
 }
 
-set slacks_before {}
-foreach probe $probes {
-    lappend slacks_before [probe_slacks $probe]
+if {$phase ne "finish"} {
+    set slacks_before {}
+    foreach probe $probes {
+        lappend slacks_before [probe_slacks $probe]
+    }
 }
 
 # ------------------------------------------------------------------
 # Start state
 # ------------------------------------------------------------------
 
+# DEF writes a locked cell as FIXED, which reads back as firm.
 proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+    set status [string map {LOCKED FIRM} [$inst getPlacementStatus]]
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $status
 }
 
 proc wire_state {net} {
@@ -104,15 +158,19 @@ proc wire_state {net} {
     list [$wire length] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
+if {$phase eq "finish"} {
+    source $out/eco_state.tcl
+} else {
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [cell_state $inst]
+    }
+    set wires_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set wires_before [$net getName] [wire_state $net] }
+    }
+    puts "metal-eco: [dict size $cells_before] cells and [dict size $wires_before] signal nets in $start/final.odb"
 }
-set wires_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set wires_before [$net getName] [wire_state $net] }
-}
-puts "metal-eco: [dict size $cells_before] cells and [dict size $wires_before] signal nets in $start/final.odb"
 
 # ------------------------------------------------------------------
 # Edits
@@ -155,9 +213,10 @@ proc move_pin {term net} {
 }
 
 # The incremental router follows every connection made from here on.
-global_route -start_incremental
+if {$phase eq "all"} { global_route -start_incremental }
 
-foreach edit $edits {
+if {$phase eq "finish"} { set edits_to_run {} } else { set edits_to_run $edits }
+foreach edit $edits_to_run {
     lassign $edit where command inst pin
     switch -- $command {
         connect {
@@ -187,7 +246,7 @@ foreach edit $edits {
         }
     }
 }
-set touched [lsort -unique $touched]
+if {$phase ne "finish"} { set touched [lsort -unique $touched] }
 
 # Every touched net that still has pins needs one driver for its loads.
 foreach name $touched {
@@ -206,17 +265,55 @@ foreach name $touched {
 # ------------------------------------------------------------------
 
 # Only the touched nets lose their wires.
-set rerouted 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr rerouted }
+if {$phase ne "finish"} {
+    set rerouted 0
+    set open_nets {}
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr rerouted
+            lappend open_nets $name
+        }
+    }
+    puts "metal-eco: [llength $edits] edits, [llength $touched] nets touched, $rerouted to route: [join $touched {, }]"
 }
-puts "metal-eco: [llength $edits] edits, [llength $touched] nets touched, $rerouted to route: [join $touched {, }]"
 
-global_route -end_incremental
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1]
+# The edit phase hands the open design to the held route, with what the
+# finish phase judges it by: the start state, the probes' slack before
+# and the cells and nets that keep their dont-touch mark.
+if {$phase eq "edit"} {
+    write_def $out/eco_open.def
+    set handle [open $out/eco_open.txt w]
+    puts $handle [join $open_nets "\n"]
+    close $handle
+    set handle [open $out/eco_touched.txt w]
+    puts $handle [join $touched "\n"]
+    close $handle
+    set handle [open $out/eco_state.tcl w]
+    foreach name {cells_before wires_before slacks_before touched rerouted} {
+        puts $handle [list set $name [set $name]]
+    }
+    set kept_cells [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; $inst getName }]
+    set kept_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; $net getName }]
+    puts $handle [list set kept_cells $kept_cells]
+    puts $handle [list set kept_nets $kept_nets]
+    close $handle
+    puts "metal-eco: edit phase, $rerouted open nets written to $out/eco_open.def"
+    exit
+}
+
+if {$phase eq "all"} {
+    global_route -end_incremental
+    # The detailed router keeps the flow's layers, because below them it
+    # would route every net with wire above its top layer anew. The
+    # touched nets follow their guides, laid within eco_layers.
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+        -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1]
+} else {
+    foreach name $kept_cells { [$block findInst $name] setDoNotTouch 1 }
+    foreach name $kept_nets { [$block findNet $name] setDoNotTouch 1 }
+}
 set handle [open $out/eco_drc.rpt]
 set route_violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
@@ -250,9 +347,11 @@ if {[llength [$block getInsts]] != [dict size $cells_before]} {
 }
 if {$faults} { error "metal-eco: $faults cells added, removed, moved or changed" }
 
+# A design read back from DEF encodes its wires anew, so after a held
+# route the DEF comparison of the make target judges the wiring instead.
 set changed {}
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || $phase eq "finish"} continue
     set name [$net getName]
     if {[dict exists $wires_before $name] && [dict get $wires_before $name] eq [wire_state $net]} continue
     lappend changed $name
@@ -291,5 +390,12 @@ foreach probe $probes before $slacks_before {
 }
 close $handle
 
-puts "metal-eco: $rerouted nets rerouted, [llength $changed] nets with new wires ([llength $others] beside the touched ones), 0 cells added, removed, moved or resized"
+if {$phase eq "finish"} {
+    puts "metal-eco: $rerouted nets rerouted in the held route, 0 cells added, removed, moved or resized"
+} else {
+    puts "metal-eco: $rerouted nets rerouted, [llength $changed] nets with new wires ([llength $others] beside the touched ones), 0 cells added, removed, moved or resized"
+}
 puts "metal-eco: $route_violations violations after detailed routing, $violations router check markers"
+if {$route_violations || $violations} {
+    error "metal-eco: the router left $route_violations violations and $violations check markers"
+}
