@@ -4,7 +4,10 @@
 # ------------------------------------------------------------------
 """Judge the spare cells, ties and register distances of a spare report against the plan.
 
-usage: check_spares.py --report spare_report.txt --plan settings_spares.tcl --islands 4_spares_islands.txt
+usage: check_spares.py --report spare_report.txt --plan settings_spares.tcl [USED.tcl] --islands 4_spares_islands.txt
+
+A later plan file adds to the first. Spares that its spare_used list names are joined by a metal-only
+change: they must be joined, the others must stay tied, and the distances are those of the spares left.
 
 Prints one line for each fault, the counts by domain and a table by kind, and exits 1 on any fault or
 on an input that cannot be read.
@@ -188,6 +191,9 @@ def judge(cells, pins, nets, registers, islands, plan_path, plan):
         raise NotRun(f"{plan_path}: no spare_tie")
     fanout = number(plan, "spare_tie_fanout", plan_path, int)
     reach = number(plan, "spare_reach", plan_path)
+    used = plan.get("spare_used", [])
+    if not isinstance(used, list):
+        raise NotRun(f"{plan_path}: spare_used is not a list")
 
     # A domain's islands are named after it with a band number.
     def domain_of(island):
@@ -228,6 +234,9 @@ def judge(cells, pins, nets, registers, islands, plan_path, plan):
             faults.add("masters", f"{cell.name}: kind {kind} is not planned for island {island}")
         elif cell.master != planned[0]:
             faults.add("masters", f"{cell.name}: master {cell.master}, the plan's {planned[0]}")
+
+    for name in sorted(set(used) - set(spares)):
+        faults.add("used", f"{name}: named as used, but no spare of that name")
 
     counts = collections.Counter(spares.values())
     for island in islands:
@@ -289,6 +298,12 @@ def judge(cells, pins, nets, registers, islands, plan_path, plan):
 
     for name, (island, kind) in sorted(spares.items()):
         clocked = CLOCKED.match(cells[name].master) is not None
+        if name in used:
+            joined = [pin for pin in pins_of[name] if pin.net is not None and pin.net not in tie_nets
+                      and not (clocked and pin.pin == "CLK")]
+            if not joined:
+                faults.add("used", f"{name}: named as used, but every pin is tied or open")
+            continue
         for pin in pins_of[name]:
             label = f"{name}/{pin.pin}"
             if pin.direction == "out":
@@ -321,7 +336,8 @@ def judge(cells, pins, nets, registers, islands, plan_path, plan):
 
     places = collections.defaultdict(list)
     for name, (island, kind) in spares.items():
-        places[(clock_of(island), kind)].append((cells[name].x, cells[name].y))
+        if name not in used:
+            places[(clock_of(island), kind)].append((cells[name].x, cells[name].y))
 
     # Unit-region kinds are measured over every register, domain kinds
     # over the registers of their own clock.
@@ -332,6 +348,8 @@ def judge(cells, pins, nets, registers, islands, plan_path, plan):
         members = [island for island in islands if clock_of(island) == clock]
         for kind, (master, _count) in kinds.items():
             names = [name for name, (island, spare_kind) in spares.items() if spare_kind == kind and island in members]
+            taken = sum(1 for name in names if name in used)
+            names = [name for name in names if name not in used]
             area = sum(cells[name].area for name in names)
             spots = places[(clock, kind)]
             worst, worst_register, far = None, "-", []
@@ -348,10 +366,10 @@ def judge(cells, pins, nets, registers, islands, plan_path, plan):
             elif far:
                 faults.add("distance", f"{kind} of the {clock} islands: {len(far)} registers over {reach} um, "
                                        f"worst {worst:.3f} um at {worst_register}")
-            table.append((clock, kind, master, len(names), area, worst, worst_register))
+            table.append((clock, kind, master, len(names), taken, area, worst, worst_register))
 
     tie_area = sum(cells[name].area for name in ties)
-    return faults, table, (len(spares), len(ties), tie_area), registers_by_domain, clock_of, reach, spares, ties
+    return faults, table, (len(spares), len(ties), tie_area, len(used)), registers_by_domain, clock_of, reach, spares, ties
 
 
 def describe(others):
@@ -365,16 +383,18 @@ def describe(others):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--report", required=True)
-    parser.add_argument("--plan", required=True)
+    parser.add_argument("--plan", required=True, nargs="+")
     parser.add_argument("--islands", required=True)
     arguments = parser.parse_args()
 
     try:
-        plan = read_plan(arguments.plan)
+        plan = {}
+        for path in arguments.plan:
+            plan.update(read_plan(path))
         islands = read_islands(arguments.islands)
         cells, pins, nets, registers = read_report(arguments.report)
         faults, table, totals, by_domain, clock_of, reach, spares, ties = judge(
-            cells, pins, nets, registers, islands, arguments.plan, plan)
+            cells, pins, nets, registers, islands, " and ".join(arguments.plan), plan)
     except (OSError, NotRun) as problem:
         print(f"spare-check: FAIL, not run: {problem}")
         return 1
@@ -390,19 +410,19 @@ def main():
 
     print(f"Unit-region kinds (core_clk) are measured over all {len(registers)} registers, domain kinds over "
           f"the registers of their clock.")
-    print(f"{'domain':10s} {'kind':8s} {'master':22s} {'count':>5s} {'area_um2':>9s} {'worst_um':>8s}  register")
-    for clock, kind, master, count, area, worst, register in table:
+    print(f"{'domain':10s} {'kind':8s} {'master':22s} {'count':>5s} {'used':>4s} {'area_um2':>9s} {'worst_um':>8s}  register")
+    for clock, kind, master, count, taken, area, worst, register in table:
         shown = "-" if worst is None else f"{worst:.3f}"
-        print(f"{clock:10s} {kind:8s} {master:22s} {count:5d} {area:9.3f} {shown:>8s}  {register}")
-    spare_count, tie_count, tie_area = totals
-    spare_area = sum(row[4] for row in table)
+        print(f"{clock:10s} {kind:8s} {master:22s} {count:5d} {taken:4d} {area:9.3f} {shown:>8s}  {register}")
+    spare_count, tie_count, tie_area, used_count = totals
+    spare_area = sum(row[5] for row in table)
     print(f"{'all':10s} {'spares':8s} {'':22s} {spare_count:5d} {spare_area:9.3f}")
     print(f"{'all':10s} {'ties':8s} {'':22s} {tie_count:5d} {tie_area:9.3f}")
     print()
 
     verdict = "FAIL" if faults.count() else "PASS"
-    print(f"spare-check: {verdict}, {spare_count} spares and {tie_count} ties in {len(islands)} islands, "
-          f"{len(registers)} registers within {reach} um checked, {faults.count()} faults")
+    print(f"spare-check: {verdict}, {spare_count} spares ({used_count} used) and {tie_count} ties in {len(islands)} "
+          f"islands, {len(registers)} registers within {reach} um checked, {faults.count()} faults")
     return 1 if faults.count() else 0
 
 
