@@ -60,7 +60,7 @@ EQ_DIR      := $(BUILD)/equivalence
 
 LAYOUT_ENV  := FLOW_OUT=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS) FLOW_TREE_OPTIONS="$(TREE_OPTIONS)"
 
-.PHONY: synth floorplan pdn place cts route eco final views paths gds picture signoff ci-flow ci-flow-selftest equivalence early check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: synth floorplan pdn place cts route eco final views paths gds picture signoff ci-flow ci-flow-selftest equivalence equivalence-final early check-floorplan check-floorplan-selftest clean-flow FORCE
 
 # ------------------------------------------------------------------
 # Stamps
@@ -157,10 +157,45 @@ $(ECO_DB): $(BUILD)/stamps/eco.stamp
 
 final: $(FINAL)
 
+ifeq ($(FLOW_METAL_EDITS),)
 $(FINAL): $(BUILD)/stamps/final.stamp
 	@echo "layout: fill and final views, log $(LOGS)/8_final.log"
 	@$(LAYOUT_ENV) $(call lay_out,flow/final.tcl,$(LOGS)/8_final.log)
 	@cat $(BUILD)/final_slack.txt $(BUILD)/final_cells.txt
+else
+# A metal-only release takes the final database of FLOW_ECO_START after
+# the edit list, and runs no other stage.
+$(BUILD)/stamps/metal_eco.stamp: FORCE
+	@mkdir -p $(BUILD)/stamps $(LOGS)
+	@$(PYTHON) scripts/stamp.py $@ $(addprefix $(FLOW_ECO_START)/,final.odb final.def final.spef) $(FLOW_METAL_EDITS) \
+	    flow/metal_eco.tcl flow/metal_route.tcl scripts/held_wires.py scripts/def_wire_diff.py $(CONSTRAINTS) $(FLOW_COMMON) \
+	    $(addprefix -layer=,$(FLOW_METAL_LAYERS)) -threads=$(ECO_THREADS)
+
+$(FINAL): $(BUILD)/stamps/metal_eco.stamp
+	@for file in final.odb final.def final.spef; do \
+	    [ -f $(FLOW_ECO_START)/$$file ] || { echo "layout: FAIL, no $(FLOW_ECO_START)/$$file to start from"; exit 1; }; \
+	done
+	@rm -rf $(BUILD)/start && mkdir -p $(BUILD)/start $(LOGS)
+	@cp $(addprefix $(FLOW_ECO_START)/,final.odb final.def final.spef) $(BUILD)/start/
+	@cp $(FLOW_ECO_START)/2_floorplan.def $(BUILD)/2_floorplan.def
+	@echo "layout: metal-only ECO $(FLOW_METAL_EDITS) on $(FLOW_ECO_START)/final.odb, logs $(LOGS)/metal_*.log"
+	@ECO_PHASE=edit ECO_START=$(BUILD)/start ECO_EDITS=$(FLOW_METAL_EDITS) FLOW_OUT=$(BUILD) FLOW_THREADS=$(ECO_THREADS) \
+	    $(call lay_out,flow/metal_eco.tcl,$(LOGS)/metal_eco_edit.log)
+	@grep "^metal-eco:" $(LOGS)/metal_eco_edit.log
+	@$(PYTHON) scripts/held_wires.py hold --def $(BUILD)/eco_open.def --tech-lef $(TECH_LEF) --open $(BUILD)/eco_open.txt \
+	    --out $(BUILD)/eco_held.def
+	@ECO_LAYERS="$(FLOW_METAL_LAYERS)" FLOW_OUT=$(BUILD) FLOW_THREADS=$(ECO_THREADS) \
+	    $(call lay_out,flow/metal_route.tcl,$(LOGS)/metal_route.log)
+	@$(PYTHON) scripts/held_wires.py splice --design $(BUILD)/eco_open.def --routed $(BUILD)/eco_routed.def \
+	    --open $(BUILD)/eco_open.txt --out $(BUILD)/eco_spliced.def
+	@ECO_PHASE=finish ECO_START=$(BUILD)/start ECO_EDITS=$(FLOW_METAL_EDITS) FLOW_OUT=$(BUILD) FLOW_THREADS=$(ECO_THREADS) \
+	    $(call lay_out,flow/metal_eco.tcl,$(LOGS)/metal_eco.log)
+	@grep "^metal-eco:" $(LOGS)/metal_eco.log
+	@paste $(BUILD)/eco_before.txt $(BUILD)/final_slack.txt
+	@$(PYTHON) scripts/def_wire_diff.py --start $(FLOW_ECO_START)/final.def --final $(BUILD)/final.def \
+	    --touched $(BUILD)/eco_touched.txt --fail-untouched > $(BUILD)/eco_wires.txt || { tail -3 $(BUILD)/eco_wires.txt; exit 1; }
+	@sed -n '/^layer /,$$p' $(BUILD)/eco_wires.txt
+endif
 
 $(FINAL_DEF): $(FINAL)
 
@@ -321,9 +356,13 @@ OWN_CHECKS := check-targets scan-sim xprop-sim view-check
 # those of release 1.0. Release 1.3 adds its spare check.
 GRADE_OWN_CHECKS := $(OWN_CHECKS) lef-pins check-floorplan
 SPARES_OWN_CHECKS := $(GRADE_OWN_CHECKS) spare-check
+# Release 1.4 keeps the 1.3 placement, which the frozen check holds, and
+# proves its routed netlist equal to its RTL.
+METAL_OWN_CHECKS := $(OWN_CHECKS) lef-pins spare-check equivalence-final
 
-signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths spares-gds spares-views spares-paths
-	@start=$$(date +%s); status=0; failed=""; eco_failed=""; grade_failed=""; spares_failed=""; \
+signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths spares-gds spares-views spares-paths \
+         metal-gds metal-views metal-paths
+	@start=$$(date +%s); status=0; failed=""; eco_failed=""; grade_failed=""; spares_failed=""; metal_failed=""; \
 	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(BUILD)/paths/signoff_paths.txt; \
@@ -340,11 +379,16 @@ signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths sp
 	$(PYTHON) scripts/path_excerpt.py $(SPARES_SIGNOFF_OUT) > $(SPARES_BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(SPARES_BUILD)/paths/signoff_paths.txt; \
 	for check in $(SPARES_OWN_CHECKS); do $(MAKE) --no-print-directory spares-$$check || { status=1; spares_failed="$$spares_failed $$check"; }; done; \
+	signoff run $(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(METAL_BUILD)/signoff.log || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(METAL_SIGNOFF_OUT) > $(METAL_BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(METAL_BUILD)/paths/signoff_paths.txt; \
+	for check in $(METAL_OWN_CHECKS); do $(MAKE) --no-print-directory metal-$$check || { status=1; metal_failed="$$metal_failed $$check"; }; done; \
 	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log); own checks $${failed:+FAIL:}$${failed:-pass}"; \
 	echo "release 1.1 ECO: $$(tail -1 $(ECO_BUILD)/signoff.log); own checks $${eco_failed:+FAIL:}$${eco_failed:-pass}"; \
 	echo "release 1.2 (1 GHz grade): $$(tail -1 $(GRADE_BUILD)/signoff.log); own checks $${grade_failed:+FAIL:}$${grade_failed:-pass}"; \
 	echo "release 1.3 (spare cells): $$(tail -1 $(SPARES_BUILD)/signoff.log); own checks $${spares_failed:+FAIL:}$${spares_failed:-pass}"; \
-	for def in $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_BUILD)/final.def $(SPARES_BUILD)/final.def; do md5sum $$def; done; \
+	echo "release 1.4 (cancel, metal-only): $$(tail -1 $(METAL_BUILD)/signoff.log); own checks $${metal_failed:+FAIL:}$${metal_failed:-pass}"; \
+	for def in $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_BUILD)/final.def $(SPARES_BUILD)/final.def $(METAL_BUILD)/final.def; do md5sum $$def; done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min $$(( ($$(date +%s) - start) % 60 )) s"; \
 	exit $$status
 
@@ -410,6 +454,20 @@ equivalence: $(PLACED)
 	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	@$(call equivalence_job,$(TOP),$(EQ_DIR))
 	@$(call check_equivalence,$(EQ_DIR))
+	@echo "equivalence: PASS"
+
+# The routed netlist of a metal-only release, which was not laid out
+# from its own synthesis, against its RTL. The synthesis stages serve
+# as hints only.
+equivalence-final: $(FINAL)
+	@rm -rf $(EQ_DIR)_final && mkdir -p $(EQ_DIR)_final/in
+	@printf '%s\n' $(abspath $(RTL_FILES)) > $(EQ_DIR)_final/files.f
+	@echo "equivalence: reference, final netlist and job in $(EQ_DIR)_final"
+	@$(call reference,$(TOP),$(EQ_DIR)_final/files.f,$(EQ_DIR)_final/in/reference.v)
+	@EQ_DATABASE=$(FINAL) EQ_OUTPUT=$(EQ_DIR)_final/in/netlist.v $(call lay_out,$(EQ_NETLIST),$(EQ_DIR)_final/netlist.log)
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)_final/in/stages
+	@$(call equivalence_job,$(TOP),$(EQ_DIR)_final)
+	@$(call check_equivalence,$(EQ_DIR)_final)
 	@echo "equivalence: PASS"
 
 # ------------------------------------------------------------------
@@ -652,10 +710,17 @@ ci-grade: ci-tools grade-src
 ci-spares: ci-tools spares-src
 	signoff run $(SPARES_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/spares
 
+# Release 1.4: lock, design and testbench of its configuration on its own
+# sources. Its layout is the 1.3 layout after the edit list, which make
+# signoff builds.
+ci-metal: ci-tools metal-src
+	signoff run $(METAL_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/metal
+
 CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest \
             equivalence early xprop-sim ci-eco eco-bench eco-bench-selftest \
             ci-grade grade-bench grade-tests grade-bench-selftest grade-ci-flow grade-equivalence grade-early \
-            lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest
+            lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest \
+            ci-metal metal-edits metal-edits-selftest def-wires-selftest
 
 ci: ci-tools
 	@passed=0; failed=0; \
@@ -1000,6 +1065,103 @@ endif
 include tests/tests_1_3.mk
 include tests/spares.mk
 include tests/docs.mk
+
+# ------------------------------------------------------------------
+# Release 1.4: cancel of an armed swap, a metal-only ECO on 1.3
+# ------------------------------------------------------------------
+
+# The release 1.3 function with the cancel, under build/metal_eco/src.
+# Its layout is the release 1.3 layout after the edit list, with every
+# cell and fill in place.
+METAL_BUILD   := build/metal_eco
+METAL_SRC     := $(METAL_BUILD)/src
+METAL_DESIGN  := eco/design_1ghz_metal_eco.json
+METAL_PATCHES := $(SPARES_PATCHES) $(wildcard eco/rtl_1_4.patch) $(wildcard eco/tb_1_4.patch)
+METAL_SIGNOFF := signoff/massasauga_tas_1ghz_metal_eco.toml
+METAL_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz_metal_eco
+
+.PHONY: metal-src
+
+$(METAL_BUILD)/stamps/src.stamp: FORCE
+	@mkdir -p $(METAL_BUILD)/stamps
+	@$(PYTHON) scripts/stamp.py $@ $(FROZEN_SRC) $(METAL_PATCHES)
+
+$(METAL_SRC)/done: $(METAL_BUILD)/stamps/src.stamp
+	@rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	@cp -r rtl tb $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do \
+	    echo "metal-src: $$patch"; \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(METAL_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+metal-src: $(METAL_SRC)/done
+
+# The layout stages of 1.4 never run from synthesis, so only the named
+# release 1.0 targets take the 1.4 variables.
+METAL_VARS := BUILD=$(METAL_BUILD) DESIGN=$(METAL_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
+              FLOW_VARIANT=flow/settings_spares.tcl FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" \
+              SIGNOFF_CONFIG=$(METAL_SIGNOFF) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) \
+              SKEW_SCHEDULE_SECTION="9.1 Schedule" SCAN_UNCHAINED='spare_*' VIEW_MODES="func shift" VIEW_ABSTRACT_LAYERS=M8 \
+              FLOW_METAL_EDITS=eco/swap_cancel.edits FLOW_ECO_START=$(SPARES_BUILD) FLOW_METAL_LAYERS="M2 M4" \
+              SCAN_REPORT=$(SPARES_BUILD)/logs/4_place.log SPARE_ISLANDS=$(SPARES_BUILD)/4_spares_islands.txt \
+              SPARE_PLAN="flow/settings_spares.tcl eco/swap_cancel_spares.tcl"
+
+.PHONY: metal-synth metal-final
+
+# Synthesis of the patched RTL with the 1.3 script and settings, the
+# netlist that the sign-off compares the ECO layout with
+metal-synth: $(METAL_SRC)/done
+	@$(MAKE) --no-print-directory synth $(METAL_VARS)
+
+# The edit list on a copy of the release 1.3 layout
+metal-final:
+	@$(MAKE) --no-print-directory spares-final
+	@$(MAKE) --no-print-directory final $(METAL_VARS)
+
+# Targets of release 1.0 that read only the final layout run for 1.4 in
+# a make with its variables. Those that need an earlier stage would lay
+# the patched netlist out anew, so they are not offered.
+METAL_TARGETS := gds views paths picture check-targets scan-sim xprop-sim view-check view-check-selftest lef-pins \
+                 spare-check equivalence-final
+
+$(addprefix metal-,$(METAL_TARGETS)): metal-%: metal-final $(METAL_SRC)/done
+	@$(MAKE) --no-print-directory $* $(METAL_VARS)
+
+# The edit list read without a layout, and a bad edit that must stop the
+# read with its complaint.
+.PHONY: metal-edits metal-edits-selftest
+
+METAL_EDITS := eco/swap_cancel.edits
+
+# $(call metal_parse,EDITS,FOLDER)
+define metal_parse
+mkdir -p $(2) && ECO_PHASE=parse ECO_START=- ECO_EDITS=$(1) FLOW_OUT=$(2) FLOW_THREADS=1 \
+    $(call lay_out,flow/metal_eco.tcl,$(2)/parse.log)
+endef
+
+metal-edits:
+	@$(call metal_parse,$(METAL_EDITS),$(METAL_BUILD)/edits)
+	@grep "^metal-eco:" $(METAL_BUILD)/edits/parse.log
+
+metal-edits-selftest:
+	@case=tests/cases/metal_eco_unread_edit; folder=$(METAL_BUILD)/edits_selftest; rm -rf $$folder; \
+	( $(call metal_parse,$$case/edits,$$folder) ) > /dev/null && status=0 || status=1; \
+	grep -v '^#' $$case/expected.txt | grep -Ef - $$folder/parse.log || true; \
+	$(call expect_failure,$$folder/parse.log,$$case)
+	@echo "metal-edits-selftest: PASS, an unreadable edit stops the read"
+
+# The wiring comparison must fail where a net that no edit touched has
+# changed.
+.PHONY: def-wires-selftest
+
+def-wires-selftest:
+	@case=tests/cases/def_wires_untouched; log=$$(mktemp); trap 'rm -f $$log' EXIT; \
+	set +e; $(PYTHON) scripts/def_wire_diff.py --start $$case/start.def --final $$case/final.def \
+	    --touched $$case/touched.txt --fail-untouched > $$log 2>&1; status=$$?; set -e; \
+	cat $$log; \
+	$(call expect_failure,$$log,$$case)
+	@echo "def-wires-selftest: PASS, a changed untouched net fails"
 
 # ------------------------------------------------------------------
 # Release 1.2: LEF pins against release 1.0

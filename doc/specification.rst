@@ -1117,3 +1117,48 @@ only on the next state of registers that release 1.3 has. The change is therefor
 and wires, which the logic spares of section 14 provide. With nothing
 armed, ``swap_window`` and ``shadow_count`` are already 0, so a write of
 ``ARM`` = 0 then changes no register, as in release 1.3.
+
+15.5 Metal change
+-----------------
+
+Release 1.4 is the release 1.3 layout with spare cells joined through
+the routing layers. Every cell, filler, tap and clock tree stays where
+release 1.3 put it. The 1.3 netlist holds each changed term at a net of
+its own, so every function of section 15.4 enters at a register input
+or at a local net, and no long net of release 1.3 changes its pins. The
+edit list ``eco/swap_cancel.edits`` holds one group for each function,
+as listed below. Each spare sits in the island nearest to the logic it
+serves (section 14.4).
+
+======== ======================================================== ====================================
+Group    Function in the 1.3 netlist                              Spares (island)
+======== ======================================================== ====================================
+cancel   ``swap_cancel`` active low, NAND3 of the nets that feed   NAND3 (west_0_0)
+         the arming gate
+commit   commit term of the swap writes, AOI21 of                 AOI21, SLVT (west_0_0)
+         ``write_swap_ctrl``, ``~access_data[0]`` and the 1.3
+         term ``~(three swap writes)``, in place of its inverter
+status   ``status_busy`` term, NAND3 of ``~write_swap_high``,     INV, OAI21 (west_0_0), NAND3
+         ``~write_swap_low`` and OAI21(``access_data[0]``,        (west_1_0), BUFx4 (gates_2_1)
+         ``swap_fire``, ``write_swap_ctrl``), with ``swap_fire``
+         buffered from its register
+armed    next state of ``swap_armed`` AND ``~swap_cancel``,       AND2 (gates_0_0)
+         ahead of the buffer that carries it to the register, the
+         window's set term and the shadow read request
+window   ``swap_window`` input AND ``~swap_cancel``               AND2 (gates_1_2)
+fire     the shadow-ready term of ``fire_ready`` AND              AO22, B inputs tied (gates_2_2)
+         ``~swap_cancel``
+shadows  each ``shadow_count`` input AND ``~swap_cancel``         AO22, NAND2 and INV three times
+                                                                  (gates_1_2), AND2 (gates_2_2)
+======== ======================================================== ====================================
+
+The change needs 17 spares of six islands and no spare flop: no new
+state is needed (section 15.4). The unused inverter of the 1.3 busy term
+is left with its output open.
+
+The touched nets are routed in a session of their own, in which every
+other net stands as fixed special wiring, so that no other wire moves.
+Their routes are bounded to M2 to M4, and they reach the cell pins on M1
+through V1. The swap window's input net of release 1.3 ran on M5, so its
+two V4 cuts and one M5 segment go with its old route. M6 to M9 and V5
+to V8 are unchanged, and the sign-off holds them.

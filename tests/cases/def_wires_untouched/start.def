@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN wires ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 2 ;
+    - kept ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 2000 ) ( 3000 * )
+      NEW M5 ( 3000 2000 ) ( * 6000 ) ;
+    - joined ( c Y ) ( d A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 4000 ) ( 2000 * ) ;
+END NETS
+END DESIGN
