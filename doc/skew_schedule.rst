@@ -405,3 +405,39 @@ S4     ``u_issue_path.u_arbiter`` eligibility registers         -60      -33    
 S5     registers behind                                         -32      -18      completion-data inputs (hold)
        ``u_fetch_path.u_desc_cache.g_entry*.u_entry_gate``
 ====== ======================================================== ======== ======== ==========================================
+
+9.2 Effect of S5
+----------------
+
+The port budgets count from a register near the mean arrival, and a
+hold check takes the late arrival of a completion-data register against
+the early arrival of that register. Without S5 the registers behind the
+entry gates lag it by about 20 ps at FF, and all 512 completion-data
+endpoints need padding. Run 062 laid out the release 1.3 placement from
+the tree stage to the path report without S5 and with S5 at two offsets.
+Its results at FF are given below, with the lag and the worst port hold
+slack from the tree session before hold repair and the port buffers
+from the path report of the final layout.
+
+================================== ============ ============ ============
+Figure                             No S5        -20/-12      -32/-18
+================================== ============ ============ ============
+register lag, mean (ps)            19.5         15.1         8.7
+worst port hold before repair (ps) -21.6        -17.8        -11.3
+port hold buffers, tree stage      716          547          418
+port hold buffers, final           1,001 (1.12) 860 (1.02)   671 (0.79)
+================================== ============ ============ ============
+
+Shares are in percent of cell area. The column -32/-18 is the release
+layout, which keeps the port cause within its budget of 1.0% because of
+S5.
+
+The count varies between placements of the same flow (671 in run 055,
+540 in run 057), with the port paths unchanged to 0.1 ps. The tree
+builder balances the registers behind each entry gate on their own, and
+the schedule sets only the mean of both. Every data bit feeds one
+register in each entry, so the later entry sets the padding of the bit,
+and that padding lies near the delay of one hold buffer. In run 055 the
+registers of entry 0 lag those of entry 1 by 2.9 ps at FF, which left
+172 of the 256 bits more than 14 ps short of the hold margin, against 94
+in run 057.

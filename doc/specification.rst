@@ -945,7 +945,12 @@ behind at FF. Their gates form a fifth scheduled group, S5, hung early
 enough that the registers arrive 32 ps (SS) and 18 ps (FF) ahead of the
 mean, within the sign-off's bound of 50 ps for registers on port paths.
 Their input paths have over 300 ps of setup margin, and the registers
-they feed are reached through the entry select.
+they feed are reached through the entry select. On the release placement
+S5 takes the port hold buffers from 1,001 (1.12% of cell area) to 671
+(0.79%), within the port budget of section 10.3 (run 062). The count
+moves by about 130 between placements of the same flow, because the
+trees behind the two gates are balanced apart and the later entry sets
+the padding of each data bit (Massasauga-TAS skew schedule, section 9.2).
 
 15 Release 1.4, cancel of an armed swap
 =======================================

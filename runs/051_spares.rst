@@ -107,7 +107,9 @@ power at TT, workload (leakage)       41.4 (0.98) mW            41.6 (0.98) mW
 Setup and hold are in ps and come from the sign-off, the worst paths by
 class and the hold buffers from the path report at SS and FF, and the
 insertion, skew and offsets from the target check. The port cause fell
-from 98% to 79% of its budget. The SRAM read path lost 49 ps and the scan
+from 98% to 79% of its budget between these two placements. Run 062 later
+measured S5 alone on the run 055 placement: without it the port cause
+takes 1,001 buffers (1.12%). The SRAM read path lost 49 ps and the scan
 path 113 ps against the grade, with margin left, since the new placement
 moved the bank-read registers and a lockup latch.
 
