@@ -83,12 +83,18 @@ set check_name [dict get {max setup min hold} $check]
 # Path classes
 # ------------------------------------------------------------------
 
+# The database escapes the brackets of bus indices and the timer does
+# not, so both sides are keyed without the escapes.
+proc plain_name {name} {
+    string map [list "\\" ""] $name
+}
+
 set scheduled {}
 foreach {group offsets patterns} $skew_groups {
     foreach inst [group_members $block $patterns] {
-        dict set scheduled [$inst getName] $group
+        dict set scheduled [plain_name [$inst getName]] $group
         if {[$inst findITerm GCLK] ne "NULL"} {
-            foreach register [gated_registers $inst] { dict set scheduled [$register getName] $group }
+            foreach register [gated_registers $inst] { dict set scheduled [plain_name [$register getName]] $group }
         }
     }
 }
@@ -97,13 +103,16 @@ proc pin_instance {pin} {
     set name [get_full_name $pin]
     set slash [string last / $name]
     if {$slash < 0} { return "" }
-    string range $name 0 [expr {$slash - 1}]
+    plain_name [string range $name 0 [expr {$slash - 1}]]
 }
 
 proc pin_is_macro {pin} {
-    set name [pin_instance $pin]
-    if {$name eq ""} { return 0 }
-    [[[ord::get_db_block] findInst $name] getMaster] isBlock
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} { return 0 }
+    set found [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$found eq "NULL"} { return 0 }
+    [$found getMaster] isBlock
 }
 
 proc clock_name {path side} {
