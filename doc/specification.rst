@@ -1138,8 +1138,8 @@ serves (section 14.4).
 ======== ======================================================== ====================================
 Group    Function in the 1.3 netlist                              Spares (island)
 ======== ======================================================== ====================================
-cancel   ``swap_cancel`` active low, NAND3 of the nets that feed   NAND3 (west_0_0)
-         the arming gate
+cancel   ``swap_cancel`` active low, NAND3 of the nets that feed  NAND3, BUFx4 (west_0_0), BUFx4
+         the arming gate, buffered twice on its way east          (gates_1_2)
 commit   commit term of the swap writes, AOI21 of                 AOI21, SLVT (west_0_0)
          ``write_swap_ctrl``, ``~access_data[0]`` and the 1.3
          term ``~(three swap writes)``, in place of its inverter
@@ -1157,7 +1157,7 @@ shadows  each ``shadow_count`` input AND ``~swap_cancel``         AO22, NAND2 an
                                                                   (gates_1_2), AND2 (gates_2_2)
 ======== ======================================================== ====================================
 
-The change needs 17 spares of six islands and no spare flop: no new
+The change needs 19 spares of six islands and no spare flop: no new
 state is needed (section 15.4). The unused inverter of the 1.3 busy term
 is left with its output open.
 

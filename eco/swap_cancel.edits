@@ -8,12 +8,18 @@
 
 # The register file forms the cancel as NAND3(stage_execute,
 # write_swap_ctrl, ~access_data[0]), active low, from the nets that
-# already carry those terms to the arming gate.
+# already carry those terms to the arming gate. A BUFx4 of the island
+# drives it east, and a second one in the gate control's island drives
+# the register inputs there, since the NAND3 alone left a 0.40 ns slew.
 group cancel
 join        spare_west_0_0_nand3_0    A   u_regfile._06513_    B
 join        spare_west_0_0_nand3_0    B   u_regfile._06513_    D
 join        spare_west_0_0_nand3_0    C   u_regfile._06501_    C
-cut         spare_west_0_0_nand3_0    Y   eco_swap_cancel_n
+cut         spare_west_0_0_nand3_0    Y   eco_swap_cancel_nand
+connect     spare_west_0_0_buf4_0     A   eco_swap_cancel_nand
+cut         spare_west_0_0_buf4_0     Y   eco_swap_cancel_n_west
+connect     spare_gates_1_2_buf4_0    A   eco_swap_cancel_n_west
+cut         spare_gates_1_2_buf4_0    Y   eco_swap_cancel_n
 
 # While armed, a cancel commits: the commit term of the swap writes
 # becomes AOI21(write_swap_ctrl, ~access_data[0], ~(three swap writes)).
@@ -50,7 +56,7 @@ disconnect  u_regfile._03582_         Y
 # and the shadow read request, is gated ahead of its buffer.
 group armed
 join        spare_gates_0_0_and2_0    A   rebuffer33836        A
-connect     spare_gates_0_0_and2_0    B   eco_swap_cancel_n
+connect     spare_gates_0_0_and2_0    B   eco_swap_cancel_n_west
 cut         spare_gates_0_0_and2_0    Y   eco_swap_armed_d
 connect     rebuffer33836             A   eco_swap_armed_d
 

@@ -380,6 +380,7 @@ if {$budgets_after_parasitics} {
 }
 check_parasitics
 report_scenes {func_slow func_fast shift_slow shift_fast} $out/final_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_limits.rpt
 
 set handle [open $out/eco_pins.txt w]
 puts $handle [format "%-64s %-11s %10s %10s" pin scene before_ps after_ps]
@@ -398,4 +399,7 @@ if {$phase eq "finish"} {
 puts "metal-eco: $route_violations violations after detailed routing, $violations router check markers"
 if {$route_violations || $violations} {
     error "metal-eco: the router left $route_violations violations and $violations check markers"
+}
+if {[file size $out/final_limits.rpt]} {
+    error "metal-eco: slew, load or fanout limits broken, see $out/final_limits.rpt"
 }
