@@ -720,7 +720,7 @@ CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci
             equivalence early xprop-sim ci-eco eco-bench eco-bench-selftest \
             ci-grade grade-bench grade-tests grade-bench-selftest grade-ci-flow grade-equivalence grade-early \
             lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest \
-            ci-metal metal-edits metal-edits-selftest def-wires-selftest
+            ci-metal metal-tests metal-bench-selftest metal-edits metal-edits-selftest def-wires-selftest
 
 ci: ci-tools
 	@passed=0; failed=0; \
@@ -1096,6 +1096,9 @@ $(METAL_SRC)/done: $(METAL_BUILD)/stamps/src.stamp
 	@touch $@
 
 metal-src: $(METAL_SRC)/done
+
+# Release 1.4 testbench runs
+include tests/tests_1_4.mk
 
 # The layout stages of 1.4 never run from synthesis, so only the named
 # release 1.0 targets take the 1.4 variables.

@@ -1347,3 +1347,282 @@ list rows past ``LAST`` that were never written  they read as zero, so a class t
                                                  would add no time. Only the catch-up phase puts a
                                                  trap entry behind ``LAST``
 ================================================ =====================================================
+
+11 Release 1.4
+==============
+
+Release 1.4 lets software cancel an armed swap with a write of
+``SWAP_CTRL`` with ``ARM`` = 0 (Massasauga-TAS specification, section 15).
+Its testbench change is a patch applied after the one of release 1.3. It
+adds ``tas_tb_cancel.svh``, included with the runs, and the unit testbench
+``tas_cancel_tb.sv``, and it connects the new ports of the register file
+and the gate control in ``tas_cause_tb`` and ``tas_catchup_tb``. The
+sign-off takes at most twelve runs of the design, and the design lists
+twelve, so the cancel is checked inside two of them. The ``swap`` run goes
+on into a cancel phase after its content of release 1.0, and the
+``workload`` run cancels a swap in mid-traffic after its rate window.
+``+test=cancel`` runs the cancel phase alone. The runs of release 1.4 are
+started by the targets below, on the sources under
+``build/metal_eco/src``.
+
+================================ ==================================================================
+Target                           Runs
+================================ ==================================================================
+``make metal-unit``              ``tas_cause_tb`` and ``tas_cancel_tb`` at 1.0 and 1.176 ns
+``make metal-catchup``           the six runs of ``tas_catchup_tb`` on the gate control of release
+                                 1.4
+``make metal-edges``             ``resetedges`` at 1.0 and 1.176 ns
+``make metal-cancel``            the cancel phase alone at 1.0 and 1.176 ns
+``make metal-runs``              the twelve runs of the design
+``make metal-tests``             the five targets above
+``make metal-bench-selftest``    the 13 cases of release 1.4 and the 32 of releases 1.1 to 1.3,
+                                 each of whose runs must fail
+``make metal-verilator``         ``swap``, ``workload``, the cancel phase at both periods and both
+                                 unit testbenches in Verilator, from a random start state
+================================ ==================================================================
+
+11.1 Model of the cancel
+------------------------
+
+The reference model counts a cancel as in flight from the moment it is
+sent, and holds its own swap while one is in flight. A cancel answered
+busy met the swap in its own cycle, and the model then takes the swap. One
+answered OK while the model's core time was still short of ``SWAP_TIME``
+cancelled the swap. One answered OK later either cancelled it or found it
+taken, and the model leaves that outcome open until the test reads
+``LIST_SWAPPED``. A cancel may be answered busy only while a swap is armed
+and core time has reached ``SWAP_TIME``. While a cancel is in flight or
+its outcome is open, the fit check bounds each budget without the cap at
+``SWAP_TIME``, because the block drops the cap from cycle C + 10 and the
+model learns of the cancel only at its answer.
+
+11.2 The cancel phase
+---------------------
+
+The phase runs with the ticks stopped, issue off and no events unless a
+step says otherwise, so core time stands still between counted ticks and
+every gate and budget can be checked exactly. Three lists X, Y and Z give
+each class an entry 0 and an entry 1 that differ from list to list, with
+budgets below 65,536 bytes. The steps and their checks are listed below.
+
+====================== ============================================================================
+Step                   Checks
+====================== ============================================================================
+nothing armed          With X running and Y pending the cancel is answered OK. ``LIST_SWAPPED``
+                       stays 0, ``LIST_RUNNING`` 1 and ``SWAP_TIME`` as written, and gates, budgets
+                       and pending entries are unchanged.
+armed in the window    ``SWAP_TIME`` two ticks ahead opens the window at once. ``STATUS`` shows
+                       both bits, every ``BUDGET`` equals the value capped at ``SWAP_TIME``, and
+                       writes of ``SWAP_TIME_LO``, ``SWAP_TIME_HI``, ``ARM`` = 1 and a pending
+                       entry are answered busy and not performed.
+cancel in the window   Answered OK. ``SWAP_ARMED``, ``SWAP_WINDOW``, ``ARM`` and ``LIST_SWAPPED``
+                       read 0, ``SWAP_TIME`` is kept, every ``BUDGET`` equals the uncapped value,
+                       and the pending write is answered OK and performed. Four ticks past
+                       ``SWAP_TIME`` bring no swap.
+new arming             Entries 0 and 1 of every class are rewritten as Z after the cancel and armed
+                       one tick ahead. The swap takes place, and every class runs Z with its exact
+                       budget.
+arming, then a cancel  Section 11.3, with ``SWAP_TIME`` 100 us ahead and 500 ns in the past.
+meetings               Section 11.3.
+shadow reads           A swap 500 ns in the past opens the top class, whose ring holds descriptors.
+                       Its first descriptor must leave as many cycles after an arming that follows
+                       a cancel as after one that follows a swap.
+resets                 Section 11.3.
+====================== ============================================================================
+
+In the ``workload`` run, with all 64 rings at full rate, a swap to a list
+that closes every class is armed 3 us ahead and cancelled 1 us later. The
+rate up to 2 us past ``SWAP_TIME`` must stay at one descriptor every
+second cycle, ``STATUS`` must show no list running and nothing armed, and
+an event with ``LIST_SWAPPED`` fails the run. The rate figure of the run
+is taken before the cancel and is unchanged.
+
+11.3 Meetings
+-------------
+
+A register write cannot be placed on a core cycle from the ring, so the
+meetings with the swap are found by a sweep. Each trial arms a swap one
+tick ahead, puts the cancel on the ring at an ``rr_clk`` edge, and lets
+the block take a single tick ``k`` core periods after that edge, on a
+time-base edge slipped into place. Every trial uses ``rr_clk`` edges of
+one phase against ``core_clk``, within 2% of a period, so the cancel
+reaches the register file a fixed number of cycles after its edge and the
+swap takes place a fixed number of cycles after its tick. One more ``k``
+thus moves the swap one cycle later against the cancel, at any core
+period. Trials at ``k`` = -16 and 64 must give a swap before the cancel
+and a cancel, and halving the span between them finds the first cancelled
+``k``. Four trials one period apart around it must then give a swap before
+the cancel, the busy answer and two cancels. After every trial entry 10 of
+class 0, which differs between the two lists, is read from the pending
+list, so a swap that leaves the lists in place is seen.
+
+Each meeting of the specification's section 15.2 is reached as listed
+below. The run fails when a meeting that the ring can reach is not met.
+
+================================ ============================== ============= ===========================
+Meeting                          How it is reached              Answer        Proof in the run
+================================ ============================== ============= ===========================
+swap falling due in C            sweep, the trial one period    OK, no swap   counted, the run fails
+                                 after the busy one                           without one
+swap taking place in C           sweep, the busy trial          busy, swap    counted, the run fails
+                                                                              without one
+swap taken before C              sweep, the trials before the   OK, swap      ``LIST_SWAPPED`` read in
+                                 busy one                                     each trial
+swap window open                 cancel two ticks before        OK, no swap   ``STATUS`` read before the
+                                 ``SWAP_TIME``                                cancel
+overdue swap reading its entries not from the ring, see below   OK, no swap   ``tas_cancel_tb`` counts
+arming, then a cancel at once    cancels on every second        OK            the node refused a cancel
+                                 ``rr_clk`` edge after the                    before the one it took
+                                 arming
+pending write in the window      before and after the cancel in busy, then OK both read back
+                                 the window
+core reset                       reset 1 to 6 ``rr_clk`` edges  reset or OK   both answers counted, each
+                                 after the cancel leaves the                  with the reset between the
+                                 host                                         cancel and its answer
+ring reset before the take       reset 1 or more ``rr_clk``     none          ``SWAP_CTRL`` reads 1,
+                                 edges after the cancel leaves                counted
+                                 the host
+ring reset after the take        the same, until two cancels    none          ``SWAP_CTRL`` reads 0,
+                                 are performed                                counted
+time-base reset                  reset from before the cancel   OK, no swap   times of the reset and the
+                                 until after its answer                       cancel
+================================ ============================== ============= ===========================
+
+After each reset the first access goes out at once. After the core reset
+``SWAP_CTRL`` is read until the core answers, and it, ``STATUS`` bits 1 to
+3, ``SWAP_TIME_LO`` and ``LIST_SWAPPED`` must read 0. After the ring reset
+``SWAP_CTRL`` is read on the first ``rr_clk`` edge at which the node takes
+frames. After the time-base reset a swap two ticks ahead is armed on the
+first ``rr_clk`` edge, and must take place after four ticks.
+
+A swap whose ``SWAP_TIME`` has passed takes place within 24 core cycles of
+its arming, and a request reaches the core at least 40 ns after the answer
+before it, so a cancel from the ring never meets the shadow reads. The
+cancel sent at once behind such an arming finds the swap taken, with
+``LIST_SWAPPED`` set. The unit testbench of section 11.4 reaches those
+cycles.
+
+11.4 Gate control unit testbench
+--------------------------------
+
+``tas_cancel_tb`` drives the gate control alone at its ports, with the
+pending lists written through its register port and entry 0 of every class
+different between the two lists. A swap with ``SWAP_TIME`` in the past
+sets the latency from arming to swap, 18 cycles, within the 24 that the
+specification allows. A cancel then follows an arming 1 to 18 cycles
+later. Up to the cycle before the swap falls due it meets the shadow
+reads, in the due cycle it meets the swap falling due, and in both cases
+no swap may follow, ``SWAP_ARMED`` and ``SWAP_WINDOW`` must clear, the
+pending list must stay in place, and the next arming must take exactly the
+latency again. In the swap's own cycle the swap must go ahead and the
+lists change over. Cancels with nothing armed must change nothing, and a
+swap cancelled in its window or before it must not take place as core time
+passes ``SWAP_TIME``. The run fails when it has no cancel while reading,
+none in the due cycle or none in the swap's cycle. It gave 16, 1 and 1 at
+both core periods.
+
+11.5 Mutants of the new logic
+-----------------------------
+
+Each mutant is a change of the release 1.4 RTL, kept as a case under
+``tests/cases/metal_mutant_*`` with the runs that must fail on it. The
+mutants and the first failed check of each run are listed below.
+
+===================== ========================== ============================ =======================
+Case                  Mutant                     ``swap`` run                 ``tas_cancel_tb``
+===================== ========================== ============================ =======================
+cancel_ignored        a cancel never acts        armed after the cancel in    not run
+                                                 the window; ``workload``
+                                                 fails its pick-slot check
+                                                 once the swap closes every
+                                                 class
+window_kept           a cancel leaves            window after the cancel in   window after a cancel 1
+                      ``SWAP_WINDOW`` set        the window                   cycle into an arming
+shadow_kept           a cancel keeps the shadow  first descriptor 59 cycles   swap 17 cycles after an
+                      count                      after an arming that follows arming, 18 expected
+                                                 a cancel, 75 after a swap
+fire_unheld           a cancel in the due cycle  busy two periods before the  swap after a cancel 17
+                      does not hold the swap off first cancel                 cycles into an arming
+late_busy_dropped     a cancel in the swap's     no busy trial next to the    not run
+                      cycle is answered OK       first cancel
+busy_always           a cancel while armed is    cancel answered busy, only   not run
+                      always answered busy       OK allowed
+idle_lists_exchanged  a cancel with nothing      pending entry 0 reads the    pending entry of the
+                      armed exchanges the lists  other list                   other list
+idle_list_stopped     a cancel with nothing      ``LIST_RUNNING`` 0           ``LIST_RUNNING`` 0
+                      armed stops the list
+idle_time_written     a cancel with nothing      ``SWAP_TIME_LO`` reads 0     not run
+                      armed writes
+                      ``SWAP_TIME_LO``
+cancel_beats_swap     in the swap's cycle the    entry 10 of class 0 from the pending entry of the
+                      cancel keeps the lists in  wrong list after the busy    wrong list after the
+                      place                      trial                        cancel in the swap's
+                                                                              cycle
+cancel_needs_window   a cancel before the window armed after an arming 100 us armed after a cancel
+                      is ignored                 ahead and its cancel         before the window
+===================== ========================== ============================ =======================
+
+Before the pending-list read was added to every trial of the sweep,
+cancel_beats_swap passed the ``swap`` run, because its busy answer and
+``LIST_SWAPPED`` look as they should, and only ``tas_cancel_tb`` caught
+it. The mutants of the register file are not run in ``tas_cancel_tb``,
+which holds the gate control alone.
+
+Two further cases spoil the testbench, so that a meeting is not reached.
+In metal_bench_meeting_unbracketed the sweep ends 8 periods after the
+cancel, and the run fails because its last trial gives a swap before the
+cancel. In metal_bench_ring_cut_late the ring resets start 6 edges after
+the cancel, after the core has taken it, and the run fails because no
+reset cut a cancel before the take.
+
+11.6 Results
+------------
+
+The release 1.4 runs give the results below. The project's simulator ran
+with four threads, compile included, and the Verilator 5.046 bench was
+built once by ``make metal-verilator``. The figures in parentheses are
+those of release 1.3, run back to back with the 1.4 ones, in Verilator
+from the sign-off's build of release 1.3.
+
+================================== ====== ================= ================= ================
+Runs                               Result Cycles            Project's (s)     Verilator (s)
+================================== ====== ================= ================= ================
+``swap`` at 1.0 ns                 pass   119,378 (62,408)  1.1 (0.7)         8.4 (4.0)
+``workload`` at 1.0 ns             pass   41,938 (34,998)   0.7 (0.7)         3.0 (2.4)
+12 runs of the design at 1.0 ns    pass                     14.7 in all       not run together
+cancel phase at 1.0 and 1.176 ns   pass   56,538 and 51,452 2.4 for both      3.6 and 3.2
+``resetedges`` at both periods     pass                     2.2 for both      not run
+unit testbenches at both periods   pass                     1.0 for all four  below 0.1 each
+six runs of ``tas_catchup_tb``     pass                     1.0               not run
+45 cases                           fail                     60 in all         not run
+release 1.3 testbench, 12 runs     pass                                       not run
+================================== ====== ================= ================= ================
+
+The sweep finds its first cancel at ``k`` = 32 at 1.0 ns and 27 at 1.176
+ns, the same in both simulators, with one busy trial and one cancel in the
+due cycle each time. The shadow-read check gave 75 and 75 cycles in the
+``swap`` run in the project's simulator and 74 and 74 in Verilator. The
+ring resets left the cancel unperformed 3 times and performed it twice,
+and the core resets were answered reset 4 times and OK twice. The three
+Verilator builds of ``make metal-verilator`` and its seven runs take about
+four minutes. From the two runs above, the cancel adds about 5 s to the
+sign-off's bench item, whose twelve runs took 44 s on release 1.3.
+
+The release 1.3 testbench passes its twelve runs on the release 1.4 RTL,
+because it never writes ``ARM`` = 0 while a swap is armed.
+
+11.7 Not run and not checked
+----------------------------
+
+The sign-off of release 1.4 was not run, and neither were the runs on a
+synthesized or routed netlist. In Verilator only the runs of section 11.6
+ran, and the cases ran in the project's simulator only.
+
+The cycles of the budget cap after a cancel are not placed. The budget is
+checked uncapped once the cancel's answer is back, well after cycle C +
+10, and the meeting of a cancel with a budget refresh (Massasauga-TAS
+interface, section 9) is not reached on its cycle. An arming in flight at
+a cancel cannot occur and is not tried. A cancel that meets the shadow
+reads is reached in ``tas_cancel_tb`` only. A cancel with nothing armed
+also restarts the shadow count, which is 0 then in every state that the
+ports can reach, so no test tells that restart from none.

@@ -56,12 +56,18 @@ files     = ["sim/fakeram7_128x64.sv", "sim/fakeram7_256x32.sv", "build/metal_ec
              "build/metal_eco/src/tb/tas_adapter_model.sv", "build/metal_eco/src/tb/tas_scoreboard.sv",
              "build/metal_eco/src/tb/tas_tb.sv"]
 inc       = ["build/metal_eco/src/tb"]
-plusargs  = ["+test=resetedges +period_ns=1.0", "+test=resetedges +period_ns=1.176"]
+plusargs  = ["+test=resetedges +period_ns=1.0", "+test=resetedges +period_ns=1.176", "+test=cancel +period_ns=1.176"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]
 top       = "tas_cause_tb"
 files     = ["build/metal_eco/src/tb/tas_cause_tb.sv"]
+plusargs  = ["+period_ns=1.0", "+period_ns=1.176"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top       = "tas_cancel_tb"
+files     = ["sim/fakeram7_256x32.sv", "build/metal_eco/src/tb/tas_cancel_tb.sv"]
 plusargs  = ["+period_ns=1.0", "+period_ns=1.176"]
 timescale = "1ns/1ps"
 
