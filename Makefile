@@ -361,7 +361,7 @@ SPARES_OWN_CHECKS := $(GRADE_OWN_CHECKS) spare-check
 METAL_OWN_CHECKS := $(OWN_CHECKS) lef-pins spare-check equivalence-final
 
 signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths spares-gds spares-views spares-paths \
-         metal-gds metal-views metal-paths
+         metal-synth metal-gds metal-views metal-paths
 	@start=$$(date +%s); status=0; failed=""; eco_failed=""; grade_failed=""; spares_failed=""; metal_failed=""; \
 	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
@@ -1128,7 +1128,7 @@ metal-final:
 METAL_TARGETS := gds views paths picture check-targets scan-sim xprop-sim view-check view-check-selftest lef-pins \
                  spare-check equivalence-final
 
-$(addprefix metal-,$(METAL_TARGETS)): metal-%: metal-final $(METAL_SRC)/done
+$(addprefix metal-,$(METAL_TARGETS)): metal-%: metal-final metal-synth $(METAL_SRC)/done
 	@$(MAKE) --no-print-directory $* $(METAL_VARS)
 
 # The edit list read without a layout, and a bad edit that must stop the

@@ -971,8 +971,11 @@ C below), and at the end of that cycle the gate control clears
 first entry. No list changes. The operational list runs on,
 ``LIST_SWAPPED`` is not set, and the pending list takes writes again
 because the window is closed. A later arming reads entries 0 and 1 of
-every class afresh, so a pending list rewritten after a cancel is taken
-in full.
+every class afresh, as a first arming does, so every arming takes the
+same time to an overdue swap whatever an earlier arming left. Register
+writes to those entries reach the shadows at any time (the
+Massasauga-TAS interface, section 4.7), so the shadows never hold stale
+entries.
 
 A write of ``ARM`` = 0 with nothing armed is answered OK and changes
 nothing, as in every release. Writes of ``SWAP_TIME_LO``,

@@ -1,0 +1,202 @@
+.. ------------------------------------------------------------------
+.. 063_metal_eco.rst   release 1.4 metal-only ECO, runs 063 to 065
+.. ------------------------------------------------------------------
+
+==========================================================
+Runs 063 to 065: cancel of an armed swap, metal-only ECO
+==========================================================
+
+1 Change
+========
+
+Release 1.4 adds the cancel of an armed swap (Massasauga-TAS
+specification, section 15) to the release 1.3 layout in metal alone. The
+start is the 1.3 routed database, which ``make spares-final`` rebuilds
+with its final DEF unchanged (MD5 ``549ec57f...``). The RTL change is
+``eco/rtl_1_4.patch``, and its synthesized netlist is the netlist that
+the sign-off compares the layout with. The edit list
+``eco/swap_cancel.edits`` joins 19 spares of six islands in seven groups.
+No cell is added, removed, moved or resized, and no spare flop is used,
+since the change needs no new state.
+
+2 Edits and spares
+==================
+
+The spares used by each group are listed below (``make metal-final``
+prints every moved pin). The islands are named by unit region and tile
+(specification, section 14.4).
+
+======= ===== ============================================================ ========================
+Group   Edits Spares                                                       Islands
+======= ===== ============================================================ ========================
+cancel  8     NAND3, BUFx4, BUFx4                                          west_0_0, gates_1_2
+commit  5     AOI21 (SLVT)                                                 west_0_0
+status  14    BUFx4, INVx2, OAI21, NAND3                                   gates_2_1, west_0_0,
+                                                                           west_1_0
+armed   4     AND2                                                         gates_0_0
+window  4     AND2                                                         gates_1_2
+fire    4     AO22 (B inputs tied)                                         gates_2_2
+shadows 26    AO22, three NAND2 (one SLVT) with three INVx2 (one SLVT),    gates_1_2, gates_2_2
+              AND2
+======= ===== ============================================================ ========================
+
+By kind the change takes 3 AND2, 2 AO22, 2 NAND3, 3 NAND2, 4 INVx2, 3
+BUFx4, 1 OAI21 and 1 AOI21, 19 of the 1,112 spares. The spare check
+passes on the result with those 19 named in ``eco/swap_cancel_spares.tcl``,
+and every other spare is still tied. The worst distance from a register
+to the nearest spare left of each kind changes only for the six kinds
+that the change used, as listed below (``make metal-spare-check``). Every
+kind stays within the plan's 36 um.
+
+====== ============ =========== ============= ============
+Kind   Left in 1.3  Left in 1.4 Worst in 1.3  Worst in 1.4
+====== ============ =========== ============= ============
+and2   38           35          23.0 um       35.2 um
+nand3  38           36          22.4 um       35.2 um
+buf4   38           35          22.4 um       32.7 um
+mux2   38           36          23.2 um       31.6 um
+aoi21s 38           37          26.0 um       29.0 um
+oai21  38           37          26.0 um       28.7 um
+====== ============ =========== ============= ============
+
+The registers of the register file and the gate control that lost
+their nearest AND2 and NAND3 are 35.2 um from the next ones, so a second
+change there would reach further or take another kind.
+
+3 Routing
+=========
+
+The touched nets were routed four ways before the held route was kept.
+The table below gives what each way left.
+
+==================================== ======== =============== ===========================
+Routing of the touched nets          Touched  Other nets      Top layer of the new wires
+                                     nets     moved
+==================================== ======== =============== ===========================
+in place, detailed route up to M4    23       9,965 rerouted  stopped at 117,861 markers
+in place, guides on M2 to M4         26       4 (one clock)   M7
+in place, gates at register inputs   47       3               M7
+held route, M2 to M4                 49       0               M4
+==================================== ======== =============== ===========================
+
+In place, the detailed router routes every net with wire above its top
+layer anew, so a top layer of M4 rerouted 9,965 nets. With the flow's
+layers it followed guides on M2 to M4 only in part, took M5 to M7 where
+M2 to M4 were crowded around the spare pins, and moved neighbours,
+among them ``clknet_4_3__f_core_clk``. The edits were then moved to the
+register inputs and to local nets, so that no long net of 1.3 changed
+its pins: the cancel gates each register input of the window and the
+shadow count, the ready term of the swap and the arming ahead of its
+buffer, and ``access_data[0]`` comes from a spare inverter.
+
+The held route (``flow/metal_eco.tcl`` in its edit and finish phases,
+``flow/metal_route.tcl``, ``scripts/held_wires.py``) opens only the
+touched nets. In a session of its own every other routed net stands as
+special wiring, the router routes the open nets on M2 to M4 in about 4 s,
+and their wiring is spliced into the edited design, which the finish
+phase reads back and judges. The wiring comparison
+(``scripts/def_wire_diff.py``) then found changes on the 49 touched nets
+alone.
+
+The first sign-off of the held route failed its slew item at SS: the
+cancel net, driven by the NAND3 alone over about 120 um to twelve loads,
+reached 0.40 ns against 0.32 ns. Two spare BUFx4 now drive it, and the
+finish phase fails on any slew, load or fanout violator.
+
+4 Layers
+========
+
+The shapes added and removed on each layer are listed below, with vias
+counted on their cut layer and their pads on the metal layers beside it.
+
+======= ======= ========
+Layer   Added   Removed
+======= ======= ========
+V1      114     96
+M2      226     134
+V2      281     87
+M3      277     65
+V3      249     22
+M4      126     14
+V4      0       2
+M5      0       1
+======= ======= ========
+
+Every new wire lies on M2 to M4, and every cell pin is reached on M1
+through V1. One net needed its higher layers removed: the input net of
+``swap_window`` (``u_schedule.u_gate_control._0777_``) ran from its
+AO32 to the register on M5 for 6 um in release 1.3, and the window's
+input is gated, so its old route, two V4 cuts and one M5 segment went
+with it. M6 to M9 and V5 to V8 are unchanged, and the sign-off's frozen
+check holds them.
+
+5 Timing
+========
+
+The flow's slack of each scene before and after the change is given
+below, from extracted parasitics. The worst paths lie elsewhere.
+
+=========== ============ ============ ============ ============
+Scene       Setup before Setup after  Hold before  Hold after
+            (ps)         (ps)         (ps)         (ps)
+=========== ============ ============ ============ ============
+func_slow   33.0         32.4         31.6         31.6
+func_fast   214.2        214.2        11.4         11.4
+shift_slow  4,623.2      4,623.2      31.6         31.6
+shift_fast  4,771.0      4,771.0      11.4         11.4
+=========== ============ ============ ============ ============
+
+Every pin that the edits moved is listed below with its worst slack
+(``build/metal_eco/eco_pins.txt``). Setup is at func_slow and hold at
+func_fast. The shift scenes give the same hold and 9,000 ps more setup.
+The new spare pins have at least 118 ps of setup and 58 ps of hold.
+
+=============================================== ============ ============ ============ ============
+Endpoint or moved pin                           Setup before Setup after  Hold before  Hold after
+=============================================== ============ ============ ============ ============
+``u_regfile._03583_/A2`` (commit term)          187.7        118.1        103.9        108.0
+``u_regfile._03674_/C`` (busy answer)           718.8        489.5        48.9         58.3
+``rebuffer33836/A`` (next ``swap_armed``)       296.8        230.0        90.4         128.3
+``swap_window/D``                               297.4        259.6        71.0         86.9
+``u_schedule.u_gate_control._1400_/E``          661.8        387.4        69.4         101.5
+``shadow_count[0]/D``                           304.8        264.5        40.6         57.7
+``shadow_count[1]/D``                           304.8        259.5        50.0         70.7
+``shadow_count[2]/D``                           266.8        220.7        50.4         72.1
+``shadow_count[3]/D``                           274.4        232.8        51.1         72.6
+``shadow_count[4]/D``                           305.5        248.1        42.8         68.0
+=============================================== ============ ============ ============ ============
+
+6 Sign-off and equivalence
+==========================
+
+Run 064 ran every check of ``signoff/massasauga_tas_1ghz_metal_eco.toml``
+but those of the function group, lock, design and goals on the final
+layout (DEF MD5 ``d7cba33e...``):
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 102 s
+   PASS  electrical   13 of 13 items passed, 344 s
+   PASS  slack        45 of 45 items passed, 344 s
+   PASS  equiv        6 of 6 items passed, 757 s
+   PASS  drc          3 of 3 items passed, 902 s
+   PASS  rtl          7 of 7 items passed, 998 s
+   figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=49 ...
+   SIGNOFF PARTIAL massasauga_tas_1ghz_metal_eco (not signed off): 22 passed; not applicable: antenna
+
+The frozen items were base layers, clock trees, pins, pin order,
+outline, ports and the layers V5, M6, V6, M7, V7, M8, V8 and M9, each
+with 0 changes. Setup was +39.2 / +174.1 / +214.8 ps and hold +30.0 /
++18.2 / +10.9 ps at SS / TT / FF, against +39.7 / +173.6 / +213.8 and
++30.0 / +18.2 / +10.9 ps for release 1.3. The equivalence check of the
+sign-off proved the routed netlist equal to the patched RTL's netlist,
+and the project's own proof (``make metal-equivalence-final``) found the
+routed netlist equal to the patched RTL:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)
+
+The rtl check noted that 153 of its 26,879 compare points rest on 20,000
+random cycles rather than a proof (the credit registers of the shaper
+classes).
