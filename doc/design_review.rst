@@ -293,3 +293,42 @@ P7    The west and pick regions hold two islands    low      with P1's tiles eac
       each, so a fix of a few dozen gates finds              more islands
       its kinds only about 1.4 times over
 ===== ============================================= ======== ============================================= ======================
+
+6 Release 1.4
+=============
+
+6.1 Findings on release 1.3
+---------------------------
+
+The review of release 1.3 raised five findings, each taken into release
+1.4 as listed below. A sixth fault was found by the S5 experiment of run
+062.
+
+===== ============================================= ======== ============================================= ======================
+ID    Finding                                       Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+G1    The fall of the port hold cause from 98% to   serious  the tree and hold stages run again from the   run 062; skew
+      79% compares two placements, while counts              1.3 placement with S5 and without it: 671     schedule 9.2;
+      vary by about 100 between placements                   port buffers (0.79%) against 1,001 (1.12%,    specification 14.8
+                                                             over the 1.0% budget); the variation between
+                                                             placements comes from the trees behind the
+                                                             two entry gates, balanced apart, the later
+                                                             one setting each bit's padding
+G2    The README has grown to 11.8 KB               low      release narratives left to ``runs/`` and the  ``make docs-check``
+                                                             specification                                 renders it
+G3    The rehearsal's function rested on a tied     serious  release 1.4 proves its routed netlist equal   sign-off ``equiv``
+      input with no equivalence run                          to its RTL                                    and ``rtl`` (run
+                                                                                                           064); ``make
+                                                                                                           metal-equivalence-
+                                                                                                           final``
+G4    A comment of the spare stage says the spare   low      the comment follows the code: flops on their  reading
+      flops stay off the clock tree                          domain clock, D, SI and SE tied
+G5    Three documents render with warnings or       low      tables widened and a literal mended;          ``docs-check`` in CI,
+      errors                                                 ``scripts/check_docs.py`` fails on any        case
+                                                             warning                                       ``docs_bad_table``
+G6    The path report keys the scheduled registers  medium   both sides keyed without the escapes; 1.3's   path report of 1.0 to
+      by database names, whose bus indices carry             eligibility loop is +97.2 ps at SS, not       1.4; check-targets
+      escapes, and never finds those with an                 +608.7, and 12 of its hold buffers belong to  passes on each
+      index, so they were classed as register and            S5's losing side
+      other
+===== ============================================= ======== ============================================= ======================

@@ -338,8 +338,12 @@ read the new entries, within 24 core cycles of the arming. ``SWAP_TIME`` may
 lie at most 2**30 ns in the past. From release 1.4 on, writing
 ``SWAP_CTRL.ARM`` = 0 cancels an armed swap. The lists then stay as they
 are, the window closes, ``LIST_SWAPPED`` is not set, and a later arming
-reads the new entries again. Releases 1.0 to 1.3 answer that write busy
-while a swap is armed (section 7.1).
+reads the new entries again. Budgets are no longer capped at
+``SWAP_TIME`` from 10 core cycles after the cancel, but a ring that a
+capped budget blocked stays blocked until its class moves to its next
+entry, a packet-done report arrives or the ring is started again.
+Releases 1.0 to 1.3 answer that write busy while a swap is armed
+(section 7.1).
 
 Entry ``k`` of a class ends at its planned end, which is the planned end of
 entry ``k - 1`` plus its ``INTERVAL``. The class moves to its next entry in

@@ -989,8 +989,13 @@ check and ``BUDGET`` read, from cycle C + 7. Each class is refreshed
 every 4 cycles, so every class holds an uncapped budget from cycle
 C + 10. A budget sampled in cycle C or earlier keeps the cap, which can
 only make it smaller. A ring blocked by a capped budget stays blocked
-until its class moves, a swap takes place or a packet-done report
-arrives (the Massasauga-TAS interface, section 4.7).
+until its class moves to its next entry, a swap takes place, a
+packet-done report arrives or the ring is started again (the
+Massasauga-TAS interface, section 4.7). The cancel itself releases no
+ring, so with nothing in flight such a ring waits for the end of its
+class's entry. A release at the cancel needs an epoch change and a retry
+term in each of the eight classes, one or two spare gates a class on top
+of the 19 of section 15.5, and is left to a release with new base layers.
 
 Software should clear ``LIST_SWAPPED`` before it arms a swap, so that
 the bit tells after a cancel whether the swap took place.
@@ -1016,6 +1021,8 @@ arming in flight                cannot occur
 pending-list write in window    the list write is answered busy before the     OK
                                 cancel and is performed after it
 core reset                      every swap register clears, nothing is armed   reset or OK
+time-base reset                 core time and ``swap_left`` hold, the cancel   OK
+                                takes effect as above
 ring reset before the take      the write is not performed                     none
 ring reset after the take       the write is performed as in the rows above    none
 =============================== ============================================== ===========

@@ -200,3 +200,47 @@ routed netlist equal to the patched RTL:
 The rtl check noted that 153 of its 26,879 compare points rest on 20,000
 random cycles rather than a proof (the credit registers of the shaper
 classes).
+
+Run 065 ran the function group with lock, design and goals on the
+patched sources:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 388 s
+   PASS  coverage     3 of 3 items passed, 471 s
+   PASS  gatesim      24 of 24 items passed, 762 s
+   PASS  mutants      2 of 2 items passed, 957 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   ERROR goals        1 of 6 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+
+Lines and branches were covered to 98.8% and 97.3%. The survivors were
+22 and 92, as for the earlier releases. The goals check errs in a run
+without the layout checks, which measure the figures it reads, so it
+stands only in a whole run.
+
+7 Own checks
+============
+
+On the held-route layout without the two cancel buffers, every own check
+of release 1.4 passed: the target check (11 targets, S5 worst sink 13.3
+ps off plan, hold buffers 2,335 with the port cause at 79% of its
+budget), the scan shift through all 12 chains, the four-state reset run,
+the view check in both modes with the abstract against the GDS (worst
+0.93 ps), the LEF pins against 1.0 (669), the spare check with the used
+spares named, and the equivalence of the routed netlist with the RTL.
+The target check failed once, because the 1.4 folder had no floorplan
+DEF, and the ECO stage now copies the 1.3 floorplan next to its result.
+The spare check and the wiring comparison were run again on the final
+layout. The whole set runs on the final layout in ``make signoff``.
+
+8 Not checked
+=============
+
+The DRC deck ran on the default draw of 38 of 189 windows, and whether
+it held the new wires was not determined. The router's own check over
+the whole die found no marker. No gate-level simulation of the routed
+netlist was run beyond the sign-off's own. The held route was judged on this
+one change; a change whose nets find no path on M2 to M4 with every
+other net held would need the layers widened.

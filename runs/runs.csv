@@ -59,3 +59,6 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 060,2026-12-23,run 055 layout copy,metal-only ECO rehearsal: 3 nets rerouted; sign-off timing drc lvs routing pass; frozen pass without M1 held,33.0,0.0,11.4,0,0,7352.2
 061,2026-12-24,7ae374a (clean clone),make signoff --record of 1.0 and the 1.1 ECO and the grade and 1.3 (73 min 12 s): four SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af 549ec57f,39.7,0.0,10.9,0,0,7352.2
 062,2026-12-24,run 055 placement without S5,tree to final stages in a scratch folder: port hold buffers 1001 (1.12%) against 671 with S5; variation between placements from the two entry trees,20.9,0.0,10.7,0,0,7376.6
+063,2026-12-24,6d54e5b to fea4022 and working tree,metal-only ECO of 1.4 on the 1.3 layout: held route of 49 nets on M2 to M4; 19 spares; 0 cells changed; flow slack before 33.0 after 32.4,32.4,0.0,11.4,0,0,7352.2
+064,2026-12-24,fea4022 layout (DEF d7cba33e),signoff --only logic timing layout decks: 22 passed; frozen 14 of 14 with V5 to M9 held; equiv and rtl pass,39.2,0.0,10.9,0,0,7352.2
+065,2026-12-24,1fe0378,signoff --only lock design function goals: bench 17 of 17; coverage 98.8 and 97.3%; mutants 29/30 and 19/20; goals not measured in a partial run,,,,,,
