@@ -1375,7 +1375,7 @@ Target                           Runs
 ``make metal-cancel``            the cancel phase alone at 1.0 and 1.176 ns
 ``make metal-runs``              the twelve runs of the design
 ``make metal-tests``             the five targets above
-``make metal-bench-selftest``    the 13 cases of release 1.4 and the 32 of releases 1.1 to 1.3,
+``make metal-bench-selftest``    the 16 cases of release 1.4 and the 32 of releases 1.1 to 1.3,
                                  each of whose runs must fail
 ``make metal-verilator``         ``swap``, ``workload``, the cancel phase at both periods and both
                                  unit testbenches in Verilator, from a random start state
@@ -1428,14 +1428,26 @@ shadow reads           A swap 500 ns in the past opens the top class, whose ring
                        Its first descriptor must leave as many cycles after an arming that follows
                        a cancel as after one that follows a swap.
 resets                 Section 11.3.
+blocked ring           With the ticks running, the top class runs a 14 us entry and a 1 ms one, and
+                       its only ring holds 60,000-byte descriptors. A swap armed 8 us ahead blocks
+                       the ring by the cap. After the cancel, ``BUDGET`` agrees with the model's
+                       uncapped value. Up to 500 ns before the move, ``BLOCKED`` stays 1, and
+                       neither ``FIT_FAIL_COUNT`` nor the ring's descriptor count moves. Within 1 us
+                       of the move the ring issues, no earlier than the move, and ``BLOCKED`` is 0.
 ====================== ============================================================================
 
 In the ``workload`` run, with all 64 rings at full rate, a swap to a list
 that closes every class is armed 3 us ahead and cancelled 1 us later. The
 rate up to 2 us past ``SWAP_TIME`` must stay at one descriptor every
 second cycle, ``STATUS`` must show no list running and nothing armed, and
-an event with ``LIST_SWAPPED`` fails the run. The rate figure of the run
-is taken before the cancel and is unchanged.
+an event with ``LIST_SWAPPED`` fails the run. The run then starts a list
+that opens every class for 1 ms and arms a swap 2 us ahead, so the budget
+is capped. At least one fit must fail in the first microsecond, and the
+cancel must be answered OK before ``SWAP_TIME``. From the answer to 2 us
+past ``SWAP_TIME`` the rate must stay at one descriptor every second
+cycle, the model's pick-slot check runs again from 1 us after the answer,
+and ``STATUS`` must show the list running and nothing armed. The rate
+figure of the run is taken before both cancels and is unchanged.
 
 11.3 Meetings
 -------------
@@ -1568,12 +1580,16 @@ cancel_beats_swap passed the ``swap`` run, because its busy answer and
 it. The mutants of the register file are not run in ``tas_cancel_tb``,
 which holds the gate control alone.
 
-Two further cases spoil the testbench, so that a meeting is not reached.
-In metal_bench_meeting_unbracketed the sweep ends 8 periods after the
+Five further cases spoil the testbench. In metal_bench_meeting_unbracketed the sweep ends 8 periods after the
 cancel, and the run fails because its last trial gives a swap before the
 cancel. In metal_bench_ring_cut_late the ring resets start 6 edges after
 the cancel, after the core has taken it, and the run fails because no
 reset cut a cancel before the take.
+In metal_bench_blocked_past_move the blocked ring is watched until 2 us
+past the move, and in metal_bench_blocked_early_look its release is looked
+for 200 ns before the move. In metal_bench_capped_far ``SWAP_TIME`` lies
+40 us ahead in the ``workload`` run, too far to cap the budget, and the
+run fails because no fit failed.
 
 11.6 Results
 ------------
@@ -1587,18 +1603,20 @@ from the sign-off's build of release 1.3.
 ================================== ====== ================= ================= ================
 Runs                               Result Cycles            Project's (s)     Verilator (s)
 ================================== ====== ================= ================= ================
-``swap`` at 1.0 ns                 pass   119,378 (62,408)  1.1 (0.7)         8.4 (4.0)
-``workload`` at 1.0 ns             pass   41,938 (34,998)   0.7 (0.7)         3.0 (2.4)
+``swap`` at 1.0 ns                 pass   136,588 (62,408)  1.1 (0.7)         8.4 (4.0)
+``workload`` at 1.0 ns             pass   49,108 (34,998)   0.7 (0.7)         3.0 (2.4)
 12 runs of the design at 1.0 ns    pass                     14.7 in all       not run together
-cancel phase at 1.0 and 1.176 ns   pass   56,538 and 51,452 2.4 for both      3.6 and 3.2
+cancel phase at 1.0 and 1.176 ns   pass   73,748 and 66,155 2.4 for both      3.6 and 3.2
 ``resetedges`` at both periods     pass                     2.2 for both      not run
 unit testbenches at both periods   pass                     1.0 for all four  below 0.1 each
 six runs of ``tas_catchup_tb``     pass                     1.0               not run
-45 cases                           fail                     60 in all         not run
+48 cases                           fail                     60 in all         not run
 release 1.3 testbench, 12 runs     pass                                       not run
 ================================== ====== ================= ================= ================
 
-The sweep finds its first cancel at ``k`` = 32 at 1.0 ns and 27 at 1.176
+The cycle counts are those of ``make metal-runs`` and ``make metal-cancel``
+after the blocked-ring step and the capped cancel were added, and the
+times were taken before. The sweep finds its first cancel at ``k`` = 32 at 1.0 ns and 27 at 1.176
 ns, the same in both simulators, with one busy trial and one cancel in the
 due cycle each time. The shadow-read check gave 75 and 75 cycles in the
 ``swap`` run in the project's simulator and 74 and 74 in Verilator. The
