@@ -332,3 +332,38 @@ G6    The path report keys the scheduled registers  medium   both sides keyed wi
       index, so they were classed as register and            S5's losing side
       other
 ===== ============================================= ======== ============================================= ======================
+
+6.2 The cancel and its ECO plan
+-------------------------------
+
+The cancel (specification, section 15) and its edit list were reviewed
+by a reviewer who had no part in them. Every meeting of section 15.2 was
+worked through the RTL cycle by cycle, with the budget cap and the
+shadow entries. Each register input that the edit list changes was
+derived from the 1.3 netlist with the edits applied, the flops' inverted
+outputs and the spares' tied inputs included, and proved equal to the
+functions of section 15.4 by an SMT solver (519 queries, none failed, and
+two spoilt edit lists each found). The answers of table 15.3, the
+arming in flight, the shadow reads in flight and the 19 spares named
+for the spare check were found as specified. The three findings are
+listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Failing case                                  Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+V1    A ring blocked by the capped budget stays     medium   kept in release 1.4 and stated in interface   ``swap`` and
+      blocked after a cancel: with a 1 ms entry              4.7 and specification 15.1: budgets are       ``+test=cancel``,
+      and nothing in flight, ring 0 still reads              uncapped from C + 10, and the ring waits for  blocked-ring step;
+      BLOCKED 20 us after ``SWAP_TIME`` although             its class's next entry, a packet-done report  cases ``metal_bench_
+      ``BUDGET`` reads unlimited                             or a ring start; a release at the cancel      blocked_past_move``
+                                                             needs an epoch change and a retry term in     and ``_early_look``
+                                                             each class, left to new base layers
+V2    The cancel during traffic runs with no list   medium   a cancel under a capped budget in the         ``workload``; case
+      running, so the cap is never active there              workload run, with failed fits before it and  ``metal_bench_
+                                                             one descriptor every second cycle after it    capped_far``
+V3    Specification 15.2 gives no outcome for a     low      row added: core time holds, the cancel takes  verification 11.3
+      cancel meeting a time-base reset                       effect, answered OK
+===== ============================================= ======== ============================================= ======================
+
+V1 is open as a function: a release at the cancel would be what users
+expect, and the block gives it only at the class's next entry.
