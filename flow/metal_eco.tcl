@@ -371,6 +371,17 @@ close $handle
 write_db  $out/final.odb
 write_def $out/final.def
 
+# Hand-off netlist, without fill, and the constraints of each mode
+set fill_cells {}
+foreach flavor $vt_flavors {
+    foreach master $fill_masters { lappend fill_cells ${master}_ASAP7_75t_$flavor }
+}
+file mkdir $out/views
+write_verilog -remove_cells $fill_cells $out/views/massasauga_tas.v
+foreach mode {func shift} {
+    write_sdc -mode $mode $out/views/massasauga_tas_$mode.sdc
+}
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
