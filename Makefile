@@ -1131,6 +1131,18 @@ METAL_TARGETS := gds views paths picture check-targets scan-sim xprop-sim view-c
 $(addprefix metal-,$(METAL_TARGETS)): metal-%: metal-final metal-synth $(METAL_SRC)/done
 	@$(MAKE) --no-print-directory $* $(METAL_VARS)
 
+# The window of the 1.4 layout that the change touched: joined spares in
+# red, the touched nets' wires by layer.
+.PHONY: metal-picture-eco
+METAL_PICTURE := doc/metal_eco.png
+
+metal-picture-eco: $(METAL_PICTURE)
+
+$(METAL_PICTURE): $(METAL_BUILD)/final.def eco/swap_cancel_spares.tcl scripts/metal_picture.py scripts/picture.py
+	@$(PYTHON_KLAYOUT) scripts/metal_picture.py --def $(METAL_BUILD)/final.def --touched $(METAL_BUILD)/eco_touched.txt \
+	    --spares eco/swap_cancel_spares.tcl --lef $(foreach flavor,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	    $(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef --out $@
+
 # The edit list read without a layout, and a bad edit that must stop the
 # read with its complaint.
 .PHONY: metal-edits metal-edits-selftest
