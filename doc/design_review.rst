@@ -284,7 +284,7 @@ P4    The plan gives no cost in insertion, skew or  medium   the same flow witho
       hold for its spare flop and clock gate                 against run 055: +2.4 and +1.9 ps insertion,
       decisions                                              +6.8 and +8.5 ps skew, +13 hold buffers
 P5    S5 plans -12 ps at FF against 19 ps of        low      S5 at -32 ps (SS) and -18 ps (FF), within     run 055: port cause
-      lateness, and the port hold buffers rose               the sign-off's 50 ps for port registers       0.79%, 671 buffers;
+      lateness, and the port hold buffers rose               the specification's 50 ps on port registers   0.79%, 671 buffers;
       from 760 to 787                                                                                      ``skew_offset_S5``
 P6    The area (84.9, not 88 um2), the SLVT share   low      figures taken from the layout, drive          specification 14.3,
       and the drive rule of the plan disagree with           strengths stated as placed                    14.4

@@ -943,7 +943,7 @@ check takes their late arrival against the early arrival of the
 reference register, so the early and late derates put them about 19 ps
 behind at FF. Their gates form a fifth scheduled group, S5, hung early
 enough that the registers arrive 32 ps (SS) and 18 ps (FF) ahead of the
-mean, within the sign-off's bound of 50 ps for registers on port paths.
+mean, within the specification's bound of 50 ps for registers on port paths.
 Their input paths have over 300 ps of setup margin, and the registers
 they feed are reached through the entry select. On the release placement
 S5 takes the port hold buffers from 1,001 (1.12% of cell area) to 671

@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. 063_metal_eco.rst   release 1.4 metal-only ECO, runs 063 to 065
+.. 063_metal_eco.rst   release 1.4 metal-only ECO, runs 063 to 067
 .. ------------------------------------------------------------------
 
 ==========================================================
-Runs 063 to 065: cancel of an armed swap, metal-only ECO
+Runs 063 to 067: cancel of an armed swap, metal-only ECO
 ==========================================================
 
 1 Change
@@ -146,6 +146,11 @@ shift_slow  4,623.2      4,623.2      31.6         31.6
 shift_fast  4,771.0      4,771.0      11.4         11.4
 =========== ============ ============ ============ ============
 
+The worst setup path at func_slow runs from ``swap_fire`` into the
+classes' ``time_left`` in both layouts. It lost 0.6 ps, because the
+spare buffer that brings ``swap_fire`` to the register file loads the
+inverter of the register's output.
+
 Every pin that the edits moved is listed below with its worst slack
 (``build/metal_eco/eco_pins.txt``). Setup is at func_slow and hold at
 func_fast. The shift scenes give the same hold and 9,000 ps more setup.
@@ -244,3 +249,33 @@ the whole die found no marker. No gate-level simulation of the routed
 netlist was run beyond the sign-off's own. The held route was judged on this
 one change; a change whose nets find no path on M2 to M4 with every
 other net held would need the layers widened.
+
+9 Clean-checkout sign-off
+=========================
+
+Run 067 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+``34b249c`` beside the lock, with an empty build folder and HOME. It
+rebuilt every release and ended as below in 70 min 27 s:
+
+.. code-block:: text
+
+   release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; ...; own checks pass
+   release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; ...; own checks pass
+   release 1.2 (1 GHz grade): SIGNOFF PASS massasauga_tas_1ghz: 29 passed; ...; own checks pass
+   release 1.3 (spare cells): SIGNOFF PASS massasauga_tas_1ghz_spares: 29 passed; ...; own checks pass
+   release 1.4 (cancel, metal-only): SIGNOFF PASS massasauga_tas_1ghz_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+   7631582e94dd61065c28494fc380b0ee  build/flow/final.def
+   3e5dea26e8499b65de814562ecc041cd  build/eco/final.def
+   e404b3af9ef2ac2bc95797b7276533b0  build/grade/final.def
+   549ec57f354810aa2d9b7f15e7c8fb67  build/spares/final.def
+   d7cba33ed422d20815ff2f1c868b208c  build/metal_eco/final.def
+
+The final DEFs of 1.0 to 1.3 are unchanged, and that of 1.4 equals the
+one of runs 063 and 064. For 1.4 the goals of no added, removed, moved
+or resized cell passed with the frozen check, mutants were 29 of 30 and
+19 of 20, coverage 98.8% of lines and 97.3% of branches, and power on
+the workload 42.2 mW, up from 41.9 mW in run 064 because the workload run
+now holds the capped cancel. The own checks passed, the spare check with
+19 spares used and the equivalence of the routed netlist with the RTL
+included. Run 066, the same at ``c436ac2``, was stopped after the 1.0
+sign-off had passed, so that the run would stand at the final commit.

@@ -62,3 +62,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 063,2026-12-24,6d54e5b to fea4022 and working tree,metal-only ECO of 1.4 on the 1.3 layout: held route of 49 nets on M2 to M4; 19 spares; 0 cells changed; flow slack before 33.0 after 32.4,32.4,0.0,11.4,0,0,7352.2
 064,2026-12-24,fea4022 layout (DEF d7cba33e),signoff --only logic timing layout decks: 22 passed; frozen 14 of 14 with V5 to M9 held; equiv and rtl pass,39.2,0.0,10.9,0,0,7352.2
 065,2026-12-24,1fe0378,signoff --only lock design function goals: bench 17 of 17; coverage 98.8 and 97.3%; mutants 29/30 and 19/20; goals not measured in a partial run,,,,,,
+066,2026-12-24,c436ac2 (clean clone),make signoff --record: stopped after 1.0's SIGNOFF PASS to restart at the final commit,,,,,,
+067,2026-12-24,34b249c (clean clone),make signoff --record of 1.0 to 1.4 (70 min 27 s): five SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af 549ec57f d7cba33e,39.2,0.0,10.9,0,0,7352.2

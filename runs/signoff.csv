@@ -31,6 +31,22 @@ massasauga_tas_1ghz,setup_slack_ns,0.038381
 massasauga_tas_1ghz,synth_cells,39359
 massasauga_tas_1ghz,timed_endpoints,36799
 massasauga_tas_1ghz,wire_length_um,474228
+massasauga_tas_1ghz_metal_eco,bench_bank_rate_mps,500
+massasauga_tas_1ghz_metal_eco,bench_cycles,49088
+massasauga_tas_1ghz_metal_eco,bench_desc_rate_mps,500
+massasauga_tas_1ghz_metal_eco,cell_area_um2,7352.2
+massasauga_tas_1ghz_metal_eco,core_area_um2,15427
+massasauga_tas_1ghz_metal_eco,die_area_um2,16126.9
+massasauga_tas_1ghz_metal_eco,excepted_endpoints,356
+massasauga_tas_1ghz_metal_eco,exceptions,21
+massasauga_tas_1ghz_metal_eco,hold_slack_ns,0.010913
+massasauga_tas_1ghz_metal_eco,max_delays_ns,19
+massasauga_tas_1ghz_metal_eco,period_ns,1
+massasauga_tas_1ghz_metal_eco,power_mw,42.1662
+massasauga_tas_1ghz_metal_eco,setup_slack_ns,0.039151
+massasauga_tas_1ghz_metal_eco,synth_cells,39218
+massasauga_tas_1ghz_metal_eco,timed_endpoints,36799
+massasauga_tas_1ghz_metal_eco,wire_length_um,483362
 massasauga_tas_1ghz_spares,bench_bank_rate_mps,500
 massasauga_tas_1ghz_spares,bench_cycles,34998
 massasauga_tas_1ghz_spares,bench_desc_rate_mps,500
