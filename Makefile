@@ -25,7 +25,9 @@ RTL_FILES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 export CORE_PERIOD_PS ?= 1176
 export FLOW_GRADE     ?=
 export FLOW_VARIANT   ?=
-GRADE_STAMP := -period=$(CORE_PERIOD_PS) $(FLOW_GRADE) $(FLOW_VARIANT)
+# A variant's settings file may source a base file, which counts too.
+export FLOW_VARIANT_BASE ?=
+GRADE_STAMP := -period=$(CORE_PERIOD_PS) $(FLOW_GRADE) $(FLOW_VARIANT_BASE) $(FLOW_VARIANT)
 SIGNOFF_CONFIG ?= signoff/massasauga_tas.toml
 # A grade's floorplan takes outline, regions, macros and pins from the
 # layout folder that FLOW_REFERENCE names.
@@ -359,10 +361,12 @@ SPARES_OWN_CHECKS := $(GRADE_OWN_CHECKS) spare-check
 # Release 1.4 keeps the 1.3 placement, which the frozen check holds, and
 # proves its routed netlist equal to its RTL.
 METAL_OWN_CHECKS := $(OWN_CHECKS) lef-pins spare-check equivalence-final
+# Release 1.5 is laid out anew as 1.3 was, and takes the 1.3 checks.
+POWER_OWN_CHECKS := $(SPARES_OWN_CHECKS)
 
 signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths spares-gds spares-views spares-paths \
-         metal-synth metal-gds metal-views metal-paths
-	@start=$$(date +%s); status=0; failed=""; eco_failed=""; grade_failed=""; spares_failed=""; metal_failed=""; \
+         metal-synth metal-gds metal-views metal-paths power-gds power-views power-paths
+	@start=$$(date +%s); status=0; failed=""; eco_failed=""; grade_failed=""; spares_failed=""; metal_failed=""; power_failed=""; \
 	signoff run signoff/massasauga_tas.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(PYTHON) scripts/path_excerpt.py $(SIGNOFF_OUT) > $(BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(BUILD)/paths/signoff_paths.txt; \
@@ -383,12 +387,18 @@ signoff: $(FINAL_GDS) views paths eco-ready grade-gds grade-views grade-paths sp
 	$(PYTHON) scripts/path_excerpt.py $(METAL_SIGNOFF_OUT) > $(METAL_BUILD)/paths/signoff_paths.txt || status=1; \
 	cat $(METAL_BUILD)/paths/signoff_paths.txt; \
 	for check in $(METAL_OWN_CHECKS); do $(MAKE) --no-print-directory metal-$$check || { status=1; metal_failed="$$metal_failed $$check"; }; done; \
+	signoff run $(POWER_SIGNOFF) --out $(POWER_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(POWER_BUILD)/signoff.log || status=1; \
+	$(PYTHON) scripts/path_excerpt.py $(POWER_SIGNOFF_OUT) > $(POWER_BUILD)/paths/signoff_paths.txt || status=1; \
+	cat $(POWER_BUILD)/paths/signoff_paths.txt; \
+	for check in $(POWER_OWN_CHECKS); do $(MAKE) --no-print-directory power-$$check || { status=1; power_failed="$$power_failed $$check"; }; done; \
 	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log); own checks $${failed:+FAIL:}$${failed:-pass}"; \
 	echo "release 1.1 ECO: $$(tail -1 $(ECO_BUILD)/signoff.log); own checks $${eco_failed:+FAIL:}$${eco_failed:-pass}"; \
 	echo "release 1.2 (1 GHz grade): $$(tail -1 $(GRADE_BUILD)/signoff.log); own checks $${grade_failed:+FAIL:}$${grade_failed:-pass}"; \
 	echo "release 1.3 (spare cells): $$(tail -1 $(SPARES_BUILD)/signoff.log); own checks $${spares_failed:+FAIL:}$${spares_failed:-pass}"; \
 	echo "release 1.4 (cancel, metal-only): $$(tail -1 $(METAL_BUILD)/signoff.log); own checks $${metal_failed:+FAIL:}$${metal_failed:-pass}"; \
-	for def in $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_BUILD)/final.def $(SPARES_BUILD)/final.def $(METAL_BUILD)/final.def; do md5sum $$def; done; \
+	echo "release 1.5 (gated macro clocks): $$(tail -1 $(POWER_BUILD)/signoff.log); own checks $${power_failed:+FAIL:}$${power_failed:-pass}"; \
+	for def in $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_BUILD)/final.def $(SPARES_BUILD)/final.def $(METAL_BUILD)/final.def \
+	           $(POWER_BUILD)/final.def; do md5sum $$def; done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min $$(( ($$(date +%s) - start) % 60 )) s"; \
 	exit $$status
 
@@ -1035,7 +1045,7 @@ SPARES_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz_spares
 
 SPARES_VARS := BUILD=$(SPARES_BUILD) DESIGN=$(SPARES_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
                FLOW_VARIANT=flow/settings_spares.tcl FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" \
-               SIGNOFF_CONFIG=$(SPARES_SIGNOFF) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) PICTURE=doc/layout.png \
+               SIGNOFF_CONFIG=$(SPARES_SIGNOFF) SIGNOFF_OUT=$(SPARES_SIGNOFF_OUT) PICTURE=$(SPARES_BUILD)/layout.png \
                SKEW_SCHEDULE_SECTION="9.1 Schedule" SCAN_UNCHAINED='spare_*' VIEW_MODES="func shift" VIEW_ABSTRACT_LAYERS=M8
 
 .PHONY: spares-src
@@ -1177,6 +1187,54 @@ def-wires-selftest:
 	cat $$log; \
 	$(call expect_failure,$$log,$$case)
 	@echo "def-wires-selftest: PASS, a changed untouched net fails"
+
+# ------------------------------------------------------------------
+# Release 1.5: the grade laid out anew with gated macro clocks
+# ------------------------------------------------------------------
+
+# The release 1.4 function with each SRAM macro clocked through a gate
+# that its accesses open, under build/power/src, laid out from synthesis
+# with the 1.3 settings and the macro gates in the skew schedule.
+POWER_BUILD   := build/power
+POWER_SRC     := $(POWER_BUILD)/src
+POWER_DESIGN  := eco/design_1ghz_power.json
+POWER_PATCHES := $(METAL_PATCHES) $(wildcard eco/rtl_1_5.patch) $(wildcard eco/tb_1_5.patch)
+POWER_SIGNOFF := signoff/massasauga_tas_1ghz_power.toml
+POWER_SIGNOFF_OUT ?= build/signoff/massasauga_tas_1ghz_power
+
+POWER_VARS := BUILD=$(POWER_BUILD) DESIGN=$(POWER_DESIGN) CORE_PERIOD_PS=1000 FLOW_GRADE=flow/settings_1ghz.tcl \
+              FLOW_VARIANT=flow/settings_power.tcl FLOW_VARIANT_BASE=flow/settings_spares.tcl \
+              FLOW_REFERENCE=$(FLOW_BUILD) CELL_FLAVORS="L R SL" \
+              SIGNOFF_CONFIG=$(POWER_SIGNOFF) SIGNOFF_OUT=$(POWER_SIGNOFF_OUT) PICTURE=doc/layout.png \
+              SKEW_SCHEDULE_SECTION="10.1 Schedule" SCAN_UNCHAINED='spare_*' VIEW_MODES="func shift" VIEW_ABSTRACT_LAYERS=M8 \
+              SPARE_PLAN=flow/settings_spares.tcl
+
+.PHONY: power-src
+
+$(POWER_BUILD)/stamps/src.stamp: FORCE
+	@mkdir -p $(POWER_BUILD)/stamps
+	@$(PYTHON) scripts/stamp.py $@ $(FROZEN_SRC) $(POWER_PATCHES)
+
+$(POWER_SRC)/done: $(POWER_BUILD)/stamps/src.stamp
+	@rm -rf $(POWER_SRC) && mkdir -p $(POWER_SRC)
+	@cp -r rtl tb $(POWER_SRC)/
+	@for patch in $(POWER_PATCHES); do \
+	    echo "power-src: $$patch"; \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(POWER_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+power-src: $(POWER_SRC)/done
+
+# Release 1.5 testbench runs and the power breakdown
+include tests/tests_1_5.mk
+include tests/power.mk
+
+# power-TARGET runs TARGET of release 1.0 for release 1.5.
+ifeq ($(BUILD),$(FLOW_BUILD))
+power-%: $(POWER_SRC)/done $(FLOORPLAN) FORCE
+	@$(MAKE) --no-print-directory $* $(POWER_VARS)
+endif
 
 # ------------------------------------------------------------------
 # Release 1.2: LEF pins against release 1.0

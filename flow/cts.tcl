@@ -23,12 +23,26 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # are hung back on them with their offsets. Left on, the macros would
 # get a tree of their own, clocked about 150 ps early, and the
 # registers would be balanced into the rest. A scheduled clock gate
-# stays on, so that its registers get their tree, and moves later.
+# stays on, so that its registers get their tree, and moves later,
+# unless a macro is its only sink.
 foreach {group offsets patterns} $skew_groups {
     set members($group) [group_members $block $patterns]
     foreach inst $members($group) {
-        if {[$inst findITerm GCLK] ne "NULL"} continue
+        if {[$inst findITerm GCLK] ne "NULL" && ![macro_gate $inst]} continue
         [clock_pin $inst] disconnect
+    }
+}
+
+# The netlist's gate in front of a macro drives the macro's clock pin
+# with a slew of over 300 ps at SS, so the settings may name a larger
+# master for it.
+if {[info exists macro_gate_master]} {
+    set master [[$block getDataBase] findMaster $macro_gate_master]
+    if {$master eq "NULL"} { error "cts: no master $macro_gate_master" }
+    foreach {group offsets patterns} $skew_groups {
+        foreach inst $members($group) {
+            if {[macro_gate $inst]} { $inst swapMaster $master }
+        }
     }
 }
 
@@ -58,11 +72,16 @@ puts [format "skew: core_clk registers at %.1f ps in %s, %d taps" $mean $scene [
 set branches {}
 foreach {group offsets patterns} $skew_groups {
     set target [expr {$mean + [lindex $offsets 0]}]
-    if {[[[lindex $members($group) 0] getMaster] isBlock]} {
+    set first [lindex $members($group) 0]
+    if {[[$first getMaster] isBlock] || [macro_gate $first]} {
         set index 0
         foreach inst $members($group) {
             set name skew_${group}_$index
-            set root [hang_branch $block $name [list $inst] [lindex $macro_buffers end] $tree_args $taps $target $scene $skew_tolerance]
+            # A macro's gate is the root's only load, beside it, so the
+            # root starts at the smallest size.
+            set buffer [lindex $macro_buffers end]
+            if {[macro_gate $inst]} { set buffer [lindex $macro_buffers 0] }
+            set root [hang_branch $block $name [list $inst] $buffer $tree_args $taps $target $scene $skew_tolerance]
             lappend branches [list $name $root [list $inst] [lindex $offsets 0]]
             incr index
         }

@@ -81,6 +81,14 @@ proc gated_registers {inst} {
     return $found
 }
 
+# A clock gate whose only sink is a macro is scheduled as the macro is,
+# on a branch of its own.
+proc macro_gate {inst} {
+    if {[$inst findITerm GCLK] eq "NULL"} { return 0 }
+    set sinks [gated_registers $inst]
+    expr {[llength $sinks] == 1 && [[[lindex $sinks 0] getMaster] isBlock]}
+}
+
 proc group_pins {inst} {
     if {[$inst findITerm GCLK] eq "NULL"} { return [list [sta_clock_pin $inst]] }
     lmap register [gated_registers $inst] { sta_clock_pin $register }

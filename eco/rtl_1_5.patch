@@ -1,0 +1,197 @@
+# ------------------------------------------------------------------
+# rtl_1_5.patch   release 1.5: macro clocks gated by their accesses
+# ------------------------------------------------------------------
+#
+# Applied after rtl_1_4.patch. Each SRAM macro is clocked through a
+# clock gate that opens only in the cycles that enable the macro
+# (Massasauga-TAS specification, section 16). The function is that of
+# release 1.4.
+
+# Power report of release 1.4 (run 068), the descriptor cache banks:
+#   u_fetch_path.u_desc_cache.u_bank_even_lo.u_macro  2.696 mW internal, ce_in high 21.4% of cycles
+#   u_fetch_path.u_desc_cache.u_bank_even_hi.u_macro  2.696 mW internal, ce_in high 21.4% of cycles
+#   u_fetch_path.u_desc_cache.u_bank_odd_lo.u_macro   2.696 mW internal, ce_in high 26.9% of cycles
+#   u_fetch_path.u_desc_cache.u_bank_odd_hi.u_macro   2.696 mW internal, ce_in high 26.9% of cycles
+# Each bank passes the scan enable to its clock gate.
+
+diff -ru a/rtl/tas_desc_cache.sv b/rtl/tas_desc_cache.sv
+--- a/rtl/tas_desc_cache.sv	2026-12-24 07:59:27.876428225 +0000
++++ b/rtl/tas_desc_cache.sv	2026-12-24 07:59:27.987188204 +0000
+@@ -361,6 +361,7 @@
+ 
+   tas_sram_128x64 u_bank_even_lo (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (read_even || write_even),
+     .write_enable (write_even),
+     .address      (even_row),
+@@ -370,6 +371,7 @@
+ 
+   tas_sram_128x64 u_bank_even_hi (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (read_even || write_even),
+     .write_enable (write_even),
+     .address      (even_row),
+@@ -379,6 +381,7 @@
+ 
+   tas_sram_128x64 u_bank_odd_lo (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (read_odd || write_odd),
+     .write_enable (write_odd),
+     .address      (odd_row),
+@@ -388,6 +391,7 @@
+ 
+   tas_sram_128x64 u_bank_odd_hi (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (read_odd || write_odd),
+     .write_enable (write_odd),
+     .address      (odd_row),
+# Power report of release 1.4 (run 068), the gate-control lists:
+#   u_schedule.u_gate_control.u_list_a.u_macro  2.690 mW internal, ce_in high 0.03% of cycles
+#   u_schedule.u_gate_control.u_list_b.u_macro  2.690 mW internal, ce_in high 0.10% of cycles
+# Each list passes the scan enable to its clock gate.
+
+diff -ru a/rtl/tas_gate_control.sv b/rtl/tas_gate_control.sv
+--- a/rtl/tas_gate_control.sv	2026-12-24 07:59:27.876327797 +0000
++++ b/rtl/tas_gate_control.sv	2026-12-24 07:59:27.987495279 +0000
+@@ -252,6 +252,7 @@
+ 
+   tas_sram_256x32 u_list_a (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (list_a_enable),
+     .write_enable (list_a_write),
+     .address      (list_a_row),
+@@ -261,6 +262,7 @@
+ 
+   tas_sram_256x32 u_list_b (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (list_b_enable),
+     .write_enable (list_b_write),
+     .address      (list_b_row),
+# Power report of release 1.4 (run 068), the ring-context memory:
+#   u_fetch_path.u_prefetch.u_ctx_ram.u_macro  2.691 mW internal, ce_in high 45.0% of cycles
+# The memory passes the scan enable to its clock gate.
+
+diff -ru a/rtl/tas_prefetch.sv b/rtl/tas_prefetch.sv
+--- a/rtl/tas_prefetch.sv	2026-12-24 07:59:27.876681980 +0000
++++ b/rtl/tas_prefetch.sv	2026-12-24 07:59:27.987353964 +0000
+@@ -286,6 +286,7 @@
+ 
+   tas_sram_128x64 u_ctx_ram (
+     .clk          (core_clk),
++    .scan_en      (scan_en),
+     .chip_enable  (context_enable),
+     .write_enable (context_write),
+     .address      (context_address),
+# Power report of release 1.4 (run 068): the clock pin of fakeram7_128x64
+# takes 1.345 pJ on each edge, 2.69 mW at 1 GHz, whether or not the cycle
+# accesses the macro. The wrapper gates the macro clock with the chip
+# enable and checks that every access finds the clock open.
+
+diff -ru a/rtl/tas_sram_128x64.sv b/rtl/tas_sram_128x64.sv
+--- a/rtl/tas_sram_128x64.sv	2026-12-24 07:59:27.876919725 +0000
++++ b/rtl/tas_sram_128x64.sv	2026-12-24 07:59:27.986620551 +0000
+@@ -4,6 +4,7 @@
+ 
+ module tas_sram_128x64 (
+   input  logic        clk,
++  input  logic        scan_en,
+   input  logic        chip_enable,
+   input  logic        write_enable,
+   input  logic [6:0]  address,
+@@ -11,8 +12,23 @@
+   output logic [63:0] read_data
+ );
+ 
++  logic clock_open;
++  logic macro_clk;
++
++  // The macro is clocked only in the cycles that access it, and its read
++  // data then holds between accesses. The ungated macro drove unknown
++  // data after a cycle without access, so no reader takes it there.
++  assign clock_open = chip_enable;
++
++  tas_clock_gate u_gate (
++    .clk       (clk),
++    .enable    (clock_open),
++    .scan_en   (scan_en),
++    .gated_clk (macro_clk)
++  );
++
+   fakeram7_128x64 u_macro (
+-    .clk     (clk),
++    .clk     (macro_clk),
+     .ce_in   (chip_enable),
+     .we_in   (write_enable),
+     .addr_in (address),
+@@ -20,4 +36,12 @@
+     .rd_out  (read_data)
+   );
+ 
++  // Checks
++  always_ff @(posedge clk) begin
++    if (chip_enable) begin
++      // Every access finds the macro clock open
++      assert (clock_open);
++    end
++  end
++
+ endmodule
+# Power report of release 1.4 (run 068): the clock pin of fakeram7_256x32
+# takes the same 2.69 mW at 1 GHz in every cycle. The wrapper gates it as
+# the 128 x 64 wrapper does.
+
+diff -ru a/rtl/tas_sram_256x32.sv b/rtl/tas_sram_256x32.sv
+--- a/rtl/tas_sram_256x32.sv	2026-12-24 07:59:27.876940384 +0000
++++ b/rtl/tas_sram_256x32.sv	2026-12-24 07:59:27.986794567 +0000
+@@ -4,6 +4,7 @@
+ 
+ module tas_sram_256x32 (
+   input  logic        clk,
++  input  logic        scan_en,
+   input  logic        chip_enable,
+   input  logic        write_enable,
+   input  logic [7:0]  address,
+@@ -11,8 +12,23 @@
+   output logic [31:0] read_data
+ );
+ 
++  logic clock_open;
++  logic macro_clk;
++
++  // The macro is clocked only in the cycles that access it, and its read
++  // data then holds between accesses. The ungated macro drove unknown
++  // data after a cycle without access, so no reader takes it there.
++  assign clock_open = chip_enable;
++
++  tas_clock_gate u_gate (
++    .clk       (clk),
++    .enable    (clock_open),
++    .scan_en   (scan_en),
++    .gated_clk (macro_clk)
++  );
++
+   fakeram7_256x32 u_macro (
+-    .clk     (clk),
++    .clk     (macro_clk),
+     .ce_in   (chip_enable),
+     .we_in   (write_enable),
+     .addr_in (address),
+@@ -20,4 +36,12 @@
+     .rd_out  (read_data)
+   );
+ 
++  // Checks
++  always_ff @(posedge clk) begin
++    if (chip_enable) begin
++      // Every access finds the macro clock open
++      assert (clock_open);
++    end
++  end
++
+ endmodule

@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------
+# settings_power.tcl   layout settings of release 1.5
+# ------------------------------------------------------------------
+
+# Release 1.5 is laid out as release 1.3 was, spare islands included,
+# so this file takes the 1.3 settings and holds only what differs.
+source [file join [file dirname [info script]] settings_spares.tcl]
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Each SRAM macro is clocked through a clock gate of its own. The gate
+# stands in its macro's place in the schedule: its branch is hung from
+# the tree so that the macro behind it keeps the offset of its group.
+# The gate adds about 35 ps at SS, so the cache banks and the context
+# memory are planned 20 ps later than in release 1.3 (the skew
+# schedule, section 10).
+set gated_offsets {S1 {-80 -44} S2 {-60 -33}}
+set gated_groups {}
+foreach {group offsets patterns} $skew_groups {
+    if {[dict exists $gated_offsets $group]} { set offsets [dict get $gated_offsets $group] }
+    lappend gated_groups $group $offsets [lmap pattern $patterns { regsub {\.u_macro$} $pattern .u_gate.u_cell }]
+}
+set skew_groups $gated_groups
+
+# The smallest gate, which synthesis takes from the RTL, drives the
+# macro's clock pin with a slew of 456 ps at SS.
+set macro_gate_master ICGx8DC_ASAP7_75t_R
