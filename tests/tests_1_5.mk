@@ -1,0 +1,148 @@
+# ------------------------------------------------------------------
+# tests_1_5.mk   release 1.5 testbench runs
+# ------------------------------------------------------------------
+
+.PHONY: power-idle-run power-runs power-unit power-catchup power-tests power-bench-selftest power-verilator
+
+POWER_TESTS       ?= $(POWER_BUILD)/tests
+POWER_NAMED_SRC   := build/power/src
+POWER_TB_PATCH    := eco/tb_1_5.patch
+POWER_UNIT_TOPS   := tas_cause_tb tas_cancel_tb
+POWER_UNIT_RUNS   := "+period_ns=1.0" "+period_ns=1.176"
+POWER_IDLE_RUN    := +test=idle +period_ns=1.0
+POWER_CASE_SRC    ?= $(POWER_SRC)
+POWER_BENCH_CASES ?= $(METAL_CASES) $(wildcard tests/cases/power_mutant_* tests/cases/power_bench_*)
+
+# $(call power_lists,RTL,TB,FOLDER): FOLDER/bench.f for the top-level
+# testbench and FOLDER/TOP.f for each unit testbench
+define power_lists
+$(PYTHON) -c 'import json, sys; d = json.load(open("$(POWER_DESIGN)")); b = d["bench"]; \
+    named = "$(POWER_NAMED_SRC)"; \
+    src = lambda f: f.replace(named + "/rtl", sys.argv[1]).replace(named + "/tb", sys.argv[2]); \
+    head = ["--timescale " + b["timescale"]]; rtl = [src(f) for f in d["files"]]; \
+    open(sys.argv[3] + "/bench.f", "w").write("\n".join(head + ["-I " + src(i) for i in b["inc"]] \
+        + ["sim/cells/clock_gates.sv"] + rtl + [src(f) for f in b["files"]]) + "\n"); \
+    [open(sys.argv[3] + "/" + top + ".f", "w").write("\n".join(head + ["sim/cells/clock_gates.sv", "sim/fakeram7_256x32.sv"] \
+        + rtl + [sys.argv[2] + "/" + top + ".sv"]) + "\n") for top in "$(POWER_UNIT_TOPS)".split()]' $(1) $(2) $(3)
+endef
+
+# ------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------
+
+# The idle run on the release 1.5 sources, and on the release 1.4
+# sources with the same testbench, because the 1.4 netlist runs it too.
+# Both must pass and print the bounds of their window.
+POWER_IDLE = $(POWER_TESTS)/idle
+
+power-idle-run: $(POWER_SRC)/done
+	@rm -rf $(POWER_IDLE) && mkdir -p $(POWER_IDLE)/1.5 $(POWER_IDLE)/1.4
+	@cp -r rtl tb $(POWER_IDLE)/1.4/
+	@for patch in $(METAL_PATCHES) $(POWER_TB_PATCH); do \
+	    patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(POWER_IDLE)/1.4 < $$patch \
+	        || { echo "power-idle-run: FAIL, $$patch does not apply to the release 1.4 copy"; exit 1; }; \
+	done
+	@$(call power_lists,$(POWER_SRC)/rtl,$(POWER_SRC)/tb,$(POWER_IDLE)/1.5)
+	@$(call power_lists,$(POWER_IDLE)/1.4/rtl,$(POWER_IDLE)/1.4/tb,$(POWER_IDLE)/1.4)
+	@status=0; for release in 1.5 1.4; do \
+	    log=$(POWER_IDLE)/$$release/idle.log; \
+	    $(call grade_run,$(POWER_IDLE)/$$release/bench.f,tas_tb,$$log,$(POWER_IDLE_RUN),power-idle-run $$release); \
+	    for figure in idle_start_ns idle_end_ns; do \
+	        grep -E "^FIGURE $$figure [0-9]+$$" $$log \
+	            || { echo "power-idle-run: FAIL, release $$release printed no $$figure"; status=1; }; \
+	    done; \
+	done; \
+	[ $$status = 0 ] && echo "power-idle-run: PASS, 2 runs" || { echo "power-idle-run: FAIL"; exit 1; }
+
+# The design's twelve runs, in a folder of these tests
+power-runs: $(POWER_SRC)/done
+	@$(MAKE) --no-print-directory bench DESIGN=$(POWER_DESIGN) BENCH_DIR=$(POWER_TESTS)/bench
+
+# The unit testbenches of the cause logic and of the cancel at the gate
+# control, at both core periods
+power-unit: $(POWER_SRC)/done
+	@rm -rf $(POWER_TESTS)/unit && mkdir -p $(POWER_TESTS)/unit
+	@$(call power_lists,$(POWER_SRC)/rtl,$(POWER_SRC)/tb,$(POWER_TESTS)/unit)
+	@status=0; n=0; for top in $(POWER_UNIT_TOPS); do for args in $(POWER_UNIT_RUNS); do \
+	    n=$$((n + 1)); log=$(POWER_TESTS)/unit/run_$$n.log; \
+	    $(call grade_run,$(POWER_TESTS)/unit/$$top.f,$$top,$$log,$$args,power-unit); \
+	done; done; \
+	[ $$status = 0 ] && echo "power-unit: PASS, $$n runs" || { echo "power-unit: FAIL"; exit 1; }
+
+# The six catch-up runs on the gate control, whose lists are gated
+power-catchup: $(POWER_SRC)/done
+	@$(MAKE) --no-print-directory catchup CATCHUP_ROOT=$(POWER_SRC) CATCHUP_DIR=$(POWER_TESTS)/catchup \
+	    CATCHUP_SOURCES="sim/cells/clock_gates.sv sim/fakeram7_256x32.sv $(POWER_SRC)/tb/tas_catchup_tb.sv"
+
+power-tests:
+	@status=0; for target in power-idle-run power-unit power-catchup power-runs; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "power-tests: PASS" || { echo "power-tests: FAIL"; exit 1; }
+
+# ------------------------------------------------------------------
+# Mutants and bad inputs
+# ------------------------------------------------------------------
+
+# Each case patches a copy of the release 1.5 sources with its rtl.patch
+# or tb.patch, or has neither and only bad plusargs. Every line of its
+# runs.txt names a top and its plusargs, or the plusargs of tas_tb alone,
+# every such run must fail, and the logs must hold every line of its
+# expected.txt. The cases of releases 1.1 to 1.4 run again on these
+# sources.
+power-bench-selftest: $(POWER_SRC)/done
+	@failed=""; cases=0; \
+	for case in $(POWER_BENCH_CASES); do \
+	    folder=$(POWER_TESTS)/selftest/$$(basename $$case); \
+	    echo "power-bench-selftest: $$case"; \
+	    cases=$$((cases + 1)); \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r $(POWER_CASE_SRC)/rtl $(POWER_CASE_SRC)/tb $$folder/; \
+	    applied=1; for kind in rtl tb; do \
+	        [ ! -f $$case/$$kind.patch ] || patch --quiet --fuzz=0 -p1 -d $$folder < $$case/$$kind.patch || applied=0; \
+	    done; \
+	    if [ $$applied = 0 ]; then echo "power-bench-selftest: $$case does not apply"; failed="$$failed $$case"; continue; fi; \
+	    $(call power_lists,$$folder/rtl,$$folder/tb,$$folder); \
+	    n=0; passed=0; \
+	    while read -r top args; do \
+	        case $$top in +*) args="$$top $$args"; top=tas_tb ;; esac; \
+	        n=$$((n + 1)); log=$$folder/run_$$n.log; \
+	        case $$top in \
+	            tas_tb) list=$$folder/bench.f ;; \
+	            tas_cause_tb|tas_cancel_tb) list=$$folder/$$top.f ;; \
+	            *) echo "power-bench-selftest: $$case names an unknown top $$top"; passed=1; continue ;; \
+	        esac; \
+	        $(call simulate,$$list,$$top,$$log,$$args); \
+	        if [ "$$(cat $$log.status)" = 0 ] && grep -q "^BENCH PASS" $$log; then \
+	            echo "power-bench-selftest: $$top $$args passes on $$case"; passed=1; \
+	        else grep -m 1 -h "ERROR" $$log || echo "power-bench-selftest: $$top $$args stopped with no check failed"; fi; \
+	    done < <(grep -v '^#' $$case/runs.txt | grep .); \
+	    if [ $$n = 0 ] || [ $$passed = 1 ]; then failed="$$failed $$case"; \
+	    elif ( status=1; $(call expect_failure,$$folder/run_*.log,$$case) ); then echo "power-bench-selftest: $$case fails its $$n runs"; \
+	    else failed="$$failed $$case"; fi; \
+	done; \
+	[ $$cases -gt 0 ] && [ -z "$$failed" ] && echo "power-bench-selftest: PASS, all $$cases cases fail" \
+	    || { echo "power-bench-selftest: FAIL:$$failed"; exit 1; }
+
+# ------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------
+
+# The idle, workload and swap runs in Verilator, from a random start
+# state as the sign-off runs them
+POWER_VERILATOR_RUNS := "+test=idle +period_ns=1.0" "+test=workload +period_ns=1.0" "+test=swap +period_ns=1.0"
+
+power-verilator: $(POWER_SRC)/done
+	@rm -rf $(POWER_TESTS)/verilator && mkdir -p $(POWER_TESTS)/verilator/bench
+	@$(call power_lists,$(POWER_SRC)/rtl,$(POWER_SRC)/tb,$(POWER_TESTS)/verilator)
+	@$(call spares_verilate,$(POWER_TESTS)/verilator/bench.f,tas_tb,$(POWER_TESTS)/verilator/bench)
+	@status=0; n=0; \
+	for run in $(POWER_VERILATOR_RUNS); do \
+	    n=$$((n + 1)); log=$(POWER_TESTS)/verilator/run_$$n.log; \
+	    start=$$(date +%s%N); \
+	    $(POWER_TESTS)/verilator/bench/obj/bench $(VERILATOR_RUN) $$run > $$log 2>&1 && code=0 || code=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); seconds=$$((ms / 1000)).$$((ms % 1000 / 100)); \
+	    if [ $$code = 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	        echo "power-verilator: PASS $$run in $$seconds s"; \
+	    else grep -m 2 "ERROR" $$log || true; echo "power-verilator: FAIL $$run, log $$log"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "power-verilator: PASS, $$n runs" || { echo "power-verilator: FAIL"; exit 1; }
