@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# power.mk   power breakdown of a sign-off power run
+# ------------------------------------------------------------------
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+POWER_DIR     := build/power_breakdown
+POWER_RUN     ?= build/signoff/p14_power
+POWER_DEF     ?= build/metal_eco/final.def
+POWER_LABEL   ?= 1.4
+POWER_LIMITS  ?= signoff/massasauga_tas_1ghz.limits.toml
+POWER_LIBERTY := $(foreach flavor,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_TT_nldm_220123.lib)
+
+# A second run, such as the next release, is set beside the first.
+POWER_COMPARE       ?=
+POWER_COMPARE_DEF   ?=
+POWER_COMPARE_LABEL ?=
+POWER_OUT ?= $(POWER_DIR)/power_$(subst .,_,$(POWER_LABEL))$(if $(POWER_COMPARE),_$(subst .,_,$(POWER_COMPARE_LABEL))).rst
+
+# $(call power_breakdown,RUN,DEF,LABEL,OUT)
+define power_breakdown
+$(PYTHON) scripts/power_breakdown.py $(1) --def $(2) --label $(3) --limits $(POWER_LIMITS) \
+    --liberty $(POWER_LIBERTY) --out $(4)
+endef
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@$(call power_breakdown,$(POWER_RUN),$(POWER_DEF),$(POWER_LABEL),$(POWER_OUT)) \
+	    $(if $(POWER_COMPARE),--compare $(POWER_COMPARE) --compare-def $(POWER_COMPARE_DEF) \
+	    --compare-label $(POWER_COMPARE_LABEL)) | tee $(basename $(POWER_OUT)).txt
+
+# ------------------------------------------------------------------
+# Selftest
+# ------------------------------------------------------------------
+
+# Each case spoils a copy of the run's inputs, and the breakdown must
+# fail with the case's complaint. The DEF is linked, not copied, unless
+# a case spoils it. The unspoilt copy must pass and print no complaint
+# of any case.
+POWER_CASES := $(wildcard tests/cases/power_breakdown_*)
+
+# $(call power_copy,FOLDER)
+define power_copy
+mkdir -p $(1)/run/power $(1)/run/activity && \
+cp $(POWER_RUN)/report.json $(1)/run/ && \
+cp $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/macro*.lib $(1)/run/power/ && \
+cp $(POWER_RUN)/activity/activity.tcl $(1)/run/activity/ && \
+ln -s $(abspath $(POWER_DEF)) $(1)/final.def
+endef
+
+power-breakdown-selftest:
+	@[ -n "$(POWER_CASES)" ] || { echo "power-breakdown-selftest: FAIL, not run: no case"; exit 1; }
+	@for file in $(POWER_RUN)/report.json $(POWER_DEF); do \
+	    [ -f $$file ] || { echo "power-breakdown-selftest: FAIL, not run: no $$file"; exit 1; }; done
+	@rm -rf $(POWER_DIR)/selftest && mkdir -p $(POWER_DIR)/selftest
+	@base=$(POWER_DIR)/selftest/base; \
+	$(call power_copy,$$base); \
+	$(call power_breakdown,$$base/run,$$base/final.def,base,$$base/breakdown.rst) > $$base/verdict.txt || \
+	    { tail -n 3 $$base/verdict.txt; echo "selftest: the unspoilt run fails"; exit 1; }; \
+	for case in $(POWER_CASES); do \
+	    folder=$(POWER_DIR)/selftest/$$(basename $$case); \
+	    echo "power-breakdown-selftest: $$case"; \
+	    $(call power_copy,$$folder); \
+	    $(PYTHON) $$case/spoil.py $$folder; \
+	    set +e; $(call power_breakdown,$$folder/run,$$folder/final.def,$$(basename $$case),$$folder/breakdown.rst) \
+	        > $$folder/verdict.txt; status=$$?; set -e; \
+	    grep -v '^#' $$case/expected.txt | grep -Ef - $$folder/verdict.txt || true; \
+	    $(call expect_failure,$$folder/verdict.txt,$$case); \
+	    grep -v '^#' $$case/expected.txt | while read -r pattern; do \
+	        if grep -qE -- "$$pattern" $$base/verdict.txt; then \
+	            echo "selftest: $$case: the unspoilt run prints '$$pattern' too"; exit 1; fi; \
+	    done; \
+	done; echo "power-breakdown-selftest: PASS, every spoilt run fails"
