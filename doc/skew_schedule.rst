@@ -209,7 +209,8 @@ S4     -33.2   ``ring_class[66]`` to ``eligible[406]``               +81.3    +4
 ====== ======= ===================================================== ======== ======== ========================================================= ======== ========
 
 The offsets are kept for the reasons below. The block's worst setup path
-at sign-off lies outside every group (README, section 1.1).
+at sign-off lies outside every group (the Massasauga-TAS release
+figures, section 2).
 
 - S4 serves setup on the round-robin pointers. The worst path from the
   eligibility registers to ``last_ring`` has +89.2 ps at SS and would
