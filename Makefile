@@ -77,7 +77,7 @@ $(BUILD)/stamps/%.stamp: FORCE
 $(BUILD)/stamps/synth.stamp:     STAMP_INPUTS = $(RTL_FILES) $(DESIGN) constraints/func.sdc $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS) -top=$(TOP) -threads=$(THREADS) $(GRADE_STAMP)
 $(BUILD)/stamps/floorplan.stamp: STAMP_INPUTS = $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl -threads=$(THREADS) $(REFERENCE_FILES)
 $(BUILD)/stamps/pdn.stamp:       STAMP_INPUTS = $(FLOORPLAN) $(CONSTRAINTS) $(FLOW_COMMON) flow/pdn.tcl
-$(BUILD)/stamps/place.stamp:     STAMP_INPUTS = $(PDN) $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl -threads=$(THREADS)
+$(BUILD)/stamps/place.stamp:     STAMP_INPUTS = $(PDN) $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl -threads=$(THREADS)
 $(BUILD)/stamps/cts.stamp:       STAMP_INPUTS = $(PLACED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/cts.tcl flow/cts_hold.tcl flow/cts_finish.tcl tools/tools.mk -threads=$(THREADS)
 $(BUILD)/stamps/route.stamp:     STAMP_INPUTS = $(CTS_DB) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/route.tcl -threads=$(THREADS)
 $(BUILD)/stamps/eco.stamp:       STAMP_INPUTS = $(ROUTED) $(CONSTRAINTS) $(FLOW_COMMON) $(FLOW_LATE) flow/eco.tcl -threads=$(THREADS)

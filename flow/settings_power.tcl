@@ -7,6 +7,15 @@
 source [file join [file dirname [info script]] settings_spares.tcl]
 
 # ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# The first 1.5 placement left a ring output register 37 to 39 um from
+# the island of its band, which sat at the mean of registers crowded at
+# the band's lower end. Domain islands go to the middle of the span.
+set spare_domain_middle span
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 

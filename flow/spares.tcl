@@ -311,6 +311,13 @@ foreach {domain clock side} $spare_domains {
         if {![llength $inside]} continue
         set x [expr {[tcl::mathop::+ {*}[lmap member $inside { lindex $member 1 }]] / [llength $inside]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $inside { lindex $member 2 }]] / [llength $inside]}]
+        # Where most of a band's registers crowd at one end, the mean can
+        # leave the far end beyond reach, so the settings may ask for the
+        # middle of the band's span instead.
+        if {[info exists spare_domain_middle] && $spare_domain_middle eq "span"} {
+            set ys [lmap member $inside { lindex $member 2 }]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        }
         build_island spare_${domain}_$band $spare_domain_kinds \
             [list [list $x $y] [nearest_register $inside $x $y]] $clock
     }

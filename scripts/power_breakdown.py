@@ -129,6 +129,11 @@ def read_liberty(path):
         if token == ("mark", ":"):
             words = []
             while index < len(tokens) and tokens[index] not in (("mark", ";"), ("mark", "}")):
+                # Some of the kit's cells end an attribute at the line
+                # without a semicolon, so a name that starts the next
+                # statement ends this one too.
+                if words and index + 1 < len(tokens) and tokens[index + 1] in (("mark", ":"), ("mark", "(")):
+                    break
                 words.append(take()[1])
             if index < len(tokens) and tokens[index] == ("mark", ";"):
                 take()
