@@ -93,6 +93,20 @@ sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e 's
     -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' $(EQ_JOB) > $(2)/job.yaml
 endef
 
+# $(call module_job,TOP,WRAPPER,CLOCK,RESET,FOLDER): a module of a new
+# release against the same module of the old one, whose ports the
+# wrapper gives the new netlist
+define module_job
+sed -e 's|@TOP@|$(1)|g' -e 's|@WRAPPER@|$(2)|g' -e 's|@CLOCK@|$(3)|' -e 's|@RESET@|$(4)|' \
+    -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+    -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' tools/eqcheck_module.yaml.in > $(5)/job.yaml
+endef
+
+# $(call module_reference,TOP,FILE_LIST,OUT)
+define module_reference
+gatesyn ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) -F $(2) -o $(3) > $(3).log 2>&1
+endef
+
 # $(call check_equivalence,FOLDER): the job runs in the real folder,
 # with its inputs one folder below. Only exit status 0 is a pass.
 define check_equivalence
