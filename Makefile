@@ -692,7 +692,7 @@ check-targets-selftest:
 
 CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-tools ci-function ci-eco
+.PHONY: ci ci-tools ci-function ci-eco ci-power ci-power-cases
 
 ci-tools:
 	@for command in $(TOOL_COMMANDS) signoff verilator openroad; do \
@@ -726,11 +726,24 @@ ci-spares: ci-tools spares-src
 ci-metal: ci-tools metal-src
 	signoff run $(METAL_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/metal
 
+# Release 1.5: lock, design and testbench of its configuration on its own
+# sources, and the bad cases of its own. Its flow through placement, with
+# equivalence and the early run, stands for the grade's, which it follows
+# up to the gated macros.
+ci-power: ci-tools power-src
+	signoff run $(POWER_SIGNOFF) -j 8 --only lock,design,bench --out $(CI_OUT)/power
+
+ci-power-cases: power-src
+	@$(MAKE) --no-print-directory power-bench-selftest \
+	    POWER_BENCH_CASES="$(wildcard tests/cases/power_mutant_* tests/cases/power_bench_*)"
+
 CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci-flow-selftest check-floorplan-selftest \
             equivalence early xprop-sim ci-eco eco-bench eco-bench-selftest \
-            ci-grade grade-bench grade-tests grade-bench-selftest grade-ci-flow grade-equivalence grade-early \
+            ci-grade grade-bench grade-tests grade-bench-selftest \
             lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest \
-            ci-metal metal-tests metal-bench-selftest metal-edits metal-edits-selftest def-wires-selftest
+            ci-metal metal-tests metal-bench-selftest metal-edits metal-edits-selftest def-wires-selftest \
+            ci-power power-tests ci-power-cases power-rings-equivalence power-rings-equivalence-selftest \
+            power-ci-flow power-equivalence power-early
 
 ci: ci-tools
 	@passed=0; failed=0; \

@@ -214,7 +214,11 @@ puts $handle "# $check_name at [string toupper $tag], func; zero = slack with th
 puts $handle "# plain core_clk flop mean [format %.1f $plain_mean] ps"
 puts $handle [format "%-6s %-8s %8s %9s %9s  %s" group role offset_ps slack_ps zero_ps "start -> end"]
 foreach {group offsets patterns} $skew_groups {
-    set members [lmap inst [group_members $block $patterns] { get_cells [$inst getName] }]
+    # A macro's clock gate stands for the macro behind it.
+    set members [lmap inst [group_members $block $patterns] {
+        if {[macro_gate $inst]} { set inst [lindex [gated_registers $inst] 0] }
+        get_cells [$inst getName]
+    }]
     set names [lmap cell $members { get_full_name $cell }]
     set others [concat [all_inputs] [all_outputs] [lmap cell $registers {
         if {[get_full_name $cell] in $names} continue

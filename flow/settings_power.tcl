@@ -15,6 +15,11 @@ source [file join [file dirname [info script]] settings_spares.tcl]
 # the band's lower end. Domain islands go to the middle of the span.
 set spare_domain_middle span
 
+# With the ring control words gated, the placement left no room for the
+# island of tile gates_1_0 within 10 um of its centre or of the register
+# nearest it, beside the gate-list macros and their routing band.
+set spare_search 14.0
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------

@@ -39,7 +39,11 @@ proc worst {side scene args} {
 set handle [open $out/${stage}_skew_paths.txt w]
 puts $handle [format "%-6s %14s %14s %14s %14s" group served_setup losing_setup served_hold losing_hold]
 foreach {group offsets patterns} $skew_groups {
-    set cells [lmap inst [group_members $block $patterns] { [sta_clock_pin $inst] instance }]
+    # A macro's clock gate stands for the macro behind it.
+    set cells [lmap inst [group_members $block $patterns] {
+        if {[macro_gate $inst]} { set inst [lindex [gated_registers $inst] 0] }
+        [sta_clock_pin $inst] instance
+    }]
     puts $handle [format "%-6s %14s %14s %14s %14s" $group \
         [worst max func_slow -from $cells] [worst max func_slow -to $cells] \
         [worst min func_fast -from $cells] [worst min func_fast -to $cells]]

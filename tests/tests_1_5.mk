@@ -81,6 +81,47 @@ power-tests:
 	[ $$status = 0 ] && echo "power-tests: PASS" || { echo "power-tests: FAIL"; exit 1; }
 
 # ------------------------------------------------------------------
+# Proof of the ring words' gate
+# ------------------------------------------------------------------
+
+# The ring control words of release 1.5, synthesized with their clock
+# gate, are proved equal to the words of release 1.4 from the reset on.
+# The macro gates are not proved this way, since a macro's clock pin
+# itself differs; the assertions of the wrappers cover them.
+.PHONY: power-rings-equivalence power-rings-equivalence-selftest
+
+POWER_RINGS_DIR   := $(POWER_TESTS)/rings_equivalence
+POWER_RINGS_FILES := rtl/tas_clock_gate.sv rtl/tas_regfile_rings.sv
+
+# $(call power_rings_proof,NEW_SOURCES,FOLDER)
+define power_rings_proof
+rm -rf $(2) && mkdir -p $(2)/synth $(2)/job/in && \
+printf '%s\n' $(addprefix $(abspath $(METAL_SRC))/,$(POWER_RINGS_FILES)) > $(2)/old.f && \
+printf '%s\n' $(addprefix $(abspath $(1))/,$(POWER_RINGS_FILES)) > $(2)/new.f && \
+$(call module_reference,tas_regfile_rings,$(2)/old.f,$(2)/job/in/reference.v) && \
+$(call synthesize,tas_regfile_rings,$(2)/new.f,constraints/regfile_rings.sdc,$(abspath $(2))/synth) && \
+cp $(2)/synth/tas_regfile_rings.v $(2)/job/in/netlist.v && cp -r $(2)/synth/stages $(2)/job/in/stages && \
+$(PYTHON) scripts/tie_ports.py $(2)/job/in/netlist.v --top tas_regfile_rings --wrapper rings_old_ports --tie scan_en=0 && \
+$(call module_job,tas_regfile_rings,rings_old_ports,core_clk,reset,$(2)/job) && \
+( $(call check_equivalence,$(2)/job) )
+endef
+
+power-rings-equivalence: $(POWER_SRC)/done $(METAL_SRC)/done
+	@$(call power_rings_proof,$(POWER_SRC),$(POWER_RINGS_DIR))
+	@echo "power-rings-equivalence: PASS"
+
+# The words' clock left shut on a DMA error must not be proved equal.
+power-rings-equivalence-selftest: $(POWER_SRC)/done $(METAL_SRC)/done
+	@case=tests/cases/power_mutant_rings_gate_no_error; folder=$(POWER_RINGS_DIR)_selftest; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r $(POWER_SRC)/rtl $$folder/ && \
+	patch --quiet --fuzz=0 -p1 -d $$folder < $$case/rtl.patch && \
+	( $(call power_rings_proof,$$folder,$$folder/proof) ) > $$folder/proof.log 2>&1 || true; \
+	grep -h -E "^tie_ports|Verdict|^equivalence" $$folder/proof.log; \
+	grep -q "Verdict: NOT-EQUIVALENT" $$folder/proof/job/eqcheck.log \
+	    || { echo "power-rings-equivalence-selftest: FAIL, the mutant was not found unequal"; exit 1; }
+	@echo "power-rings-equivalence-selftest: PASS, the words' gate without the DMA error is not equal"
+
+# ------------------------------------------------------------------
 # Mutants and bad inputs
 # ------------------------------------------------------------------
 
