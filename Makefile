@@ -742,6 +742,7 @@ CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci
             ci-grade grade-bench grade-tests grade-bench-selftest \
             lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest \
             ci-metal metal-tests metal-bench-selftest metal-edits metal-edits-selftest def-wires-selftest \
+            metal-drc-windows-selftest \
             ci-power power-tests ci-power-cases power-rings-equivalence power-rings-equivalence-selftest \
             power-ci-flow power-equivalence power-early
 
@@ -1200,6 +1201,27 @@ def-wires-selftest:
 	cat $$log; \
 	$(call expect_failure,$$log,$$case)
 	@echo "def-wires-selftest: PASS, a changed untouched net fails"
+
+# The sign-off's DRC draws of the 1.4 layout (make signoff runs the
+# default draw, and each further draw runs by hand with --seed N and its
+# own output folder), matched with the wiring of the touched nets.
+.PHONY: metal-drc-windows metal-drc-windows-selftest
+
+METAL_DRC_RUNS ?= $(sort $(wildcard build/signoff/metal_drc_*/drc))
+
+metal-drc-windows:
+	@[ -n "$(METAL_DRC_RUNS)" ] || { echo "metal-drc-windows: FAIL, not run: no DRC draw of 1.4"; exit 1; }
+	@$(PYTHON_KLAYOUT) scripts/drc_windows.py --def $(METAL_BUILD)/final.def --nets $(METAL_BUILD)/eco_touched.txt \
+	    $(foreach run,$(METAL_DRC_RUNS),$(notdir $(patsubst %/drc,%,$(run)))=$(patsubst %/drc,%,$(run)))
+
+# A clip whose layers lie in no one window must stop the report.
+metal-drc-windows-selftest:
+	@case=tests/cases/drc_windows_no_window; log=$$(mktemp); trap 'rm -f $$log' EXIT; \
+	set +e; $(PYTHON_KLAYOUT) scripts/drc_windows.py --def $$case/final.def --nets $$case/touched.txt \
+	    bad=$$case/run > $$log 2>&1; status=$$?; set -e; \
+	cat $$log; \
+	$(call expect_failure,$$log,$$case)
+	@echo "metal-drc-windows-selftest: PASS, a clip in no window fails"
 
 # ------------------------------------------------------------------
 # Release 1.5: the grade laid out anew with gated macro clocks
