@@ -85,7 +85,42 @@ if {$port_detour_limit ne ""} {
     }
 }
 
-repair_design
+# Ports that case analysis holds, such as the scan enable, leave their
+# whole trees without slew in the timer, so repair passes them by. Where
+# the settings name such ports, their cases are lifted in both modes for
+# the repair and set again from the constraints afterwards: in the first
+# 1.5 layout the routed scan enable tree had 12 pins at up to 377 ps at
+# SS, over the Liberty limit of 320 ps, which the placement's repair on
+# estimated wires had met.
+if {![info exists eco_case_ports]} { set eco_case_ports {} }
+set held_cases {}
+foreach mode {func shift} {
+    set handle [open $constraints/$mode.sdc]
+    set text [read $handle]
+    close $handle
+    foreach port $eco_case_ports {
+        if {![regexp "\\nset_case_analysis (\\S+) \\\[get_ports $port\\\]" $text -> value]} {
+            error "eco: $mode.sdc sets no case on $port"
+        }
+        lappend held_cases $mode $port $value
+    }
+}
+foreach {mode port value} $held_cases {
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+}
+set_mode func
+if {[llength $eco_case_ports]} {
+    repair_design -case_ports
+} else {
+    repair_design
+}
+foreach {mode port value} $held_cases {
+    set_mode $mode
+    set_case_analysis $value [get_ports $port]
+    puts "eco: case $value on $port in $mode lifted for the repair and set again"
+}
+set_mode func
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 detailed_placement

@@ -78,6 +78,41 @@ if {[llength $spare_kinds]} {
 
 global_placement -timing_driven -incremental -density $place_density -random_seed 1
 
+# Where the settings name a distance, a register behind a scheduled
+# clock gate that the spreading left farther than that from the median
+# of the gate's registers goes back to the median, and the legalizer
+# finds it a site there. In the first 1.5 placement two capture
+# registers of entry gate 1 went 110 um west of the other 264, and the
+# tree behind the gate, built out to them, came 15 ps later than that
+# of entry gate 0 (the skew schedule, section 10.3).
+if {[info exists gate_stray_um]} {
+    source [file join [file dirname [info script]] skew.tcl]
+    set dbu [$block getDefUnits]
+    set limit [expr {round($gate_stray_um * $dbu)}]
+    set moved 0
+    foreach {group offsets patterns} $skew_groups {
+        foreach gate [group_members $block $patterns] {
+            if {[$gate findITerm GCLK] eq "NULL" || [macro_gate $gate]} continue
+            set registers [gated_registers $gate]
+            set xs [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 0 }]]
+            set ys [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 1 }]]
+            set middle [expr {[llength $registers] / 2}]
+            set x [lindex $xs $middle]
+            set y [lindex $ys $middle]
+            foreach inst $registers {
+                lassign [$inst getLocation] rx ry
+                if {abs($rx - $x) + abs($ry - $y) <= $limit} continue
+                puts [format "place: %s moved from (%.1f %.1f) to its gate's registers at (%.1f %.1f) um" \
+                    [$inst getName] [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                $inst setLocation $x $y
+                incr moved
+            }
+        }
+    }
+    puts "place: $moved registers of scheduled clock gates moved back"
+}
+
 # ------------------------------------------------------------------
 # Repair and legalize
 # ------------------------------------------------------------------

@@ -41,3 +41,22 @@ set skew_groups $gated_groups
 # The smallest gate, which synthesis takes from the RTL, drives the
 # macro's clock pin with a slew of 456 ps at SS.
 set macro_gate_master ICGx8DC_ASAP7_75t_R
+
+
+# The first 1.5 placement spread two capture registers of entry gate 1
+# 110 um west of the gate's other registers, and the tree behind that
+# gate reached the latest of S5's registers 21.6 ps after plan. A
+# register behind a scheduled gate is kept within 60 um (Manhattan) of
+# the median of its gate's registers; the 266 registers of each entry
+# gate span about 58 by 33 um.
+set gate_stray_um 60.0
+
+# ------------------------------------------------------------------
+# Repair on the routed layout
+# ------------------------------------------------------------------
+
+# The sign-off of the first 1.5 layout with the stray registers moved
+# back found 12 pins of the scan enable tree over the slew limit at SS,
+# which the timer holds constant in both modes (flow/eco.tcl). That tree
+# is repaired on the extracted wires with its case lifted.
+set eco_case_ports {scan_en}
