@@ -1644,3 +1644,98 @@ a cancel cannot occur and is not tried. A cancel that meets the shadow
 reads is reached in ``tas_cancel_tb`` only. A cancel with nothing armed
 also restarts the shadow count, which is 0 then in every state that the
 ports can reach, so no test tells that restart from none.
+
+12 Release 1.5
+==============
+
+12.1 Function
+-------------
+
+Release 1.5 keeps the function of release 1.4 (specification, section
+16), so the locked testbench of release 1.4 runs unchanged on its RTL
+and netlists: the twelve runs of the design, the reset-edge and cancel
+runs and the unit testbenches of the sign-off configuration, and the
+catch-up runs of ``make power-catchup``. The testbench patch of release
+1.5 adds the idle run and a last phase of the ``dma`` run (section 12.3),
+and changes no check.
+
+12.2 Idle run
+-------------
+
+The run ``+test=idle`` holds the block idle for a window of 20 us, in
+which the sign-off's power check measures idle power on the 1.4 and 1.5
+netlists alike (specification, section 16.4). After reset the adapter
+and the time base are started, with events off. A list of four entries
+a class, open and closed by turns, is swapped in before the window, and
+a list of six entries is written to the other memory and armed to swap
+about halfway through it, so both lists run through their entries in the
+window. The window starts at the first whole nanosecond after the last
+set-up write is answered and is printed as ``FIGURE idle_start_ns`` and
+``FIGURE idle_end_ns``. The checks of the run are listed below.
+
+============================== ==============================================================
+Check                          Fails on
+============================== ==============================================================
+no descriptor, no DMA request  the first ``txd_valid`` or ``dma_req_valid`` in the window
+quiet adapter and ring         an adapter report or credit, or a register-ring frame in or
+                               out, in the window
+time base                      fewer than 2,496 ticks in the window
+lists running                  a class that changes gate state fewer than 16 times on each
+                               list (the model's count)
+swap in the window             a swap outside the middle of the window
+state after the window         ``STATUS``, every class's ``GATE_STATUS`` and ``BUDGET``
+                               unequal to the model, read once and again 15 ticks later
+============================== ==============================================================
+
+The gate changes are counted by the model, since the run uses the ports
+alone. The block's own gate state is checked exactly after the window.
+
+12.3 Clock gates
+----------------
+
+Each SRAM wrapper asserts that every cycle which enables the macro finds
+its clock gate open, and the ring control words assert that no cycle
+with their clock shut would have changed a word. Both assertions run in
+every run of the design. The ring words are also proved equal to the
+1.4 words by ``make power-rings-equivalence``. The bad cases below must
+fail (``make power-bench-selftest``, ``make
+power-rings-equivalence-selftest``).
+
+=========================================== ================================ =====================================
+Case                                        Runs                             Fails on
+=========================================== ================================ =====================================
+``power_mutant_gate_write_only``            ``bank``, ``workload``           the 128 x 64 wrapper's assertion
+``power_mutant_gate_write_only_256x32``     ``idle``, ``tas_cancel_tb``      the 256 x 32 wrapper's assertion and
+                                                                             the idle run's gate state
+``power_mutant_rings_gate_no_error``        ``dma`` at seeds 1 and 2         the ring words' assertion, and the
+                                                                             proof (not equivalent)
+``power_bench_idle_ring_started``           ``idle``                         a ring frame and a DMA request in the
+                                                                             window
+=========================================== ================================ =====================================
+
+A mutant of the sign-off's draw that only keeps a clock gate open
+changes power and not function, and no run can catch it. The sign-off of
+run 078 set one aside on those grounds (the context memory's gate enable
+stuck at 1).
+
+With the ring words gated, a wrong ring decode changes a word only in a
+cycle in which a DMA error opens the gate, and then only if the last
+register access points at that ring with other data. Mutant 108 of the
+run 078 sign-off, ring 21's write decode without its valid term,
+survived the twelve runs for that reason. The sign-off takes twelve runs
+at most, so the ``dma`` run gains a last phase
+(``tas_tb_ring_words.svh``, also run alone as ``+test=ring_words``): the
+64 ring words are read, then for each ring in turn a DMA error of another
+ring follows a write to that ring's upper base register with data that
+would enable it as class 7, and the words are read again. The phase adds
+about 60 us to the run.
+
+=========================================== ================================ =====================================
+Case                                        Runs                             Fails on
+=========================================== ================================ =====================================
+``power_mutant_rings_write_hit``            ``dma`` at seeds 1 and 2,        ring 21's word read back after the
+                                            ``ring_words``                   errors
+=========================================== ================================ =====================================
+
+The case removes the words' assertion as well, since the sign-off's
+mutants run without assertions.

@@ -1,10 +1,18 @@
 # ------------------------------------------------------------------
-# tb_1_5.patch   release 1.5: idle run for the power figures
+# tb_1_5.patch   release 1.5: idle run for the power figures and ring
+#                words at the end of the dma run
 # ------------------------------------------------------------------
 #
 # Applied after tb_1_4.patch. Adds the run +test=idle, which holds the
 # block idle for 20 us with the time base ticking and the gate lists
-# running, and leaves every other run as it was.
+# running. The dma run gains a last phase, in which a DMA error follows
+# a register write to each of the 64 rings in turn and must leave that
+# ring's RING_CTRL word alone: the ring words' clock runs on a DMA error
+# in release 1.5, and mutant 108 of its sign-off, one ring's write
+# decode without its valid term, went unseen by the twelve runs. The
+# design lists twelve runs, the sign-off's most, so the phase joins a
+# run; +test=ring_words runs it alone for the project's mutant cases.
+# No check of a run changes.
 
 diff -ruN a/tb/tas_tb_idle.svh b/tb/tas_tb_idle.svh
 --- a/tb/tas_tb_idle.svh
@@ -149,19 +157,98 @@ diff -ruN a/tb/tas_tb_idle.svh b/tb/tas_tb_idle.svh
 +    note($sformatf("idle: %0d ticks, at least %0d gate changes a class on each list, swap at %0d ns, no descriptor, DMA request, adapter report or ring frame",
 +                   ticks, fewest, s_time));
 +  endtask
+diff -ruN a/tb/tas_tb_ring_words.svh b/tb/tas_tb_ring_words.svh
+--- a/tb/tas_tb_ring_words.svh
++++ b/tb/tas_tb_ring_words.svh
+@@ -0,0 +1,69 @@
++// ------------------------------------------------------------------
++// tas_tb_ring_words.svh   DMA errors between register accesses, at the
++//                         end of the dma run from release 1.5
++// ------------------------------------------------------------------
++
++  // ================================================================
++  // Ring words on a DMA error
++  // ================================================================
++
++  // A DMA error changes the RING_CTRL word of its own ring alone. For
++  // each of the 64 rings in turn, the last register access before a DMA
++  // error is a write to that ring's upper base register, with data whose
++  // low five bits would enable it as class 7 with GEN set, so a word that
++  // took the access's ring and data in the error's cycle reads back
++  // changed. The words are read before and after the 64 errors. The
++  // error rings are ones that the dma run leaves untouched, and the
++  // adapter and time base still run from it.
++  localparam int RING_WORDS_ERROR = 20;
++  localparam int RING_WORDS_SPARE = 26;
++  localparam int RING_WORDS_WAIT  = 500;
++
++  task automatic ring_words();
++    int e;
++    bit [31:0] d;
++    bit [31:0] words_before[64];
++    watchdog_ns += 150000.0;
++    u_dma.latency_min = 300;
++    u_dma.latency_max = 300;
++    u_dma.ready_percent = 100;
++    u_dma.gap_percent = 0;
++    u_dma.patience = 4000;
++    issue(1);
++
++    for (int w = 0; w < 64; w++) reg_rd(ring_addr(w, RING_CTRL_OFS), words_before[w]);
++    for (int w = 0; w < 64; w++) begin
++      e = (w == RING_WORDS_ERROR) ? RING_WORDS_SPARE : RING_WORDS_ERROR;
++      u_dma.error_next[e] = 1;
++      ring_setup(e, w % num_classes, 3, ring_base_for(e), 64, 64, 2);
++      reg_wr(ring_addr(w, RING_BASE_HI), 32'h0000_001F);
++      wait_core(RING_WORDS_WAIT);
++      if (!ring_err[e]) fail($sformatf("ring_words: ring %0d took no DMA error in round %0d", e, w));
++    end
++    for (int w = 0; w < 64; w++) begin
++      if (w == RING_WORDS_ERROR || w == RING_WORDS_SPARE) continue;
++      reg_rd(ring_addr(w, RING_CTRL_OFS), d);
++      if (d[8:0] != words_before[w][8:0])
++        fail($sformatf("ring_words: ring %0d RING_CTRL reads %h after a DMA error of another ring, %h before", w, d, words_before[w]));
++    end
++    for (int k = 0; k < 2; k++) begin
++      e = k ? RING_WORDS_SPARE : RING_WORDS_ERROR;
++      reg_expect(ring_addr(e, RING_CTRL_OFS), {23'h0, 1'b1, 3'h0, ring_gen[e], 3'(ring_cls[e]), 1'b0}, 32'h0000_011F,
++                 $sformatf("ring_words: ring %0d after its DMA error", e));
++    end
++
++    issue(0);
++    wait_dma_idle(4000);
++    wait_adapter_idle(4000);
++    check_counters("ring_words");
++    note("ring_words: 64 DMA errors, each after a write to another ring's base, changed no other ring's word");
++  endtask
++
++  // The same phase alone, for the project's own mutant cases; the
++  // design's runs take it at the end of the dma run.
++  task automatic test_ring_words();
++    read_id();
++    start_adapter(16, 30);
++    u_time.start();
++    ring_words();
++  endtask
 diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
 --- a/tb/tas_tb_tests.svh
 +++ b/tb/tas_tb_tests.svh
-@@ -265,6 +265,7 @@
-       "dma":      begin watchdog_ns = 90000.0; test_dma(); end
+@@ -262,9 +262,11 @@
+       "bank":     begin watchdog_ns = 60000.0; test_bank(); end
+       "ring":     begin watchdog_ns = 80000.0; test_ring(); end
+       "resets":   begin watchdog_ns = 90000.0; test_resets(); end
+-      "dma":      begin watchdog_ns = 90000.0; test_dma(); end
++      "dma":      begin watchdog_ns = 90000.0; test_dma(); ring_words(); end
        "swap":     begin watchdog_ns = 200000.0; test_swap(); end
        "cancel":   begin watchdog_ns = 120000.0; test_cancel(); end
 +      "idle":     begin watchdog_ns = 60000.0; test_idle(); end
++      "ring_words": begin watchdog_ns = 20000.0; test_ring_words(); end
        "fit":      begin watchdog_ns = 90000.0; test_fit(); end
        "shaper":   begin watchdog_ns = 120000.0; test_shaper(); end
        "arbiter":  begin watchdog_ns = 200000.0; test_arbiter(); end
-@@ -2302,3 +2303,4 @@
+@@ -2302,3 +2304,5 @@
  
    `include "tas_tb_edges.svh"
    `include "tas_tb_cancel.svh"
 +  `include "tas_tb_idle.svh"
++  `include "tas_tb_ring_words.svh"
