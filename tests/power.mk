@@ -2,7 +2,7 @@
 # power.mk   power breakdown of a sign-off power run
 # ------------------------------------------------------------------
 
-.PHONY: power-breakdown power-breakdown-selftest
+.PHONY: power-breakdown power-breakdown-selftest power-idle
 
 POWER_DIR     := build/power_breakdown
 POWER_RUN     ?= build/signoff/p14_power
@@ -71,3 +71,26 @@ power-breakdown-selftest:
 	            echo "selftest: $$case: the unspoilt run prints '$$pattern' too"; exit 1; fi; \
 	    done; \
 	done; echo "power-breakdown-selftest: PASS, every spoilt run fails"
+
+# ------------------------------------------------------------------
+# Idle power
+# ------------------------------------------------------------------
+
+# The sign-off's power check in the window of the idle run, on the final
+# layouts of releases 1.4 and 1.5 (specification, section 16.4), each
+# in a folder of its own. The figures are printed; the goal of 30% below
+# release 1.4 is judged in the run record.
+POWER_IDLE_CONFIG := signoff/massasauga_tas_1ghz_idle.toml
+POWER_IDLE_OUT    := build/signoff/idle
+
+power-idle:
+	@for release in metal_eco power; do \
+	    signoff run $(POWER_IDLE_CONFIG) --only power -j 4 -D release=$$release \
+	        --out $(POWER_IDLE_OUT)_$$release > $(POWER_IDLE_OUT)_$$release.log 2>&1 \
+	        || { tail -5 $(POWER_IDLE_OUT)_$$release.log; echo "power-idle: FAIL, $$release not measured"; exit 1; }; \
+	    grep -q '^PASS  power' $(POWER_IDLE_OUT)_$$release.log \
+	        || { tail -5 $(POWER_IDLE_OUT)_$$release.log; echo "power-idle: FAIL, no power check passed on $$release"; exit 1; }; \
+	    figure=$$(sed -n 's/^figures: .*power_mw=\([0-9.]*\).*/\1/p' $(POWER_IDLE_OUT)_$$release.log); \
+	    [ -n "$$figure" ] || { echo "power-idle: FAIL, $$release gave no power_mw"; exit 1; }; \
+	    echo "power-idle: $$release $$figure mW"; \
+	done
