@@ -367,3 +367,29 @@ V3    Specification 15.2 gives no outcome for a     low      row added: core tim
 
 V1 is open as a function: a release at the cancel would be what users
 expect, and the block gives it only at the class's next entry.
+It stays open in release 1.5, whose function must equal that of release
+1.4 (specification, section 16.1).
+
+7 Release 1.5
+=============
+
+7.1 Findings on release 1.4
+---------------------------
+
+The review of release 1.4 raised three findings, each taken into
+release 1.5 as listed below.
+
+===== ============================================= ======== ============================================= ======================
+ID    Finding                                       Severity Fix                                           Covered by
+===== ============================================= ======== ============================================= ======================
+P1    The metal change was checked by the DRC on    serious  six more draws (seeds 10 to 15) on the 1.4    run 069;
+      one draw of 38 of the 189 windows, and                 final layout, each with its own output, and   ``scripts/
+      whether the draw held the new wires was                the drawn windows matched with the touched    drc_windows.py``
+      not determined                                         nets' wiring; no marker in any draw
+P2    The README will not stay short with a sixth   low      the README holds the newest release against   ``make docs-check``
+      column                                                 1.0; every release's figures moved to the
+                                                             release figures document
+P3    The function gap V1 stays in release 1.5      low      stated in specification 15.1 and the README:  locked 1.4 testbench
+                                                             a power release keeps the 1.4 function that   on the 1.5 RTL and
+                                                             the locked testbench checks                   netlists
+===== ============================================= ======== ============================================= ======================

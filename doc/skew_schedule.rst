@@ -442,3 +442,107 @@ and that padding lies near the delay of one hold buffer. In run 055 the
 registers of entry 0 lag those of entry 1 by 2.9 ps at FF, which left
 172 of the 256 bits more than 14 ps short of the hold margin, against 94
 in run 057.
+
+10 Release 1.5
+==============
+
+10.1 Schedule
+-------------
+
+Release 1.5 clocks each SRAM macro through a clock gate of its own (the
+specification, section 16.3). The gate takes its macro's place in the
+schedule: the flow hangs the gate's branch from the tree so that the
+macro behind it arrives at the group's offset, and sizes the gate up to
+``ICGx8DC``, since the netlist's ``ICGx1`` drove the macro's clock pin
+with a slew of 456 ps at SS. S1 and S2 are planned 20 ps later than in
+release 1.3 (section 10.2). The groups and offsets of release 1.5 are
+listed below.
+
+====== ======================================================== ======== ======== ==========================================
+Group  Sinks                                                    SS (ps)  FF (ps)  Paths served
+====== ======================================================== ======== ======== ==========================================
+S1     ``u_fetch_path.u_desc_cache.u_bank_*.u_macro``, through  -80      -44      bank read to ``head_ready``, cache inputs
+       ``u_bank_*.u_gate``                                                        (hold)
+S2     ``u_fetch_path.u_prefetch.u_ctx_ram.u_macro``, through   -60      -33      context read to ``available_three``,
+       ``u_ctx_ram.u_gate``                                                       context inputs (hold)
+S3     ``u_schedule.u_gate_control.u_list_*.u_macro``,          -60      -33      gate-list inputs (hold)
+       through ``u_list_*.u_gate``
+S4     ``u_issue_path.u_arbiter`` eligibility registers         -60      -33      ``ring_after`` to ``pick_ring``
+S5     registers behind                                         -32      -18      completion-data inputs (hold)
+       ``u_fetch_path.u_desc_cache.g_entry*.u_entry_gate``
+====== ======================================================== ======== ======== ==========================================
+
+10.2 Derivation
+---------------
+
+From the earliest tap of the tree, the root of a macro's branch and the
+gate take about 35 ps more than the root alone did in release 1.3. In the
+first 1.5 layout (run 071), hung at that tap with their smallest root
+buffer, the four banks arrived at 152 to 182 ps and the context memory
+at 195 ps at SS, against a mean register arrival of 248 ps, so offsets of
+-100 and -80 ps could not be reached. The grade's derivation (section
+8.1) puts the balance of S1 at -88 ps and that of S2 at -41 ps, and the
+grade's sides kept at least +110 ps at SS at the old offsets. Moving S1
+and S2 by 20 ps toward their balance costs the bank and context reads
+20 ps and gives the same to the macro inputs. S3 keeps -60 ps, which its
+branches reach.
+
+10.3 Measured arrivals
+----------------------
+
+The arrivals below were measured on the final layout of release 1.5
+(run 078) with extracted wires, one corner a session (``arrivals_*.txt``
+of the path report, ``make power-paths``). The offset is the group's mean
+less the mean of the plain core-clock flops, and the error is that
+offset less the plan, with the worst sink's distance from the plan in
+brackets.
+
+====== ======= ========== ================ ========== ======= =============
+Group  Corner  Mean (ps)  Sinks (ps)       Offset     Plan    Error (ps)
+                                           (ps)       (ps)
+====== ======= ========== ================ ========== ======= =============
+flops  SS      256.9      243.2 to 284.3   0          0       (skew 41.1)
+flops  TT      191.0      179.0 to 216.4   0          0       (skew 37.4)
+flops  FF      153.6      142.0 to 177.4   0          0       (skew 35.4)
+S1     SS      175.0      167.3 to 180.5   -81.9      -80     -1.9 (9.6)
+S1     TT      129.6      119.1 to 136.1   -61.4
+S1     FF      103.5      92.0 to 110.4    -50.1      -44     -6.1 (17.6)
+S2     SS      194.1      194.1            -62.8      -60     -2.8 (2.8)
+S2     TT      147.3      147.3            -43.7
+S2     FF      120.0      120.0            -33.6      -33     -0.6 (0.6)
+S3     SS      195.8      194.6 to 197.0   -61.1      -60     -1.1 (2.3)
+S3     TT      144.5      143.4 to 145.6   -46.5
+S3     FF      115.4      113.9 to 116.9   -38.2      -33     -5.2 (6.7)
+S4     SS      191.9      190.3 to 193.5   -65.0      -60     -5.0 (6.6)
+S4     TT      143.3      141.7 to 144.9   -47.7
+S4     FF      115.7      114.0 to 117.5   -37.9      -33     -4.9 (6.6)
+S5     SS      229.5      225.6 to 235.1   -27.4      -32     +4.6 (10.2)
+S5     TT      171.1      166.7 to 176.6   -19.9
+S5     FF      138.0      133.2 to 143.3   -15.6      -18     +2.4 (7.7)
+====== ======= ========== ================ ========== ======= =============
+
+The path report gives the paths that each group serves and those that
+it takes time from. At SS the bank read to ``head_ready`` keeps
++108.8 ps and the context read +171.1 ps, and at FF the cache and
+context inputs that S1 and S2 serve keep +24.2 and +46.7 ps of hold.
+S1's four banks spread over 18.4 ps at FF, so its earliest bank lies
+17.6 ps from plan there, within the 20 ps allowed.
+
+10.4 S5 in release 1.5
+----------------------
+
+In the layout of run 073 the latest register behind the entry gates
+came 21.6 ps after S5's plan at SS, over the 20 ps allowed: the
+registers of entry gate 1 arrived 15 ps after those of entry gate 0.
+Hanging each gate on a branch of its own with a larger gate (run 076)
+made it worse, 25.6 ps, since the tree behind gate 1 stayed late from
+every tap. The cause lay in the placement: the spreading of the second
+global placement had left two capture registers of entry gate 1
+(``data[16]`` and ``data[22]``) 110 um west of the gate's other 264, and
+the tree behind the gate, built out to them, was late as a whole. The
+placement now moves a register of a scheduled gate that lies more than
+60 um from the median of its gate's registers back to that median before
+legalizing (``gate_stray_um`` of the 1.5 settings). In run 078 the 532
+registers of both gates arrive within 9.5 ps of each other at SS and
+S5's worst sink lies 10.2 ps from plan. The port hold buffers, which S5 serves, are 0.87% of
+the cell area, against 0.88% in run 073 and 1.16% in run 076.

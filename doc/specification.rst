@@ -995,7 +995,10 @@ Massasauga-TAS interface, section 4.7). The cancel itself releases no
 ring, so with nothing in flight such a ring waits for the end of its
 class's entry. A release at the cancel needs an epoch change and a retry
 term in each of the eight classes, one or two spare gates a class on top
-of the 19 of section 15.5, and is left to a release with new base layers.
+of the 19 of section 15.5. Release 1.5 has new base layers but keeps
+this behaviour, because its function must equal that of release 1.4,
+whose testbench checks it (section 16.1). The release is left to a later
+functional release.
 
 Software should clear ``LIST_SWAPPED`` before it arms a swap, so that
 the bit tells after a cancel whether the swap took place.
@@ -1177,3 +1180,110 @@ Their routes are bounded to M2 to M4, and they reach the cell pins on M1
 through V1. The swap window's input net of release 1.3 ran on M5, so its
 two V4 cuts and one M5 segment go with its old route. M6 to M9 and V5
 to V8 are unchanged, and the sign-off holds them.
+
+16 Release 1.5, power recovery
+==============================
+
+16.1 Release
+------------
+
+Release 1.5 is the 1 GHz grade laid out anew for power, with the
+function of release 1.4, the cancel now written in the RTL. Its RTL is
+that of release 1.4 with clock gates where registers and macros are
+clocked without new data (``eco/rtl_1_5.patch``), and the locked 1.4
+testbench runs on it unchanged. The function gap of section 15.1, a ring
+left blocked by the capped budget after a cancel, therefore stays in
+release 1.5. Its goals are listed below. Every other target of the grade
+and of sections 13 and 14 holds unchanged, with the outline, pins and
+macro places of release 1.0 and the spare islands of section 14.
+
+=================================== ====================================================
+Goal                                Value
+=================================== ====================================================
+power of the workload run, TT       at most 38.0 mW, 10% below release 1.4 (42.2 mW)
+idle power, TT                      at least 30% below release 1.4, same run and window
+=================================== ====================================================
+
+16.2 Breakdown of release 1.4
+-----------------------------
+
+The sign-off's power check of release 1.4 (run 068) gives 42.2 mW, of
+which 33.9 mW is the seven macros and 8.3 mW the standard cells. Each
+macro's Liberty charges its clock pin 1.345 pJ on each edge, 2.69 mW at
+1 GHz whether or not the cycle accesses the macro, and the limits add
+2.0 mW a macro. The parts are given below (``make power-breakdown``).
+
+===================================== ========= ==============================================
+Part                                  mW        Note
+===================================== ========= ==============================================
+macro clock pins                      18.83     every macro clocked in 100% of the cycles; chip
+                                                enable high in 21 to 45% of them (0.03 and 0.10%
+                                                for the gate lists)
+macro fixed part (limits)             14.00     7 x 2.0 mW
+macro other pins and leakage          1.04      leakage 0.90 mW
+clock tree buffers                    2.67      887 buffers
+register clock pins (estimate)        3.72      largest idle groups: arbiter eligibility 0.64,
+                                                ring control words 0.47, class budgets 0.20
+register data                         0.31
+logic, hold buffers, spares, latches  1.49
+===================================== ========= ==============================================
+
+16.3 Clock gates
+----------------
+
+Each SRAM macro takes its clock through a clock gate in its wrapper,
+which the macro's chip enable opens. The macro then sees no edge in a
+cycle that does not access it, and its read data hold between accesses.
+The ungated macro drove unknown read data after such a cycle, so no
+reader takes the data there, and the 1.4 testbench, which runs in four
+states, passes unchanged. Each wrapper asserts that every access finds
+the gate open. The layout sizes each macro's gate to ``ICGx8DC`` and
+hangs it in its macro's place in the skew schedule (the skew schedule,
+section 10).
+
+The 384 ring control words (``RING_CTRL`` of the 64 rings) take their
+clock through one gate, which a write of ``RING_CTRL``, a DMA error of a
+ring or the reset opens. These are the only cycles in which a word can
+change, so the words are the same as in release 1.4 in every cycle. The
+module asserts that no cycle with its gate shut would have changed a
+word, and ``make power-rings-equivalence`` proves the gated words equal
+to the 1.4 words from the reset on.
+
+Synthesis was also run with its own clock gating on the 1.4 RTL (run
+070). It found enables for 219 register bits in 49 sets, left 409 bits in
+small sets ungated, and was not taken. The remaining idle groups of
+section 16.2 (the arbiter's eligibility registers, the class budgets)
+compute their value every cycle, and an enable for them needs a term of
+its own on the eligibility loop and in each class, which release 1.5
+leaves alone.
+
+16.4 Idle power
+---------------
+
+Idle power is measured by the sign-off's power check in the window of the
+idle run (``+test=idle``), on the final netlist with extracted wires at
+TT, with the configuration ``signoff/massasauga_tas_1ghz_idle.toml``. The
+run holds every ring stopped and the register ring quiet while the time
+base ticks and both gate lists run through their entries (the
+verification plan, section 12.2). The same run and configuration measure
+release 1.4 (``-D release=metal_eco``), since both functions are equal.
+
+16.5 Result
+-----------
+
+The figures of release 1.5 against its goals and release 1.4 are listed
+below (run 078, the sign-off's power check at TT, and ``make
+power-idle``). The breakdown of both releases is in run record 068,
+section 1.
+
+=================================== =============== =============== ===============
+Figure                              Goal            Release 1.4     Release 1.5
+=================================== =============== =============== ===============
+power of the workload run           at most 38.0 mW 42.2 mW         26.4 mW
+idle power                          at most 28.9 mW 41.2 mW         21.8 mW
+macro clock pins (workload)                         18.8 mW         3.8 mW
+standard cells (workload)                           8.3 mW          7.6 mW
+=================================== =============== =============== ===============
+
+Every other target of the grade holds with its margin listed in the
+Massasauga-TAS release figures, section 2.

@@ -64,3 +64,14 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 065,2026-12-24,1fe0378,signoff --only lock design function goals: bench 17 of 17; coverage 98.8 and 97.3%; mutants 29/30 and 19/20; goals not measured in a partial run,,,,,,
 066,2026-12-24,c436ac2 (clean clone),make signoff --record: stopped after 1.0's SIGNOFF PASS to restart at the final commit,,,,,,
 067,2026-12-24,34b249c (clean clone),make signoff --record of 1.0 to 1.4 (70 min 27 s): five SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af 549ec57f d7cba33e,39.2,0.0,10.9,0,0,7352.2
+068,2026-12-24,03df47b (1.4 layout d7cba33e),signoff --only power and power breakdown of 1.4: 42.166 mW; macros 33.872 (clock pins 18.830); standard cells 8.295,,,,,,7352.2
+069,2026-12-24,03df47b (1.4 layout d7cba33e),signoff --only drc with seeds 10 to 21 on 1.4: every draw passes; with the default draw 152 of 189 windows; 48 of 48 routed touched nets drawn,,,,,0,7352.2
+070,2026-12-24,03df47b and working tree,synthesis with its own clock gating on the 1.4 RTL: 49 gates for 219 bits; not taken,,,,,,
+071,2026-12-24,3158134,first 1.5 layout: macro clock gates sized ICGx1 to ICGx8DC; S1 and S2 planned 20 ps later; signoff --only power 27.034 mW,,,,,,
+072,2026-12-24,55f0fc3 and working tree,1.5 placement with the ring words gate: ring output register 37 to 39 um from its island; no room for island gates_1_0; fixed by middle islands and a 14 um search,,,,,,
+073,2026-12-24,1eda0b6,1.5 layout with both gates: S5 worst sink 21.6 ps off plan (over 20); hold buffers 3.10%,28.1,0.0,10.7,0,0,
+074,2026-12-24,1eda0b6 and working tree,clock trees without BUFx12 from the run 073 placement: 989 clock buffers against 869; 4.00 against 4.03 mW clock power; not taken,,,,,,
+075,2026-12-24,1eda0b6 (1.4 layout d7cba33e),idle power of 1.4 (signoff --only power on the idle run): 41.243 mW,,,,,,7352.2
+076,2026-12-24,22f2623 and working tree,1.5 layout with each entry gate on its own branch (ICGx4): S5 worst sink 25.6 ps off plan; port hold buffers 1.16%; not taken,26.5,0.0,10.7,0,0,
+077,2026-12-24,22f2623 and working tree,1.5 layout with stray entry registers moved back: S5 10.2 ps off plan; sign-off 28 passed and electrical failed (scan enable tree 377 ps slew); power 26.434 mW; idle 21.773 mW,23.0,0.0,8.9,0,0,7368.3
+078,2026-12-24,4de1fe7 and working tree,1.5 final layout (DEF b4eefb64) with the scan enable tree repaired: sign-off 29 passed (record before --record); own checks pass; DRC seeds 10 to 15 pass; idle 1.4 41.243 and 1.5 21.773 mW; function checks again with the ring words phase,23.0,0.0,8.4,0,0,7368.4
