@@ -29,7 +29,7 @@ Release Clock   Change                                         Sign-off         
 1.2     1 GHz   speed grade in the outline and pins of 1.0     ``75edc66``, run 050 section 13
 1.3     1 GHz   the grade with 1,112 spare cells in 44 islands ``7ae374a``, run 061 section 14
 1.4     1 GHz   cancel of an armed swap, metal-only on 1.3     ``34b249c``, run 067 section 15
-1.5     1 GHz   power recovery: gated macro and ring-word      run 079             section 16
+1.5     1 GHz   power recovery: gated macro and ring-word      run 079              section 16
                 clocks, laid out anew from synthesis
 ======= ======= ============================================== ==================== ================
 
