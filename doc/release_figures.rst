@@ -29,7 +29,7 @@ Release Clock   Change                                         Sign-off         
 1.2     1 GHz   speed grade in the outline and pins of 1.0     ``75edc66``, run 050 section 13
 1.3     1 GHz   the grade with 1,112 spare cells in 44 islands ``7ae374a``, run 061 section 14
 1.4     1 GHz   cancel of an armed swap, metal-only on 1.3     ``34b249c``, run 067 section 15
-1.5     1 GHz   power recovery: gated macro and ring-word      run 079              section 16
+1.5     1 GHz   power recovery: gated macro and ring-word      ``c67296f``, run 079 section 16
                 clocks, laid out anew from synthesis
 ======= ======= ============================================== ==================== ================
 
@@ -73,7 +73,7 @@ LEF pins equal to 1.0        every pin         669            669            669
 mutants, all and control     85%, 70%          29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 19/20     29/30, 19/20
 coverage, lines, branches    90%               98.5, 97.1%    98.5, 97.1%    98.5, 97.1%    98.5, 97.1%    98.8, 97.3%      98.8, 97.3%
 cells changed, masks kept    0 for 1.4         none           none           none           none           0, M6 to M9 kept none
-sign-off and own checks      SIGNOFF PASS      pass (029,067) pass (034,067) pass (050,067) pass (061,067) pass (067)       pass (079)
+sign-off and own checks      SIGNOFF PASS      pass (029,079) pass (034,079) pass (050,079) pass (061,079) pass (067,079)   pass (079)
 ============================ ================= ============== ============== ============== ============== ================ ================
 
 3 Sources
@@ -116,9 +116,9 @@ Release Run record                                                       Sign-of
 1.5     Runs 068 to 079: release 1.5, power recovery                     sections 5 and 8
 ======= ================================================================ ================
 
-Run 067 rebuilt every release from a clean checkout and left the final
-DEFs of 1.0 to 1.3 unchanged, so their columns describe the layouts
+Run 079 rebuilt every release from a clean checkout and left the final
+DEFs of 1.0 to 1.4 unchanged, so their columns describe the layouts
 that it signed off. ``runs/signoff.csv`` keeps the figures of each
-configuration as run 067 recorded them. The power of 1.4 is that of run
-067, whose workload run holds a cancel under a capped budget, against
-41.9 mW in run 064.
+configuration as runs 067 and 079 recorded them. The power of 1.4 is
+that of run 067, whose workload run holds a cancel under a capped
+budget, against 41.9 mW in run 064.

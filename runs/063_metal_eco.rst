@@ -244,7 +244,9 @@ layout. The whole set runs on the final layout in ``make signoff``.
 =============
 
 The DRC deck ran on the default draw of 38 of 189 windows, and whether
-it held the new wires was not determined. The router's own check over
+it held the new wires was not determined here. Run 069 (run record 068,
+section 6) later ran twelve more draws on this layout, all passing, and
+matched the drawn windows with the touched nets' wiring. The router's own check over
 the whole die found no marker. No gate-level simulation of the routed
 netlist was run beyond the sign-off's own. The held route was judged on this
 one change; a change whose nets find no path on M2 to M4 with every

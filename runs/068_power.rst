@@ -250,7 +250,28 @@ without pins). The seven draws (default and seeds 10 to 15) took 132
 windows, held wiring of all 48 routed nets and 468.7 of their 637.5 um,
 in 13 of the 22 windows that hold that wiring. All thirteen draws took
 152 windows, 614.4 um and 19 of the 22 windows; windows (0,0), (7,2) and
-(8,3) were drawn by none. No draw found a marker.
+(8,3) were drawn by none. No draw found a marker. The windows (column,
+row, of 27 by 7) that hold the touched wiring, and the draws of the seven
+that took them, are listed below; the default draw of run 067 took 31 of
+the nets, in windows (0,1), (3,1) and (8,5).
+
+=============================================== =======================================
+Windows                                         Drawn by
+=============================================== =======================================
+(0,1)                                           default, 13, 14
+(1,1), (2,1)                                    12
+(3,1)                                           default, 11, 12, 14
+(4,1)                                           10, 12, 14
+(5,1)                                           14
+(8,1)                                           10, 12, 13
+(8,2), (8,4)                                    13, 15
+(8,5)                                           default, 11, 13
+(9,2)                                           15
+(9,3)                                           11, 13
+(9,5)                                           11, 12
+(0,0), (1,0), (2,0), (3,0), (6,1), (7,1),       none of the seven; (1,0), (2,0), (3,0),
+(7,2), (8,3), (9,1)                             (6,1), (7,1) and (9,1) by seeds 16 to 21
+=============================================== =======================================
 
 7 Not checked
 =============
@@ -266,5 +287,28 @@ memory's gate enable stuck at 1).
 8 Clean-checkout sign-off
 =========================
 
-The clean-checkout ``make signoff`` of release 1.5 is run 079; its
-result is recorded after it has run.
+Run 079 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+``c67296f`` beside the lock, with an empty build folder and HOME. It
+rebuilt every release and ended as below in 94 min 33 s:
+
+.. code-block:: text
+
+   release 1.0: SIGNOFF PASS massasauga_tas: 28 passed; ...; own checks pass
+   release 1.1 ECO: SIGNOFF PASS massasauga_tas_eco: 29 passed; ...; own checks pass
+   release 1.2 (1 GHz grade): SIGNOFF PASS massasauga_tas_1ghz: 29 passed; ...; own checks pass
+   release 1.3 (spare cells): SIGNOFF PASS massasauga_tas_1ghz_spares: 29 passed; ...; own checks pass
+   release 1.4 (cancel, metal-only): SIGNOFF PASS massasauga_tas_1ghz_metal_eco: 29 passed; ...; own checks pass
+   release 1.5 (gated macro clocks): SIGNOFF PASS massasauga_tas_1ghz_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks pass
+   7631582e94dd61065c28494fc380b0ee  build/flow/final.def
+   3e5dea26e8499b65de814562ecc041cd  build/eco/final.def
+   e404b3af9ef2ac2bc95797b7276533b0  build/grade/final.def
+   549ec57f354810aa2d9b7f15e7c8fb67  build/spares/final.def
+   d7cba33ed422d20815ff2f1c868b208c  build/metal_eco/final.def
+   b4eefb64207a99813b6c36be94b347e0  build/power/final.def
+
+The final DEFs of 1.0 to 1.4 are unchanged, and that of 1.5 equals the
+one of run 078. The 1.5 figures of the run equal those of run 078
+(power 26.434 mW, setup +23.0 ps at SS, hold +8.4 ps at FF, mutants 29
+of 30 and 19 of 20). CI (``.ci/run``) in a clean clone of ``c67296f``
+with an empty HOME passed 39 of 39 steps in 26 min 23 s, beside this
+run.

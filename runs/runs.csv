@@ -75,3 +75,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 076,2026-12-24,22f2623 and working tree,1.5 layout with each entry gate on its own branch (ICGx4): S5 worst sink 25.6 ps off plan; port hold buffers 1.16%; not taken,26.5,0.0,10.7,0,0,
 077,2026-12-24,22f2623 and working tree,1.5 layout with stray entry registers moved back: S5 10.2 ps off plan; sign-off 28 passed and electrical failed (scan enable tree 377 ps slew); power 26.434 mW; idle 21.773 mW,23.0,0.0,8.9,0,0,7368.3
 078,2026-12-24,4de1fe7 and working tree,1.5 final layout (DEF b4eefb64) with the scan enable tree repaired: sign-off 29 passed (record before --record); own checks pass; DRC seeds 10 to 15 pass; idle 1.4 41.243 and 1.5 21.773 mW; function checks again with the ring words phase,23.0,0.0,8.4,0,0,7368.4
+079,2026-12-24,c67296f (clean clone),make signoff --record of 1.0 to 1.5 (94 min 33 s): six SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af 549ec57f d7cba33e b4eefb64,23.0,0.0,8.4,0,0,7368.4

@@ -47,6 +47,22 @@ massasauga_tas_1ghz_metal_eco,setup_slack_ns,0.039151
 massasauga_tas_1ghz_metal_eco,synth_cells,39218
 massasauga_tas_1ghz_metal_eco,timed_endpoints,36799
 massasauga_tas_1ghz_metal_eco,wire_length_um,483362
+massasauga_tas_1ghz_power,bench_bank_rate_mps,500
+massasauga_tas_1ghz_power,bench_cycles,49088
+massasauga_tas_1ghz_power,bench_desc_rate_mps,500
+massasauga_tas_1ghz_power,cell_area_um2,7368.44
+massasauga_tas_1ghz_power,core_area_um2,15427
+massasauga_tas_1ghz_power,die_area_um2,16126.9
+massasauga_tas_1ghz_power,excepted_endpoints,360
+massasauga_tas_1ghz_power,exceptions,21
+massasauga_tas_1ghz_power,hold_slack_ns,0.008361
+massasauga_tas_1ghz_power,max_delays_ns,19
+massasauga_tas_1ghz_power,period_ns,1
+massasauga_tas_1ghz_power,power_mw,26.4337
+massasauga_tas_1ghz_power,setup_slack_ns,0.02296
+massasauga_tas_1ghz_power,synth_cells,39357
+massasauga_tas_1ghz_power,timed_endpoints,36819
+massasauga_tas_1ghz_power,wire_length_um,498625
 massasauga_tas_1ghz_spares,bench_bank_rate_mps,500
 massasauga_tas_1ghz_spares,bench_cycles,34998
 massasauga_tas_1ghz_spares,bench_desc_rate_mps,500
