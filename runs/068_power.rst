@@ -311,4 +311,7 @@ one of run 078. The 1.5 figures of the run equal those of run 078
 (power 26.434 mW, setup +23.0 ps at SS, hold +8.4 ps at FF, mutants 29
 of 30 and 19 of 20). CI (``.ci/run``) in a clean clone of ``c67296f``
 with an empty HOME passed 39 of 39 steps in 26 min 23 s, beside this
-run.
+run, and in a clean clone of ``2cfba52`` (the records of this run) on an
+idle machine in 29 min 9 s, over the 20 minute aim for CI. The steps
+were not timed one by one; the ring words phase lengthens every 1.5 dma
+run and the new case runs it three times.
