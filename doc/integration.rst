@@ -18,7 +18,7 @@ block's supply pins are M8 straps (section 6). Signals use M1 to M7.
 2 Clocks and resets
 ===================
 
-``core_clk`` comes from the SoC PLL at 850 MHz, ``rr_clk`` from the register
+``core_clk`` comes from the SoC PLL at 1 GHz, ``rr_clk`` from the register
 ring at 100 MHz and ``tb_clk`` from the router's time-of-day counter at
 125 MHz. The three are asynchronous and each enters on the edge of its
 interface. At power-up all three resets must be asserted together for at
@@ -34,28 +34,30 @@ synchronizers, so the reset ports control the flops directly in test.
 -------------------
 
 The SoC tree must be balanced against the insertion delay of each clock,
-from its port to the registers, given below for the final layout of run
-026 (path report, ``arrivals_CORNER.txt``). Each arrival is the rising
-edge at the register's clock pin, midway between the early and the late
-path, on the extracted parasitics. The ``core_clk`` registers outside the
-skew groups are listed as flops, and the groups S1 to S4 are clocked
-early on purpose (Massasauga-TAS skew schedule). Macro arrivals rest on
-the typical-only SRAM model only for their pin loads.
+from its port to the registers. The ``core_clk`` arrivals of the final
+layout of release 1.5 (run 078, ``arrivals_CORNER.txt`` of the path report,
+``make power-paths``) are given below. Each arrival is the rising edge at
+the register's clock pin, midway between the early and the late path, on
+the extracted parasitics. The registers outside the skew groups are listed
+as flops, and the groups S1 to S5 are clocked early on purpose
+(Massasauga-TAS skew schedule, section 10). Each macro of S1 to S3 takes its
+clock through a gate of its own, and S5, the completion-data capture
+registers, is planned 32 ps (SS) and 18 ps (FF) ahead of the mean. Each
+group is given by the mean of its sinks. Macro arrivals rest on the
+typical-only SRAM model only for their pin loads. The ``rr_clk`` and
+``tb_clk`` arrivals of release 1.5 stand in the same files.
 
-============ ============================= ======== ================ ================ ================
-Clock        Sinks                         Count    SS (ps)          TT (ps)          FF (ps)
-============ ============================= ======== ================ ================ ================
-``core_clk`` flops, mean (least to most)   7,849    252.5 (235.4 to  186.9 (172.4 to  149.6 (136.6 to
-                                                    270.7)           204.6)           166.4)
-``core_clk`` S1, cache macros              4        151.4            112.5            90.2
-``core_clk`` S2, ring-context macro        1        169.9            128.6            104.8
-``core_clk`` S3, gate-list macros          2        194.3            144.6            116.0
-``core_clk`` S4, eligibility registers     577      194.3            143.5            114.9
-``rr_clk``   flops, mean (least to most)   271      275.2 (269.4 to  206.7 (198.8 to  167.4 (158.6 to
-                                                    285.8)           216.1)           176.4)
-``tb_clk``   flops, mean (least to most)   10       74.7 (74.3 to    53.0 (52.7 to    41.3 (40.9 to
-                                                    75.0)            53.3)            41.5)
-============ ============================= ======== ================ ================ ================
+============ ============================= ================ ================ ================
+Clock        Sinks                         SS (ps)          TT (ps)          FF (ps)
+============ ============================= ================ ================ ================
+``core_clk`` flops, mean (least to most)   256.9 (243.2 to  191.0 (179.0 to  153.6 (142.0 to
+                                           284.3)           216.4)           177.4)
+``core_clk`` S1, cache macros              175.0            129.6            103.5
+``core_clk`` S2, ring-context macro        194.1            147.3            120.0
+``core_clk`` S3, gate-list macros          195.8            144.5            115.4
+``core_clk`` S4, eligibility registers     191.9            143.3            115.7
+``core_clk`` S5, completion-data registers 229.5            171.1            138.0
+============ ============================= ================ ================ ================
 
 3 Peer blocks
 =============
@@ -109,7 +111,7 @@ ring, inputs        ``rr_in_*``                                      ``rr_clk`` 
 ring, outputs       ``rr_out_*``                                     ``rr_clk``   4,000      0
 time base           ``tb_tick``                                      ``tb_clk``   3,200      0
 resets              ``core_rst_n``, ``rr_rst_n``, ``tb_rst_n``       own clock    one period no hold
-scan outputs        ``scan_out``                                     ``core_clk`` 1,176      no hold
+scan outputs        ``scan_out``                                     ``core_clk`` 1,000      no hold
 =================== ================================================ ============ ========== ==========
 
 In the shift mode every clock runs at 10 ns, ``scan_en`` and
@@ -169,9 +171,11 @@ netlist, SPEF for each of these corners, and the constraints of both modes.
 Their figures rest on typical-only SRAM timing and are estimates where the
 SRAM paths bind.
 
-Each view, the make target that builds it and the place where it lands
-under ``build/flow`` are given below. ``make signoff`` builds all of them
-from a clean checkout. The corners are SS (0.63 V, 100 C), TT (0.70 V,
+Each view of release 1.0, the make target that builds it and the place
+where it lands under ``build/flow`` are given below. Each later release
+writes its views under a folder of its own, and those of release 1.5, the
+part handed off, are given in section 5.5. ``make signoff`` builds all of
+them from a clean checkout. The corners are SS (0.63 V, 100 C), TT (0.70 V,
 25 C) and FF (0.77 V, 0 C) of the kit's libraries.
 
 =========================== ============ ======================================== ==========================================
@@ -456,6 +460,39 @@ The same read-backs were made on the release 1.3 layout (DEF md5
 refused the database with the same message. OpenROAD 26Q2 also read the
 abstract of release 1.3 and found its 669 pins and 11 M8 obstructions.
 
+5.5 Releases 1.4 and 1.5
+------------------------
+
+Release 1.5 hands over the views of its layout under ``build/power``, and
+release 1.4 those of its metal-only layout under ``build/metal_eco``. Both
+sets hold the kinds of release 1.3 (section 5.3), with the abstract that
+obstructs M8 only over the straps and a shift-mode Liberty view beside the
+functional one at each corner. The views, the make targets of each release
+and the files under its folder are listed below.
+
+=============================== ======================== ==========================================
+View                            Targets (1.5, 1.4)       File
+=============================== ======================== ==========================================
+GDS                             ``power-gds``,           ``final.gds``
+                                ``metal-gds``
+LEF abstract, M8 over the metal ``power-views``,         ``views/massasauga_tas.lef``
+                                ``metal-views``
+netlist                         ``power-final``,         ``views/massasauga_tas.v``
+                                ``metal-final``
+constraints, both modes         ``power-final``,         ``views/massasauga_tas_func.sdc``,
+                                ``metal-final``          ``views/massasauga_tas_shift.sdc``
+Liberty, functional mode        ``power-views``,         ``views/massasauga_tas_CORNER.lib``
+                                ``metal-views``
+Liberty, shift mode             ``power-views``,         ``views/massasauga_tas_shift_CORNER.lib``
+                                ``metal-views``
+SPEF, each corner               ``power-views``,         ``views/massasauga_tas_CORNER.spef``
+                                ``metal-views``
+=============================== ======================== ==========================================
+
+The view check passed in both modes on the release 1.5 layout in run 078,
+with the abstract compared with the GDS and a worst difference of 1.13 ps
+against the flat block. Its 669 LEF pins equal those of release 1.0.
+
 6 Supplies and routing
 ======================
 
@@ -488,26 +525,27 @@ tracks. The abstract of release 1.3 obstructs M8 only over the straps
 =======
 
 The power of the block at the sustained workload of the testbench (64
-rings, ``core_clk`` at 1.176 ns, ``rr_clk`` at 10 ns and ``tb_clk`` at
-8 ns), at TT, from the activity of that run on the final layout, is
-given below (sign-off, run 026). The SRAM power rests on the typical
-SRAM model and is an estimate.
+rings, ``core_clk`` at 1.000 ns, ``rr_clk`` at 10 ns and ``tb_clk`` at
+8 ns), at TT, from the activity of that run on the final layout of release
+1.5, is given below (sign-off, run 078, by kind as ``make power-breakdown``
+gives it). The SRAM power rests on the typical SRAM model and the fixed
+2.0 mW a macro of the specification's limits, and is an estimate.
 
-=================================== ===========
-Part                                Power (mW)
-=================================== ===========
-SRAM macros                         31.0
-clock tree                          2.22
-sequential cells                    3.34
-combinational cells                 0.97
-total, leakage 0.94 included        37.5
-=================================== ===========
+============================================== ===========
+Part                                           Power (mW)
+============================================== ===========
+SRAM macros, clock pins                        3.82
+SRAM macros, other pins, leakage, fixed part   14.99
+clock tree buffers and clock gates             2.53
+registers                                      3.56
+logic, hold buffers, spares, latches           1.53
+total, leakage 0.97 included                   26.4
+============================================== ===========
 
 The block's own static drop, with ideal supplies on every M8 pin and each
-SRAM at 2 mW, is 1.05% on ``VDD`` (7.33 mV, at the even low cache macro)
-and 0.97% on ``VSS`` (6.81 mV, at gate list B) in run 026. The
+SRAM at 2 mW, is 0.74% on ``VDD`` and 0.69% on ``VSS`` in run 078. The
 specification allows 3% per rail in all, so the SoC grid's own drop to the
-block's pins must stay under 1.95% on ``VDD`` and 2.03% on ``VSS``. The
+block's pins must stay under 2.26% on ``VDD`` and 2.31% on ``VSS``. The
 drop is static only.
 
 8 Scan

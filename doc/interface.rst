@@ -38,7 +38,7 @@ The three clock domains are listed below.
 ======== ======== ============ ===============================================
 Clock    Period   Reset        Logic
 ======== ======== ============ ===============================================
-core_clk 1.176 ns core_rst_n   everything not listed below
+core_clk 1.000 ns core_rst_n   everything not listed below
 rr_clk   10.0 ns  rr_rst_n     register-ring input and output stages
 tb_clk   8.0 ns   tb_rst_n     time-base tick counter
 ======== ======== ============ ===============================================
@@ -189,7 +189,10 @@ others     -        not interpreted
 Each ring has four descriptor slots. A slot is free, requested or valid.
 Slots are used in order, as a circular queue. A ring is a fetch candidate
 when it is enabled, its doorbell flag is set and it has at least one free
-slot. Candidates are served in round robin, one request at a time.
+slot. Candidates are served in round robin, one at a time. While
+``dma_req_valid`` waits for ``dma_req_ready``, one more request can be
+decided behind it, which advances the fetch index and requests its slots,
+and that request is presented once the waiting one is taken.
 
 For a candidate, the block reads the ring's word 1 and then word 0 from the
 ring-context memory. The doorbell flag clears in the cycle the word-1 read is
@@ -197,9 +200,10 @@ issued. A doorbell write in that cycle or later sets it again, since a set
 wins over a clear. With ``A`` descriptors available, the request count is 2
 when ``A`` is at least 2, two slots are free and the fetch index is not the
 ring's last index. It is 1 otherwise, and no request is made when ``A`` is 0.
-The fetch index advances by the count, modulo the ring size, and the slots
-become requested. When ``A`` exceeds the count, the doorbell flag is set
-again, so the rest is fetched later.
+The count takes the tail at the word-1 read and the free slots at the word-0
+read. The fetch index advances by the count, modulo the ring size, and the
+slots become requested. When ``A`` exceeds the count, the doorbell flag is
+set again, so the rest is fetched later.
 
 A request has ``dma_req_addr = BASE + 16 * FETCH`` (modulo 2**64),
 ``dma_req_count`` the count, and the tag of section 5.1. A ring may have one
@@ -221,8 +225,9 @@ A completion that does not match is dropped, and counts in
 ``STALE_CPL_COUNT`` and sets the cause bit ``STALE_CPL``. A matching
 completion with ``dma_cpl_error`` high writes nothing. It disables the ring
 (``ENABLE`` falls, ``ERROR`` rises), counts in ``DMA_ERROR_COUNT`` and sets the
-cause bit ``DMA_ERROR``. Completions that arrive later for a disabled ring
-are stale.
+cause bit ``DMA_ERROR``. The completion taken next after a failed one, if it
+is of the same ring, may still be judged on the ring's state before the
+error. Later completions of the ring are stale.
 
 4.4 Eligibility and issue
 -------------------------
@@ -294,8 +299,9 @@ For full rate the adapter needs at least ``(T + 6) / 2`` credits, where
 Each class has a credit, a signed 32-bit value in units of 1/256 byte, and
 four registers (section 7.2). At each time-base tick, while the class has a
 valid head slot in an enabled ring or its credit is negative, the credit
-grows by ``SHAPER_IDLE``, but not above ``SHAPER_HI``. While the class has no
-valid head slot in an enabled ring, a positive credit is set to 0. When a
+grows by ``SHAPER_IDLE``, but not above ``SHAPER_HI``. Such a tick sets a
+credit above ``SHAPER_HI`` to ``SHAPER_HI``. While the class has no valid head
+slot in an enabled ring, a positive credit is set to 0 at the next tick. When a
 descriptor of the class is issued the credit falls by
 ``LENGTH * SHAPER_SEND``, but not below ``SHAPER_LO``. A tick and an issue in
 one cycle are applied in that order, as one update.
@@ -303,7 +309,8 @@ one cycle are applied in that order, as one update.
 For a link of ``R`` bytes per tick and an idle slope ``I`` (bytes per tick),
 the usual setting is ``SHAPER_IDLE = 256 * I``, ``SHAPER_SEND = 256`` (the
 send slope ``I - R`` over a packet's transmit time comes out as ``-LENGTH``),
-``SHAPER_HI`` a few packets, and ``SHAPER_LO = -256 * Lmax * (R - I) / R``.
+``SHAPER_HI`` a few packets, and ``SHAPER_LO`` at most ``-3 * 256 * Lmax``
+(one charge and two more on a stale credit, section 4.4).
 With ``SHAPER_SEND = 0`` the class is not shaped. All four registers reset to
 0.
 
@@ -320,7 +327,8 @@ The list entry format is given below.
 Bits   Field    Meaning
 ====== ======== ==========================================================
 31     OPEN     gate open during this entry
-30     LAST     after this entry the class returns to its entry 0
+30     LAST     after this entry the class returns to its entry 0, which
+                also follows entry 31 whether or not LAST is set
 29:0   INTERVAL duration in ns, at least two ticks
 ====== ======== ==========================================================
 
@@ -335,9 +343,10 @@ entries 0 and 1 of every class from the pending list from the arming on, and
 a pending-list write accepted before the window is taken into that copy. An
 armed swap whose time has already passed takes place as soon as the block has
 read the new entries, within 24 core cycles of the arming. ``SWAP_TIME`` may
-lie at most 2**30 ns in the past. From release 1.4 on, writing
-``SWAP_CTRL.ARM`` = 0 cancels an armed swap. The lists then stay as they
-are, the window closes, ``LIST_SWAPPED`` is not set, and a later arming
+lie at most 2**30 ns in the past. It is compared with core time modulo
+2**64, so it must lie less than 2**63 ns ahead. From release 1.4 on,
+writing ``SWAP_CTRL.ARM`` = 0 cancels an armed swap. The lists then stay as
+they are, the window closes, ``LIST_SWAPPED`` is not set, and a later arming
 reads the new entries again. Budgets are no longer capped at
 ``SWAP_TIME`` from 10 core cycles after the cancel, but a ring that a
 capped budget blocked stays blocked until its class moves to its next
@@ -520,8 +529,11 @@ Address Name             Type Reset        Fields
 0x0006  TICK_NS          RW   8            [7:0] ns per tick
 0x0007  LINK_RATE        RW   80           [7:0] link rate in 1/16 byte per ns
 0x0008  GUARD_NS         RW   25           [15:0] guard for the budget, ns
-0x0009  INFLIGHT_BYTES   RO   0            [19:0] bytes in flight
-0x000A  LAST_DONE        RO   0            [5:0] ring, [10:8] class, [31:16] bytes
+0x0009  INFLIGHT_BYTES   RO   0            [19:0] bytes in flight, 0xFFFFF while
+                                           2**20 or more are in flight (the fit
+                                           check uses the full count)
+0x000A  LAST_DONE        RO   0            [5:0] ring, [10:8] the ring's class at
+                                           the report, [31:16] bytes
 0x0010  TIME_LO          RO   0            core time [31:0] in ns
 0x0011  TIME_HI          RO   0            core time [63:32]
 0x0012  SWAP_TIME_LO     RW   0            swap time [31:0]
@@ -567,6 +579,7 @@ Offset Name         Type Reset  Fields
 +4     CREDIT       RO   0      signed credit, 1/256 byte
 +5     GATE_STATUS  RO   1      [0] OPEN, [1] NEXT_LOADED, [6:2] ENTRY
 +6     BUDGET       RO   -      [19:0] budget in bytes, [31] UNLIMITED
+                                ([19:0] reads 0xFFFFF while UNLIMITED is set)
 ====== ============ ==== ====== =============================================
 
 7.3 Ring registers
@@ -581,19 +594,24 @@ Offset Name         Type Reset  Fields
                                 [8] ERROR (RO), [9] BLOCKED (RO)
 +1     BASE_LO      RW   -      write: base staging register; read: word 0 [31:0]
 +2     BASE_HI      RW   -      write: word 0 = {data, staging}; read: word 0 [63:32]
-+3     DOORBELL     RW   -      [15:0] TAIL, [19:16] SIZE_LOG2; write sets word 1
-                                and the doorbell flag; read: word 1 [31:0]
++3     DOORBELL     RW   -      [15:0] TAIL, [19:16] SIZE_LOG2, [31:20] stored in
+                                word 1 and read back; write sets word 1 and the
+                                doorbell flag; read: word 1 [31:0]
 +4     RING_STATE   RO   0      [15:0] FETCH, [23:16] slot states (2 bits a
                                 slot: 0 free, 1 requested, 2 valid), [25:24] HEAD,
                                 [26] DOORBELL flag
 ====== ============ ==== ====== =============================================
 
 Writing ``RING_CTRL`` with ``ENABLE`` 1 to a disabled ring enables it and
-clears its fetch index, slots, blocked flag and ``ERROR``. Writing
+clears its fetch index, slots, ``HEAD``, blocked flag and ``ERROR``. Writing
+``ENABLE`` 1 to an enabled ring takes ``CLASS`` at once and keeps its fetch
+index and slots. ``GEN`` must not change while the ring is enabled. Writing
 ``ENABLE`` 0 disables it. Its slots and requests are then void, and
 completions for it are stale. A pick already made for the ring still
-completes. ``SIZE_LOG2`` must be 2 to 15. ``BASE_LO``, ``BASE_HI`` and
-``DOORBELL`` address the ring-context memory, whose words are 64 bits wide.
+completes. After a disable, ``FETCH``, the slot states and ``HEAD`` in
+``RING_STATE`` are undefined until the ring is enabled again. ``SIZE_LOG2``
+must be 2 to 15. ``BASE_LO``, ``BASE_HI`` and ``DOORBELL`` address the
+ring-context memory, whose words are 64 bits wide.
 The staging register is shared by all rings. ``GEN`` should be flipped each
 time a ring is enabled again, so that completions of its earlier requests are
 recognised as stale. Because ``GEN`` is one bit, a ring must not be enabled
@@ -619,7 +637,10 @@ While the core is in reset, ``dma_req_valid``, ``dma_cpl_ready``,
 from the edges of section 2.2.
 Every register of section 7 returns to its reset value, every ring is
 disabled, adapter credits and bytes in flight are 0, and no list runs. The
-memories keep their contents. The node answers requests with status reset.
+memories keep their contents. A core reset makes the list memory that was
+pending at power-up pending again, so after an odd number of swaps the
+pending window holds the list that last ran. The node answers requests with
+status reset.
 A request held in the node when the core reset begins is answered either
 normally or with status reset, and a write answered with status reset may or
 may not have been performed. After the reset the core takes no request that

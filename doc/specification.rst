@@ -197,10 +197,12 @@ moves to another entry, a swap takes place or a packet-done report arrives.
 
 The charge of an issued descriptor reaches eligibility within two picks. A
 class can therefore send at most two descriptors beyond its credit after the
-one that made its credit negative. Over an interval of ``W`` ticks a class
-with idle slope ``I`` bytes per tick sends at most
-``I * W + SHAPER_HI / 256 + 3 * Lmax`` bytes, where ``Lmax`` is its largest
-packet.
+one that made its credit negative. With ``SHAPER_SEND = 256`` and
+``SHAPER_LO`` at most ``-3 * 256 * Lmax``, where ``Lmax`` is its largest
+packet, a class with idle slope ``I`` bytes per tick sends at most
+``I * W + SHAPER_HI / 256 + 3 * Lmax`` bytes over an interval of ``W`` ticks.
+A higher ``SHAPER_LO`` forgives the part of a charge below it, and the class
+then sends more.
 
 6 Memories
 ==========
@@ -304,8 +306,10 @@ Ports                                   Edge        Position
 
 The core clock enters at the middle of the north edge. Its tree targets at
 most 350 ps of insertion delay and 80 ps of skew among flops without a
-scheduled offset. Port registers carry no offset. The ``rr_clk`` and
-``tb_clk`` trees start at the west edge.
+scheduled offset. Port registers carry no offset, except the
+completion-data capture registers, which form the group S5 from release 1.3
+on (section 14.8). The ``rr_clk`` and ``tb_clk`` trees start at the west
+edge.
 
 8.2 Skew schedule
 -----------------
