@@ -552,10 +552,12 @@ scan-sim-selftest:
 # ------------------------------------------------------------------
 
 # Each run of the design's bench, one line of plusargs each, must end
-# with BENCH PASS; a run that stops or prints nothing fails.
-BENCH_DIR  := $(BUILD)/bench
-BENCH_TOP  ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
-BENCH_ARGS ?=
+# with BENCH PASS; a run that stops or prints nothing fails. BENCH_PERIOD
+# replaces the core period that each run names.
+BENCH_DIR    := $(BUILD)/bench
+BENCH_TOP    ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+BENCH_ARGS   ?=
+BENCH_PERIOD ?=
 
 bench:
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
@@ -563,6 +565,7 @@ bench:
 	    print("\n".join(["--timescale " + b["timescale"]] + ["-I " + i for i in b["inc"]] + ["sim/cells/clock_gates.sv"] + d["files"] + b["files"]))' \
 	    > $(BENCH_DIR)/files.f
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@[ -z "$(BENCH_PERIOD)" ] || sed -i -E 's/\+period_ns=[0-9.]+/+period_ns=$(BENCH_PERIOD)/' $(BENCH_DIR)/runs.txt
 	@status=0; n=0; while read -r args; do \
 	    n=$$((n + 1)); log=$(BENCH_DIR)/run_$$n.log; \
 	    $(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$log,$$args $(BENCH_ARGS)); \
@@ -743,7 +746,7 @@ CI_STEPS := ci-function bench bench-selftest catchup catchup-selftest ci-flow ci
             lef-pins-selftest ci-spares spares-tests spares-bench-selftest docs-check docs-check-selftest \
             ci-metal metal-tests metal-bench-selftest metal-edits metal-edits-selftest def-wires-selftest \
             metal-drc-windows-selftest \
-            ci-power power-tests ci-power-cases power-rings-equivalence power-rings-equivalence-selftest \
+            ci-power power-tests power-runs-selftest ci-power-cases power-rings-equivalence power-rings-equivalence-selftest \
             power-ci-flow power-equivalence power-early
 
 ci: ci-tools

@@ -1194,8 +1194,9 @@ to V8 are unchanged, and the sign-off holds them.
 Release 1.5 is the 1 GHz grade laid out anew for power, with the
 function of release 1.4, the cancel now written in the RTL. Its RTL is
 that of release 1.4 with clock gates where registers and macros are
-clocked without new data (``eco/rtl_1_5.patch``), and the locked 1.4
-testbench runs on it unchanged. The function gap of section 15.1, a ring
+clocked without new data (``eco/rtl_1_5.patch``), and the checks of the
+locked 1.4 testbench run on it, with ring and time-base clocks that drift
+against the core clock (the verification plan, section 12.4). The function gap of section 15.1, a ring
 left blocked by the capped budget after a cancel, therefore stays in
 release 1.5. Its goals are listed below. Every other target of the grade
 and of sections 13 and 14 holds unchanged, with the outline, pins and

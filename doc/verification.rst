@@ -35,10 +35,17 @@ tb/tas_tb_tests.svh      the runs, included by ``tas_tb``
 1.1 Clocks and resets
 ---------------------
 
-``core_clk`` runs at the period given by ``+period_ns`` (1.176 ns), ``rr_clk``
-at 10 ns and ``tb_clk`` at 8 ns, with their first edges at unrelated
-offsets. At power-up the three resets are held low together for 200 ns while
-the clocks run. No output is judged before the resets have acted, so a run
+``core_clk`` runs at the period given by ``+period_ns`` (1.176 ns by
+default). In the testbench of releases 1.0 to 1.4, ``rr_clk`` runs at 10 ns
+and ``tb_clk`` at 8 ns, with their first edges at unrelated offsets. Their
+rising edges then meet 147 phases of a 1.176 ns core period in a run, but
+only one each at 1.000 ns. The testbench of release 1.5 runs them at
+10.006 and 8.006 ns, so that at either core period their rising edges
+drift across the core period: 500 phases at 1.000 ns and 588 at 1.176 ns,
+all on odd picoseconds, while the core clock's edges fall on even ones.
+Every run of that testbench fails if either clock has not risen in each
+fiftieth of the core period (section 12.4). At power-up the three resets
+are held low together for 200 ns while the clocks run. No output is judged before the resets have acted, so a run
 from a random start state is judged like one from zero.
 
 1.2 Models
@@ -524,6 +531,9 @@ The ``dma`` run has since gained the fetch round-robin phase (section
 3.8); in run 013 it passed in 50,611 cycles and 6.9 s, while another
 sign-off run shared the machine. The ``swap`` run has gained the catch-up
 phase (section 3.4); in run 017 it passed in 53,995 cycles and 3.0 s.
+At 1.176 ns the ring and time-base edges of these runs meet 147 phases
+of the core period each (section 1.1). The runs of release 1.5 at both
+core periods are given in section 12.4.
 
 ============== ====== ========================== ==========
 Run            Result Figures                    Time (s)
@@ -1652,12 +1662,13 @@ ports can reach, so no test tells that restart from none.
 -------------
 
 Release 1.5 keeps the function of release 1.4 (specification, section
-16), so the locked testbench of release 1.4 runs unchanged on its RTL
-and netlists: the twelve runs of the design, the reset-edge and cancel
-runs and the unit testbenches of the sign-off configuration, and the
-catch-up runs of ``make power-catchup``. The testbench patch of release
-1.5 adds the idle run and a last phase of the ``dma`` run (section 12.3),
-and changes no check.
+16), so the checks of the locked testbench of release 1.4 run on its RTL
+and netlists: the twelve runs of the design at 1.000 and 1.176 ns, the
+reset-edge and cancel runs and the unit testbenches of the sign-off
+configuration, and the catch-up runs of ``make power-catchup``. The
+testbench patch of release 1.5 adds the idle run, a last phase of the
+``dma`` run (section 12.3) and the drifting ring and time-base clocks with
+their phase check (section 12.4). It changes no other check.
 
 12.2 Idle run
 -------------
@@ -1739,3 +1750,70 @@ Case                                        Runs                             Fai
 
 The case removes the words' assertion as well, since the sign-off's
 mutants run without assertions.
+
+12.4 Clock phases
+-----------------
+
+The ring and time-base clocks of the release 1.5 testbench run at 10.006
+and 8.006 ns (section 1.1), so every run meets the crossings of the
+register ring, the Gray steps of the time base and the reset releases
+at phases spread over the core period, at 1.000 ns as at 1.176 ns. Every
+prediction of their edges in the testbench (the cancel sweep, the
+reset-edge placements and the moves of the stale-block phase) takes the
+two periods from the model. At the end of a run the testbench counts the
+fiftieths of the core period in which each clock rose, from the last
+rising core edge, and fails the run if either clock missed one. The
+runs print the count (``clock phases:``). With the earlier round periods
+every run at 1.000 ns fails it with one phase of 50, and every run at
+1.176 ns passes it (``power_bench_clocks_round``).
+
+The twelve runs of the design run at 1.000 ns as the design lists them
+and at 1.176 ns as a further bench of the sign-off configuration, and
+``make power-runs`` runs both sets in the project's simulator. The
+results are given below. Two runs at 1.000 ns fail, each in one
+simulator, on a check whose stimulus or allowance was built for the one
+phase that round clocks give. Both are listed as misses in
+``signoff/pending``, and no fault of the design is known from them.
+
+=============================== ================ ================= ==========================================
+Runs                            Verilator        project simulator Fails on
+=============================== ================ ================= ==========================================
+twelve at 1.000 ns              11 pass          11 pass           see the misses below
+twelve at 1.176 ns              12 pass          12 pass
+``resetedges`` at both periods  pass             pass, by hand
+``cancel`` at 1.176 ns          pass             pass, by hand
+``cancel`` at 1.000 ns          not run          pass, by hand
+=============================== ================ ================= ==========================================
+
+The misses are the following.
+
+- ``fitcause`` at 1.000 ns, in Verilator: ``stale block: no pick in steps
+  32 to 63 meets a move of class 1``. The stale-block phase (section 8.4)
+  waits for at most four move ticks whose move falls on the pick's
+  parity. With the time-base clock drifting, that parity holds for about
+  80 move ticks at a time, so the wait often ends on the wrong parity,
+  and only steps 9, 10 and 26 met a move. The one-period slips before
+  steps 16, 32 and 48 no longer set the parity of a half.
+- ``dma`` at 1.000 ns, in the project's simulator: ``event carries causes
+  0110, set causes are 0000``. A DMA error and the stale completion
+  behind it raise two events. The second arrives at cycle 8,003, when
+  both causes are set, but the testbench judges an event only when its
+  handler has finished clearing the first, at cycle 8,693. It allows a
+  cause cleared within the last 600 cycles, and ``DMA_ERROR`` was cleared
+  at cycle 8,093.
+
+Because the ``fitcause`` run fails, the sign-off measures no coverage and
+draws no mutant for release 1.5 (both listed in ``signoff/pending``). Two
+bad cases of release 1.3 are left out of ``make power-bench-selftest``.
+``spares_bench_stale_move_misplaced`` patches a line that now reads the
+period from the model, and ``power_bench_stale_move_misplaced`` takes its
+place. ``spares_bench_stale_cadence_1_2``, the stale-block phase on the
+cadence of release 1.2, is no longer caught at 1.176 ns, because with a
+drifting time-base clock that cadence meets moves in both halves.
+
+=========================================== ================================ =====================================
+Case                                        Runs                             Fails on
+=========================================== ================================ =====================================
+``power_bench_clocks_round``                ``fit`` at 1.000 ns              one phase of 50 for each clock
+``power_bench_stale_move_misplaced``        ``fitcause`` at both periods     a move placed one cycle off
+=========================================== ================================ =====================================

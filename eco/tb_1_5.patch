@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # tb_1_5.patch   release 1.5: idle run for the power figures and ring
-#                words at the end of the dma run
+#                words at the end of the dma run, drifting clocks
 # ------------------------------------------------------------------
 #
 # Applied after tb_1_4.patch. Adds the run +test=idle, which holds the
@@ -12,8 +12,218 @@
 # decode without its valid term, went unseen by the twelve runs. The
 # design lists twelve runs, the sign-off's most, so the phase joins a
 # run; +test=ring_words runs it alone for the project's mutant cases.
-# No check of a run changes.
+# The ring and time-base clocks run at 10.006 and 8.006 ns instead of 10
+# and 8 ns, so that at a core period of 1.000 ns their edges meet many
+# phases of the core clock in every run, as they do at 1.176 ns. Every
+# prediction of their edges takes the two periods from the model. A run
+# now fails if either clock rose in fewer than all 50 phases of the core
+# period. No other check of a run changes.
 
+diff -ruN a/tb/tas_clocks.sv b/tb/tas_clocks.sv
+--- a/tb/tas_clocks.sv
++++ b/tb/tas_clocks.sv
+@@ -25,26 +25,32 @@
+     forever #(core_half) core_clk = ~core_clk;
+   end
+ 
+-  // Ring and time-base clocks start at odd offsets, so that their edges
+-  // wander across the core period through the run.
++  // Ring and time-base clocks start at odd offsets and run 6 ps slower
++  // than 10 and 8 ns, so that their edges drift across the core period
++  // at either core period. Their rising edges fall on odd picoseconds
++  // and those of the core clock on even ones, so no two meet in one time
++  // step, where the simulator would choose which comes first.
+   initial begin
+     rr_clk = 0;
+     #(3.137);
+-    forever #(5.0) rr_clk = ~rr_clk;
++    forever begin
++      #(tas_model::rr_period / 2.0 + 0.001);
++      rr_clk = 1;
++      #(tas_model::rr_period / 2.0 - 0.001);
++      rr_clk = 0;
++    end
+   end
+ 
+-  // The time-base clock runs free of the core clock, so in the chip
+-  // their phase drifts. At a core period that divides 8 ns it would not
+-  // here: a test may set tb_slip to hold the next high phase that much
+-  // longer, which moves every later time-base edge against the core
+-  // clock, as a drift would.
++  // A test may set tb_slip to hold the next high phase that much longer,
++  // which moves every later time-base edge against the core clock at
++  // once.
+   real tb_slip = 0.0;
+ 
+   initial begin
+     tb_clk = 0;
+     #(1.713);
+     forever begin
+-      #(4.0);
++      #(tas_model::tb_period / 2.0 + (tb_clk ? -0.001 : 0.001));
+       if (tb_clk && tb_slip > 0.0) begin
+         #(tb_slip);
+         tb_slip = 0.0;
+@@ -53,4 +59,41 @@
+     end
+   end
+ 
++  // ================================================================
++  // Edge phases
++  // ================================================================
++
++  // Each rising edge of rr_clk and tb_clk marks the fiftieth of the core
++  // period in which it falls, counted from the last rising core edge
++  localparam int PHASES = 50;
++
++  real core_rise = -1.0;
++  bit  rr_phase_seen [PHASES];
++  bit  tb_phase_seen [PHASES];
++
++  function automatic int phase_of(real at);
++    real part;
++    part = (at - core_rise) / (2.0 * core_half);
++    part -= $floor(part);
++    return int'($floor(part * PHASES)) % PHASES;
++  endfunction
++
++  function automatic int phases_met(bit seen [PHASES]);
++    int count = 0;
++    foreach (seen[i]) count += seen[i];
++    return count;
++  endfunction
++
++  function automatic int rr_phases();
++    return phases_met(rr_phase_seen);
++  endfunction
++
++  function automatic int tb_phases();
++    return phases_met(tb_phase_seen);
++  endfunction
++
++  always @(posedge core_clk) core_rise = $realtime;
++  always @(posedge rr_clk) if (core_rise >= 0.0) rr_phase_seen[phase_of($realtime)] = 1;
++  always @(posedge tb_clk) if (core_rise >= 0.0) tb_phase_seen[phase_of($realtime)] = 1;
++
+ endmodule
+diff -ruN a/tb/tas_model.sv b/tb/tas_model.sv
+--- a/tb/tas_model.sv
++++ b/tb/tas_model.sv
+@@ -111,6 +111,8 @@
+   int     max_errors = 1;
+   string  test_name = "workload";
+   real    core_period = 1.176;
++  real    rr_period   = 10.006;
++  real    tb_period   = 8.006;
+   longint cyc = 0;
+   bit     finished = 0;
+ 
+diff -ruN a/tb/tas_tb.sv b/tb/tas_tb.sv
+--- a/tb/tas_tb.sv
++++ b/tb/tas_tb.sv
+@@ -950,6 +950,21 @@
+     return int'($floor(real'(count) * 1000.0 / (real'(cycles) * core_period)));
+   endfunction
+ 
++  // The ring and time-base clocks must have risen in every phase of the
++  // core period, or the crossings met too few phases to judge them
++  localparam int CLOCK_PHASES_MIN = 50;
++
++  task automatic check_clock_phases();
++    note($sformatf("clock phases: rr_clk rose in %0d and tb_clk in %0d of %0d phases of the core period",
++                   u_clocks.rr_phases(), u_clocks.tb_phases(), u_clocks.PHASES));
++    if (u_clocks.rr_phases() < CLOCK_PHASES_MIN)
++      fail($sformatf("clock phases: rr_clk rose in %0d of %0d phases of the core period, %0d at least",
++                     u_clocks.rr_phases(), u_clocks.PHASES, CLOCK_PHASES_MIN));
++    if (u_clocks.tb_phases() < CLOCK_PHASES_MIN)
++      fail($sformatf("clock phases: tb_clk rose in %0d of %0d phases of the core period, %0d at least",
++                     u_clocks.tb_phases(), u_clocks.PHASES, CLOCK_PHASES_MIN));
++  endtask
++
+   real watchdog_ns = 60000.0;
+ 
+   `include "tas_tb_tests.svh"
+@@ -977,6 +992,7 @@
+     note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
+     power_up();
+     run_test();
++    if (!finished) check_clock_phases();
+     if (!finished) begin
+       finished = 1;
+       note($sformatf("checked %0d descriptors (%0d priority, %0d round-robin, %0d pick-slot, %0d fit), %0d DMA requests (%0d count checks), %0d register reads, %0d ring frames passed, %0d events",
+diff -ruN a/tb/tas_tb_cancel.svh b/tb/tas_tb_cancel.svh
+--- a/tb/tas_tb_cancel.svh
++++ b/tb/tas_tb_cancel.svh
+@@ -27,7 +27,7 @@
+   endfunction
+ 
+   function automatic real rr_edge_after(real min_ns);
+-    return rr_rise_at + 10.0 * $ceil(($realtime + min_ns - rr_rise_at) / 10.0);
++    return rr_rise_at + rr_period * $ceil(($realtime + min_ns - rr_rise_at) / rr_period);
+   endfunction
+ 
+   // An rr_clk edge at least min_ns from now, within 2% of a core period
+@@ -46,7 +46,7 @@
+       if (phase < 0.0) near = edge_phase(at) >= 0.25 && edge_phase(at) <= 0.75;
+       else near = diff >= -0.02 && diff <= 0.02;
+       if (near && (residue < 0 || cycle_at(at) % 8 == residue)) return at;
+-      at += 10.0;
++      at += rr_period;
+     end
+     fail($sformatf("no rr_clk edge at phase %0.2f and residue %0d of a core period of %0.3f ns", phase, residue, core_period));
+     return at;
+@@ -349,7 +349,7 @@
+     edge_at = rr_edge_after(10.0);
+     timed_send(1, REG_SWAP_CTRL, 1, edge_at, 0, 4000, id_arm);
+     for (int n = 0; n < AT_ONCE_EDGES; n++) begin
+-      edge_at += n == 0 ? 10.0 : 20.0;
++      edge_at += n == 0 ? rr_period : 2.0 * rr_period;
+       timed_send(1, REG_SWAP_CTRL, 0, edge_at, 1, 4000, ids[n]);
+     end
+     timed_answer(id_arm, got, node_busy, st, rd);
+@@ -443,8 +443,8 @@
+     t_send = rr_edge_like(40.0 + (k < 0 ? -k * core_period : 0.0), meet_phase, -1);
+     if (meet_phase < 0.0) meet_phase = edge_phase(t_send);
+     t_tick = t_send + k * core_period;
+-    slip = (t_tick - r0 - 8.0) - 8.0 * $floor((t_tick - r0 - 8.0) / 8.0);
+-    if (slip > 7.9995) slip = 0.0;
++    slip = (t_tick - r0 - tb_period) - tb_period * $floor((t_tick - r0 - tb_period) / tb_period);
++    if (slip > tb_period - 0.0005) slip = 0.0;
+     u_clocks.tb_slip = slip;
+     fork
+       begin
+@@ -698,7 +698,7 @@
+     fork
+       timed_send(1, REG_SWAP_CTRL, 0, t_send, 0, 30, id);
+       begin
+-        #(t_send + 10.0 * j - 5.0 - $realtime);
++        #(t_send + rr_period * j - 5.0 - $realtime);
+         rr_reset_pulse(6);
+         timed_send(0, REG_SWAP_CTRL, 0, rr_edge_after(6.0), 0, 4000, id_read);
+       end
+@@ -747,7 +747,7 @@
+         t_answer = $realtime;
+       end
+       begin
+-        #(t_send + 10.0 * j - 5.0 - $realtime);
++        #(t_send + rr_period * j - 5.0 - $realtime);
+         t_fall = $realtime + core_period;
+         core_reset_pulse(60);
+       end
+diff -ruN a/tb/tas_tb_edges.svh b/tb/tas_tb_edges.svh
+--- a/tb/tas_tb_edges.svh
++++ b/tb/tas_tb_edges.svh
+@@ -40,8 +40,8 @@
+   function automatic real domain_period(int domain);
+     case (domain)
+       DOMAIN_CORE: return core_period;
+-      DOMAIN_RING: return 10.0;
+-      default:     return 8.0;
++      DOMAIN_RING: return rr_period;
++      default:     return tb_period;
+     endcase
+   endfunction
+ 
 diff -ruN a/tb/tas_tb_idle.svh b/tb/tas_tb_idle.svh
 --- a/tb/tas_tb_idle.svh
 +++ b/tb/tas_tb_idle.svh
@@ -246,6 +456,15 @@ diff -ruN a/tb/tas_tb_tests.svh b/tb/tas_tb_tests.svh
        "fit":      begin watchdog_ns = 90000.0; test_fit(); end
        "shaper":   begin watchdog_ns = 120000.0; test_shaper(); end
        "arbiter":  begin watchdog_ns = 200000.0; test_arbiter(); end
+@@ -1822,7 +1824,7 @@
+         stale_core_ns += tick_ns;
+       end
+       if (moving != 0) begin
+-        stale_move_due = cyc + longint'($floor(($realtime + 8.0 - core_edge_at) / core_period)) + MOVE_AFTER_EDGE;
++        stale_move_due = cyc + longint'($floor(($realtime + tb_period - core_edge_at) / core_period)) + MOVE_AFTER_EDGE;
+         stale_move_cycle.push_back(stale_move_due);
+         stale_move_classes.push_back(moving);
+         stale_anchor = pick_parity >= 0 && int'(stale_move_due % 2) == pick_parity;
 @@ -2302,3 +2304,5 @@
  
    `include "tas_tb_edges.svh"

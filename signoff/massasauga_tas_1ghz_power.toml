@@ -40,8 +40,24 @@ max    = 38.0
 # Further benches
 # ------------------------------------------------------------------
 
-# The design lists twelve runs, so the reset-edge run, the cancel run and
-# the unit testbenches of the cause logic and of the cancel stand here.
+# The design lists twelve runs at 1.000 ns, the sign-off's most, so the
+# same twelve at 1.176 ns, the reset-edge run, the cancel run and the
+# unit testbenches of the cause logic and of the cancel stand here.
+[[extra_bench]]
+top       = "tas_tb"
+files     = ["sim/fakeram7_128x64.sv", "sim/fakeram7_256x32.sv", "build/power/src/tb/tas_model.sv",
+             "build/power/src/tb/tas_clocks.sv", "build/power/src/tb/tas_time_driver.sv",
+             "build/power/src/tb/tas_ring_model.sv", "build/power/src/tb/tas_dma_model.sv",
+             "build/power/src/tb/tas_adapter_model.sv", "build/power/src/tb/tas_scoreboard.sv",
+             "build/power/src/tb/tas_tb.sv"]
+inc       = ["build/power/src/tb"]
+plusargs  = ["+test=workload +period_ns=1.176", "+test=bank +period_ns=1.176", "+test=resets +period_ns=1.176",
+             "+test=swap +period_ns=1.176", "+test=shaper +period_ns=1.176", "+test=fit +period_ns=1.176",
+             "+test=ring +period_ns=1.176", "+test=arbiter +period_ns=1.176", "+test=dma +period_ns=1.176",
+             "+test=dma +seed=2 +period_ns=1.176", "+test=resets +seed=2 +period_ns=1.176",
+             "+test=fitcause +period_ns=1.176"]
+timescale = "1ns/1ps"
+
 [[extra_bench]]
 top       = "tas_tb"
 files     = ["sim/fakeram7_128x64.sv", "sim/fakeram7_256x32.sv", "build/power/src/tb/tas_model.sv",
