@@ -34,9 +34,9 @@ synchronizers, so the reset ports control the flops directly in test.
 -------------------
 
 The SoC tree must be balanced against the insertion delay of each clock,
-from its port to the registers. The ``core_clk`` arrivals of the final
-layout of release 1.5 (run 078, ``arrivals_CORNER.txt`` of the path report,
-``make power-paths``) are given below. Each arrival is the rising edge at
+from its port to the registers, given below for the final layout of
+release 1.5 (run 078, ``arrivals_CORNER.txt`` of the path report,
+``make power-paths``). Each arrival is the rising edge at
 the register's clock pin, midway between the early and the late path, on
 the extracted parasitics. The registers outside the skew groups are listed
 as flops, and the groups S1 to S5 are clocked early on purpose
@@ -44,20 +44,23 @@ as flops, and the groups S1 to S5 are clocked early on purpose
 clock through a gate of its own, and S5, the completion-data capture
 registers, is planned 32 ps (SS) and 18 ps (FF) ahead of the mean. Each
 group is given by the mean of its sinks. Macro arrivals rest on the
-typical-only SRAM model only for their pin loads. The ``rr_clk`` and
-``tb_clk`` arrivals of release 1.5 stand in the same files.
+typical-only SRAM model only for their pin loads.
 
-============ ============================= ================ ================ ================
-Clock        Sinks                         SS (ps)          TT (ps)          FF (ps)
-============ ============================= ================ ================ ================
-``core_clk`` flops, mean (least to most)   256.9 (243.2 to  191.0 (179.0 to  153.6 (142.0 to
-                                           284.3)           216.4)           177.4)
-``core_clk`` S1, cache macros              175.0            129.6            103.5
-``core_clk`` S2, ring-context macro        194.1            147.3            120.0
-``core_clk`` S3, gate-list macros          195.8            144.5            115.4
-``core_clk`` S4, eligibility registers     191.9            143.3            115.7
-``core_clk`` S5, completion-data registers 229.5            171.1            138.0
-============ ============================= ================ ================ ================
+============ ============================= ======== ================ ================ ================
+Clock        Sinks                         Count    SS (ps)          TT (ps)          FF (ps)
+============ ============================= ======== ================ ================ ================
+``core_clk`` flops, mean (least to most)   7,396    256.9 (243.2 to  191.0 (179.0 to  153.6 (142.0 to
+                                                    284.3)           216.4)           177.4)
+``core_clk`` S1, cache macros              4        175.0            129.6            103.5
+``core_clk`` S2, ring-context macro        1        194.1            147.3            120.0
+``core_clk`` S3, gate-list macros          2        195.8            144.5            115.4
+``core_clk`` S4, eligibility registers     577      191.9            143.3            115.7
+``core_clk`` S5, completion-data registers 532      229.5            171.1            138.0
+``rr_clk``   flops, mean (least to most)   281      246.4 (242.3 to  183.5 (177.5 to  147.4 (139.8 to
+                                                    252.9)           190.0)           153.8)
+``tb_clk``   flops, mean (least to most)   12       63.7 (63.5 to    45.7 (45.6 to    35.6 (35.5 to
+                                                    63.8)            45.8)            35.7)
+============ ============================= ======== ================ ================ ================
 
 3 Peer blocks
 =============
