@@ -122,22 +122,21 @@ In the shift mode every clock runs at 10 ns, ``scan_en`` and
 ``scan_in`` and ``scan_out`` with ``core_clk``, has a budget of 4,000 ps
 maximum and 0 minimum.
 
-The sign-off command picks the reference register for each corner. In
-run 026 it picked the registers below. Their arrivals, from the path
-report's sessions, lie within 4 ps of the mean of their clock's
-registers outside the skew groups (section 2.1).
+The sign-off command picks the reference register for each corner. For
+release 1.5 it picked the registers below (run 083). Their own arrivals
+were not taken from the path report.
 
-============ ========================================================= ========== ========== ==========
-Clock        Register (SS, TT, FF)                                     SS (ps)    TT (ps)    FF (ps)
-============ ========================================================= ========== ========== ==========
-``core_clk`` ``u_fetch_path.u_desc_cache.g_ring[57].alloc[1]``,        248.5      185.2      148.5
-             ``u_schedule.u_lookahead.g_lane[1].u_lane.b_time[30]``,
-             ``u_schedule.u_lookahead.g_lane[1].u_lane.b_time[9]``
-``rr_clk``   ``u_ring_node.held_wdata[30]``, ``scan_lockup_5_23``,     275.5      204.9      167.2
-             ``u_ring_node.u_output.rr_out_data[15]``
-``tb_clk``   ``u_schedule.u_time_base.gray[2]``,                       74.6       52.7       41.0
-             ``u_schedule.u_time_base.running`` (TT and FF)
-============ ========================================================= ========== ========== ==========
+============ ============================================================
+Clock        Register (SS, TT, FF)
+============ ============================================================
+``core_clk`` ``u_schedule.u_time_base.core_time[59]``,
+             ``u_schedule.u_gate_control.g_class[6].u_class.shadow0[18]``,
+             ``u_regfile.u_classes.g_class[4].high[11]``
+``rr_clk``   ``u_ring_node.u_output.rr_out_hop[2]``,
+             ``u_ring_node.u_output.rr_out_data[4]`` (TT and FF)
+``tb_clk``   ``u_schedule.u_time_base.gray[3]``, ``u_reset_tb.reset``,
+             ``u_schedule.u_time_base.running``
+============ ============================================================
 
 4 Software
 ==========

@@ -1802,8 +1802,12 @@ The misses are the following.
   cause cleared within the last 600 cycles, and ``DMA_ERROR`` was cleared
   at cycle 8,093.
 
-Because the ``fitcause`` run fails, the sign-off measures no coverage and
-draws no mutant for release 1.5 (both listed in ``signoff/pending``). Two
+On the netlists of the sign-off's gate-level check (run 083) the
+``fitcause`` run fails on the synthesized netlist and the ``dma`` run of
+seed 2 on the final netlist, from every start and with the same
+messages, and both are listed. Because the ``fitcause`` run fails, the
+sign-off measures no coverage and draws no mutant for release 1.5 (both
+listed in ``signoff/pending``). Two
 bad cases of release 1.3 are left out of ``make power-bench-selftest``.
 ``spares_bench_stale_move_misplaced`` patches a line that now reads the
 period from the model, and ``power_bench_stale_move_misplaced`` takes its

@@ -76,3 +76,8 @@ run,date,state,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 077,2026-12-24,22f2623 and working tree,1.5 layout with stray entry registers moved back: S5 10.2 ps off plan; sign-off 28 passed and electrical failed (scan enable tree 377 ps slew); power 26.434 mW; idle 21.773 mW,23.0,0.0,8.9,0,0,7368.3
 078,2026-12-24,4de1fe7 and working tree,1.5 final layout (DEF b4eefb64) with the scan enable tree repaired: sign-off 29 passed (record before --record); own checks pass; DRC seeds 10 to 15 pass; idle 1.4 41.243 and 1.5 21.773 mW; function checks again with the ring words phase,23.0,0.0,8.4,0,0,7368.4
 079,2026-12-24,c67296f (clean clone),make signoff --record of 1.0 to 1.5 (94 min 33 s): six SIGNOFF PASS with own checks passing; DEFs 7631582e 3e5dea26 e404b3af 549ec57f d7cba33e b4eefb64,23.0,0.0,8.4,0,0,7368.4
+080,2026-12-25,b1500c5 before its clocks,1.5 testbench phase check on the round clocks: all twelve runs at 1.000 ns fail it (rr_clk 1 of 50 phases); all twelve at 1.176 ns pass,,,,,,
+081,2026-12-25,b1500c5 with 10.007 and 8.003 ns,1.5 testbench with edges on both parities: fitcause fails on a move one cycle late (edges in one time step); dma seed 2 fails the event check,,,,,,
+082,2026-12-25,b1500c5,1.5 testbench at 10.006 and 8.006 ns: fitcause 1.000 ns fails the stale-block check (Verilator); dma 1.000 ns fails the event allowance (project's simulator); other runs at both periods pass,,,,,,
+083,2026-12-25,b1500c5,1.5 sign-off on the rebuilt layout (DEF b4eefb64 = run 078): 26 passed; bench holds the listed miss; coverage and mutants not judged; gatesim failed on fitcause (synthesized netlist) and dma seed 2 (final netlist) not yet listed; power 26.424 mW,23.0,0.0,8.4,0,0,7368.4
+084,2026-12-25,d3434ac,1.5 sign-off again with the two gate-level misses listed,23.0,0.0,8.4,0,0,7368.4
